@@ -1,0 +1,402 @@
+Caldera-LSU interface specification
+===================================
+
+Caldera-LSU serves per-sample loads and stores of the shader core from a tile
+buffer of 32x32 pixels at 4x MSAA, 128 bits a sample, and orders them against
+the rasterizer's fragments pixel by pixel. This document gives what you see at
+every port and register, which is enough to verify the block from. The
+implementation plan (Caldera-LSU implementation plan) gives the structure
+behind it.
+
+Conventions
+-----------
+
+Every port except the ring and the scan ports is synchronous to ``clk``. A
+transfer on a valid/ready port happens at a rising edge of ``clk`` at which
+both valid and ready are 1. Once valid is asserted, it must stay asserted with
+the payload unchanged until the transfer. A valid-only port transfers at every
+edge at which valid is 1. Ready outputs come from registers, so ready may be 1
+in a cycle in which valid is 0. Bit fields of lane ``i`` are
+``[128*i +: 128]`` for data, ``[2*i +: 2]`` for samples and statuses, and
+``[3*i +: 3]`` for tickets.
+
+Ports
+-----
+
+Request port (from load-store issue)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== =============================================
+Signal              Width Dir    Meaning
+=================== ===== ====== =============================================
+req_valid           1     in     request offered
+req_ready           1     out    request can be accepted
+req_data            512   in     store data, four lanes of 128
+req_tag             10    in     tag, copied to every return of the request
+req_op              2     in     0 LOAD, 1 STORE, 2 STORE_PIXEL, 3 reserved
+req_lane_en         4     in     enabled lanes
+req_x, req_y        5, 5  in     anchor pixel
+req_shape           2     in     0 QUAD, 1 ROW, 2 COLUMN, 3 PIXEL
+req_sample          8     in     sample of each lane
+req_ticket          12    in     fragment ticket of each lane
+=================== ===== ====== =============================================
+
+Lane ``i`` addresses pixel ``(x + i[0], y + i[1])`` for QUAD,
+``(x + i, y)`` for ROW, ``(x, y + i)`` for COLUMN and ``(x, y)`` for PIXEL,
+with both coordinates taken modulo 32.
+
+Return port (to the register file)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========== ===== === =======================================================
+Signal      Width Dir Meaning
+=========== ===== === =======================================================
+ret_valid   1     out a return (valid only, no back-pressure)
+ret_data    512   out load data of each lane
+ret_tag     10    out the request's tag
+ret_status  8     out status of each lane
+=========== ===== === =======================================================
+
+====== ====== ===============================================================
+Status Name   Meaning
+====== ====== ===============================================================
+0      idle   lane not enabled, or no final status in this return
+1      done   performed; a load lane carries its data
+2      retry  not performed because the replay queue was full or MBIST began
+3      error  not performed: ticket not in flight, or reserved operation
+====== ====== ===============================================================
+
+``ret_data`` of a lane is zero unless the lane is a load with status done.
+
+Raster port (with the rasterizer)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== === =============================================
+Signal                Width Dir Meaning
+===================== ===== === =============================================
+rast_issue_valid      1     in  a fragment quad is issued
+rast_issue_ready      1     out an issue can be accepted
+rast_issue_quad       8     in  quad ``{qy[3:0], qx[3:0]}``
+rast_issue_cover      4     in  covered pixels, bit ``i = 2*dy + dx``
+rast_ticket_valid     1     out tickets of one issue (valid only)
+rast_ticket           12    out ticket of each covered pixel, 3 bits each
+rast_release_valid    1     in  a fragment quad is released (valid only)
+rast_release_quad     8     in  quad
+rast_release_cover    4     in  released pixels
+===================== ===== === =============================================
+
+Quad ``q`` covers pixels ``(2*qx + dx, 2*qy + dy)``. The tickets of
+uncovered pixels read zero.
+
+Tile port (with L2)
+~~~~~~~~~~~~~~~~~~~
+
+================ ===== === ====================================================
+Signal           Width Dir Meaning
+================ ===== === ====================================================
+tile_cmd_valid   1     in  command offered
+tile_cmd_ready   1     out command can be accepted
+tile_cmd_write   1     in  1 write, 0 read
+tile_cmd_index   11    in  beat index
+tile_cmd_data    256   in  write data
+tile_rsp_valid   1     out read data offered
+tile_rsp_ready   1     in  L2 takes the read data
+tile_rsp_data    256   out read data
+================ ===== === ====================================================
+
+A beat carries sample ``index[1:0]`` of pixels ``(2*index[5:2], index[10:6])``
+in bits ``[127:0]`` and ``(2*index[5:2] + 1, index[10:6])`` in bits
+``[255:128]``. These lie in two different banks. L2 is the master of both
+directions. Reads return on ``tile_rsp_*`` in command order.
+
+Register ring, clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== === ======================================================
+Signal          Width Dir Meaning
+=============== ===== === ======================================================
+ring_in_valid   1     in  flit from the previous node (``ring_clk``)
+ring_in_data    16    in  flit
+ring_out_valid  1     out flit to the next node (``ring_clk``)
+ring_out_data   16    out flit
+clk             1     in  core clock, 1.0 GHz
+rst_n           1     in  core reset, active low
+ring_clk        1     in  ring clock, 200 MHz, asynchronous to ``clk``
+ring_rst_n      1     in  ring reset, active low
+scan_en         1     in  scan shift enable
+scan_mode       1     in  test mode
+scan_in         K     in  scan chain inputs
+scan_out        K     out scan chain outputs
+=============== ===== === ======================================================
+
+``K`` is fixed after trial synthesis and given in the implementation plan.
+Hold ``scan_en`` and ``scan_mode`` at 0 in functional operation.
+
+Requests
+--------
+
+Operations
+~~~~~~~~~~
+
+A LOAD lane returns sample ``req_sample[i]`` of its pixel. A STORE lane writes
+its 128 bits to sample ``req_sample[i]`` of its pixel. A STORE_PIXEL lane
+writes its 128 bits to the whole pixel (all four samples take the value) and
+ignores ``req_sample``. A request with the reserved operation performs nothing
+and returns status error on every enabled lane. A request with no enabled lane
+performs nothing and returns once with every lane idle.
+
+Uniform pixels
+~~~~~~~~~~~~~~
+
+Each pixel has a uniform flag. STORE_PIXEL sets it and writes sample 0 only,
+so the other samples are no longer stored separately. A load of any sample of
+a uniform pixel returns the value of sample 0. A STORE to a uniform pixel
+expands it: the three samples that it does not write take the old value of
+sample 0, and the flag is cleared. The flag is invisible at the ports except
+through timing: a PIXEL load of a uniform pixel is read once, and an
+expansion costs one bank cycle. After reset and after MBIST every flag is
+clear.
+
+Raster order
+~~~~~~~~~~~~
+
+Each pixel has a ticket counter of the fragments in flight: ``head`` (3 bits,
+the ticket of the oldest) and ``count`` (0 to 7). A lane may access its pixel
+only when its ticket equals ``head`` and ``count`` is not zero. A lane whose
+ticket is in flight, that is ``(ticket - head) mod 8 < count``, but is not the
+oldest is parked in its bank's replay queue. A parked lane wakes when a
+release makes its ticket the oldest, and is then performed ahead of newer
+lanes of that bank. A lane that must park while the queue is full is not
+performed and returns status retry. A lane whose ticket is not in flight is
+not performed and returns status error.
+
+The shader must keep these rules, which the design relies on:
+
+- a fragment keeps at most one request outstanding for each pixel, and
+  reissues a retried request before any newer request of that fragment
+  reaches the pixel;
+- a fragment is released only after all of its requests have returned every
+  enabled lane with a final status.
+
+Returns
+~~~~~~~
+
+Every enabled lane of an accepted request gets exactly one final status (done,
+retry or error) in exactly one return, and every accepted request returns at
+least once. A request whose lanes are all performed or refused without
+parking returns exactly once, with every lane's final status. A request with
+parked lanes returns once with those lanes idle, and once more for each
+parked lane (or PIXEL load, see below) when it is performed or refused. The
+returns of one request may come in any order. The request is complete when
+every enabled lane has had its final status.
+
+An uncontended LOAD is accepted at one edge and its return is seen at the
+seventh edge after it (at most eight is required). A request is uncontended
+when the block is idle, the request takes one bank cycle and it does not park.
+
+Bank cycles and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes of a request are sent to the banks in beats, one beat a cycle, each
+with at most one lane for each bank. A request takes as many beats as the
+largest number of its enabled lanes that fall in one bank. An aligned or
+unaligned QUAD takes one beat, a ROW or COLUMN two and a PIXEL four. A PIXEL
+LOAD is the exception: it travels to its bank as one beat, the bank reads the
+pixel once if it is uniform and returns the value to every enabled lane, and
+otherwise reads one lane's sample a cycle. An expansion adds one bank cycle,
+and so does each replayed lane. ``req_ready`` is low while a request still
+has beats to send, and while any bank has no room for another beat. With
+conflict-free QUADs offered every cycle and nothing parked, the block accepts
+one request and returns one a cycle (1000 quads in every 1000 cycles).
+
+Order at one pixel
+~~~~~~~~~~~~~~~~~~
+
+=============================================== ==============================
+Case                                            Outcome
+=============================================== ==============================
+two lanes of one request on one pixel           performed in lane order
+                                                (lane 0 first); a later
+                                                load sees an earlier store
+two requests on one pixel (same ticket)         performed in acceptance order
+requests of different tickets on one pixel      performed in ticket order
+parked lane against a newer lane of its ticket  the parked lane first
+store against expansion of the same pixel       the expansion completes first
+                                                and the store is performed on
+                                                the expanded pixel
+release in the cycle of a park                  the lane is woken, never
+                                                stranded
+request lane against tile beat on one pixel     order free (either outcome);
+                                                the shader and L2 must not
+                                                share a pixel in flight
+tile beats on one pixel                         performed in command order
+=============================================== ==============================
+
+Raster issue and release
+------------------------
+
+An issue gives each covered pixel the ticket ``head + count`` (mod 8) and
+increments its ``count``. The tickets of one issue appear together on
+``rast_ticket``, one ``rast_ticket_valid`` cycle for every accepted issue, in
+issue order. An issue to a pixel that already has seven fragments in flight
+waits inside the block until a release frees one, and issues behind it wait
+too. ``rast_issue_ready`` falls when the block has no room for another issue.
+
+A release increments ``head`` and decrements ``count`` of each released
+pixel. Releases are always accepted outside reset. A release of a pixel with
+nothing in flight is dropped and sets the sticky error bit of its bank in
+register ORDER_ERROR.
+
+The rasterizer must release the fragments of one pixel in issue order, so a
+release always frees the oldest.
+
+Tile port
+---------
+
+A write beat writes sample ``index[1:0]`` of both pixels. A write to a uniform
+pixel expands it first, so the samples that the beat does not carry keep the
+uniform value. A read beat returns that sample of both pixels, and a uniform
+pixel returns its one value for every sample. Read responses come in command
+order. The block holds at most eight read responses, and stops accepting read
+commands while eight are held or owed. Commands and requests share the banks,
+and the block alternates between them when both are waiting.
+
+Register ring
+-------------
+
+The ring is a daisy chain of 16-bit flits on ``ring_clk``. An access is a
+packet of two flits in consecutive cycles: a header and a data flit.
+
+======= =========== =========================================================
+Bits    Field       Meaning
+======= =========== =========================================================
+15:14   kind        0 read, 1 write, 2 response, 3 reserved
+13:8    hops        nodes still to pass
+7:0     address     register address
+======= =========== =========================================================
+
+A read or write packet with ``hops`` zero is taken by this node. Any other read
+or write packet is forwarded with ``hops`` decremented, and a response or
+reserved packet is forwarded unchanged, one cycle later. The node answers a
+taken packet with a response packet (header ``{2'b10, 6'd0, address}``, then
+the read data, or zero for a write). The ring master keeps at most one access
+outstanding on the ring and waits for its response, so a response never meets
+other traffic at this node. A response leaves within 64 cycles of
+``ring_clk`` after the data flit arrived.
+
+Ring registers
+~~~~~~~~~~~~~~
+
+======= ============= ===== ====== ==============================================
+Address Name          Reset Access Contents
+======= ============= ===== ====== ==============================================
+0x00    ID            CA15  R      constant 0xCA15
+0x01    RING_STATUS   0000  R      bit 0: the core is in reset
+0x08    MBIST_CTRL    0000  R/W    write bit 0 as 1: start MBIST. Read: bit 0
+                                   running, bit 1 done since the last start,
+                                   bit 2 a macro failed
+0x09    MBIST_FAIL_LO 0000  R      fail flag of macros 0 to 15, bit ``n``
+0x0A    MBIST_FAIL_HI 0000  R      fail flag of macros 16 to 31, bit ``n - 16``
+0x0B    MBIST_CYCLES  0000  R      cycles of ``clk`` from the collars taking
+                                   the macros to the end of the last March run
+0x0C    ORDER_ERROR   0000  R/W1C  bit ``b``: bank ``b`` dropped a release of a
+                                   pixel with nothing in flight
+======= ============= ===== ====== ==============================================
+
+Other addresses read zero and ignore writes. ID and RING_STATUS are in the
+ring domain. The others are in the core domain. While the core is in reset,
+every core register reads zero and ignores writes. A write of MBIST_CTRL bit 0
+while MBIST runs is ignored.
+
+Macro-to-BIST map
+~~~~~~~~~~~~~~~~~
+
+Macro ``n`` (0 to 31) is in bank ``b = n / 8`` and holds sample
+``s = (n mod 8) / 2`` and half ``h = n mod 2`` (bits ``[64*h +: 64]``). Its
+fail flag is bit ``n mod 16`` of MBIST_FAIL_LO (n below 16) or MBIST_FAIL_HI.
+
+=== ==== ====== ==== =========================================== ========
+n   Bank Sample Half Instance                                    Fail bit
+=== ==== ====== ==== =========================================== ========
+0   0    0      0    u_bank0/u_ram0/u_macro                      LO[0]
+1   0    0      1    u_bank0/u_ram1/u_macro                      LO[1]
+2   0    1      0    u_bank0/u_ram2/u_macro                      LO[2]
+3   0    1      1    u_bank0/u_ram3/u_macro                      LO[3]
+4   0    2      0    u_bank0/u_ram4/u_macro                      LO[4]
+5   0    2      1    u_bank0/u_ram5/u_macro                      LO[5]
+6   0    3      0    u_bank0/u_ram6/u_macro                      LO[6]
+7   0    3      1    u_bank0/u_ram7/u_macro                      LO[7]
+8   1    0      0    u_bank1/u_ram0/u_macro                      LO[8]
+9   1    0      1    u_bank1/u_ram1/u_macro                      LO[9]
+10  1    1      0    u_bank1/u_ram2/u_macro                      LO[10]
+11  1    1      1    u_bank1/u_ram3/u_macro                      LO[11]
+12  1    2      0    u_bank1/u_ram4/u_macro                      LO[12]
+13  1    2      1    u_bank1/u_ram5/u_macro                      LO[13]
+14  1    3      0    u_bank1/u_ram6/u_macro                      LO[14]
+15  1    3      1    u_bank1/u_ram7/u_macro                      LO[15]
+16  2    0      0    u_bank2/u_ram0/u_macro                      HI[0]
+17  2    0      1    u_bank2/u_ram1/u_macro                      HI[1]
+18  2    1      0    u_bank2/u_ram2/u_macro                      HI[2]
+19  2    1      1    u_bank2/u_ram3/u_macro                      HI[3]
+20  2    2      0    u_bank2/u_ram4/u_macro                      HI[4]
+21  2    2      1    u_bank2/u_ram5/u_macro                      HI[5]
+22  2    3      0    u_bank2/u_ram6/u_macro                      HI[6]
+23  2    3      1    u_bank2/u_ram7/u_macro                      HI[7]
+24  3    0      0    u_bank3/u_ram0/u_macro                      HI[8]
+25  3    0      1    u_bank3/u_ram1/u_macro                      HI[9]
+26  3    1      0    u_bank3/u_ram2/u_macro                      HI[10]
+27  3    1      1    u_bank3/u_ram3/u_macro                      HI[11]
+28  3    2      0    u_bank3/u_ram4/u_macro                      HI[12]
+29  3    2      1    u_bank3/u_ram5/u_macro                      HI[13]
+30  3    3      0    u_bank3/u_ram6/u_macro                      HI[14]
+31  3    3      1    u_bank3/u_ram7/u_macro                      HI[15]
+=== ==== ====== ==== =========================================== ========
+
+MBIST
+-----
+
+A write of 1 to MBIST_CTRL bit 0 starts MBIST. The block then closes the
+request, tile command and raster issue ports (their ready outputs fall within
+four cycles), performs or refuses every request and command already accepted,
+returns every parked lane with status retry, and waits until the banks, the
+return path and the tile response queue are empty. L2 must keep taking tile
+responses for MBIST to begin. The collars then take all 32 macros and run
+March C- on them at once: up (write 0), up (read 0, write 1), up (read 1,
+write 0), down (read 0, write 1), down (read 1, write 0), up (read 0), with
+all-zero and all-one words. That is 2,560 cycles, and MBIST_CYCLES must read
+at most 2,999. Releases are still accepted and update ``head`` and ``count``.
+When the March ends, MBIST_CTRL reads done, the fail flags hold the result,
+every uniform flag is clear, the tile contents are undefined and the ports
+open again.
+
+Resets
+------
+
+Each reset is asserted and released asynchronously at the pin and is
+synchronized inside in both directions, two edges of its clock.
+
+======================= ====================================================
+Item                    Rule
+======================= ====================================================
+``rst_n`` minimum       low for at least 40 cycles of ``clk`` and at least
+                        8 cycles of ``ring_clk``
+``ring_rst_n`` minimum  low for at least 8 cycles of ``ring_clk`` and at
+                        least 40 cycles of ``clk``
+first access after      a transfer may be offered from the first edge after
+                        release; ready rises within 8 cycles of its clock
+======================= ====================================================
+
+While ``rst_n`` is low or being synchronized, ``req_ready``,
+``tile_cmd_ready`` and ``rast_issue_ready`` are 0, ``ret_valid``,
+``rast_ticket_valid`` and ``tile_rsp_valid`` are 0, and releases are
+ignored. A ready output falls at a clock edge, never between edges, and a
+transfer that completes at the edge at which ready falls is discarded with the
+rest of the work in flight. A reset of the core alone clears every request,
+command, ticket, flag and parked lane, and leaves the ring forwarding and
+answering. Core registers then read zero. The rasterizer and the shader must
+drop their fragments in flight when the core is reset, and L2 its commands.
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input is
+ignored. A reset of the ring alone loses the access in flight, which the
+master must repeat, and leaves the core serving requests. The core registers
+keep their values.

@@ -1,0 +1,240 @@
+Caldera-LSU implementation plan
+===============================
+
+Caldera-LSU is the tile-memory load-store unit of one shader core. It holds a
+32x32-pixel tile at 4x MSAA, 128 bits a sample (64 KB), in 32 macros of 256x64
+(``fakeram_256x64``) spread over four identical bank partitions. It serves
+quad-wide per-sample loads and stores at one conflict-free quad a cycle at
+1.0 GHz, and orders them against the rasterizer's fragments pixel by pixel.
+This document is the specification of the implementation: levels, pipeline,
+clocks, the link between the spine and the banks, the floorplan and the main
+sizes and margins. What is seen at the ports and registers is given in the
+interface specification (Caldera-LSU interface specification).
+
+Levels and names
+----------------
+
+============================== ===========================================
+Item                           Name
+============================== ===========================================
+Top level                      ``caldera_lsu``
+Hardened partition, 4 copies   ``lsu_bank`` as ``u_bank0`` to ``u_bank3``
+Core clock, 1.0 GHz            ``clk``, reset ``rst_n``
+Ring clock, 200 MHz            ``ring_clk``, reset ``ring_rst_n``
+Modes                          ``func``, ``shift``, ``mbist``
+Sizing parameter               ``REPLAY_DEPTH`` in ``lsu_bank`` (4 to 10)
+============================== ===========================================
+
+Pixel interleave
+----------------
+
+Pixel (x, y) of the tile lives in bank ``b = 2*y[0] + x[0]`` at bank address
+``a = {y[4:1], x[4:1]}``, so an aligned quad puts pixel ``i = 2*dy + dx`` in
+bank ``i`` and every bank address is a quad number. In each bank, macro
+``m = 2*sample + half`` holds bits ``[64*half +: 64]`` of that sample at
+address ``a``. The global macro number is ``8*b + m``.
+
+Units
+-----
+
+=================== ====== ==================================================
+Unit                Level  Contents
+=================== ====== ==================================================
+req_intake          spine  request register and skid buffer, lane decode
+conflict_serializer spine  beat schedule, bank credits, tile arbitration
+lane_crossbar       spine  4x4 crossbar of 128-bit lanes each way
+return_assembly     spine  result queues, beat merge, replay returns
+raster_port         spine  issue split, issue credits, ticket gathering
+tile_port           spine  command register, response queue
+mbist_ctrl          spine  drain sequence, March C- sequencer
+reg_ring            spine  ring node (``ring_clk``), registers, crossing
+bank_pipe           bank   input buffer, decision, macro access, select
+uniform_flags       bank   256 flags, read and updated in one cycle
+order_interlock     bank   issue buffer, per-pixel head and count
+replay_queue        bank   parked lanes, wake-up on release
+bist_collar         bank   one a macro: input mux, compare, fail flag
+tile_ram            both   wrapper of ``fakeram_256x64``
+clock_gate          both   wrapper of the ICG cell
+sync_cell           both   two-flop synchronizer
+reset_sync          both   reset synchronizer
+=================== ====== ==================================================
+
+Pipeline
+--------
+
+A beat is the set of lanes that the serializer sends to the four banks in one
+cycle: at most one lane a bank, and a null entry for a bank that gets no lane.
+An uncontended load is accepted at edge 0 and is seen on the return port at
+edge 7, which leaves one cycle of the required eight in reserve.
+
+==== ===================== ============= =====================================
+Edge Register              Place         Work before it
+==== ===================== ============= =====================================
+0    request intake        north band    port input, 450 ps budget
+1    bank input buffer     bank pins     serializer, crossbar, spine travel
+2    decision              bank          flag read and update, interlock,
+                                         replay select
+3    macro inputs (macro)  macro pins    address, enables, data, collar mux
+4    bank output           bank pins     macro read, sample select
+5    result queue          spine centre  bank-to-spine travel
+6    return output         north band    merge, return crossbar, travel
+==== ===================== ============= =====================================
+
+The macro is itself the register of edge 3. An expansion reads sample 0 at one
+macro edge and writes all four samples at the next, with the write data taken
+from the read data of the first (``rd_out`` to ``wd_in`` through the collar
+mux in one cycle).
+
+Bank link
+---------
+
+Every port of ``lsu_bank`` is registered inside the bank. The spine side may
+use the bank's outputs without a register of its own.
+
+Lanes into the bank
+~~~~~~~~~~~~~~~~~~~
+
+====================== ===== =================================================
+Signal                 Width Meaning
+====================== ===== =================================================
+lane_in_valid          1     an entry of a beat (a lane or a null)
+lane_in_active         1     0 for a null entry
+lane_in_tile           1     the entry is a tile-port beat half
+lane_in_op             2     0 load, 1 store, 2 store-pixel
+lane_in_addr           8     bank address (quad number)
+lane_in_lanes          4     request lanes that the entry serves; several
+                             only for a PIXEL load; for a tile beat, bit 0
+                             (even pixel) or bit 1 (odd pixel)
+lane_in_samples        8     sample of each lane, 2 bits a lane
+lane_in_ticket         3     fragment ticket (request entries only)
+lane_in_data           128   store data
+lane_in_tag            10    request tag
+lane_in_last           1     last beat of its request or tile command
+lane_in_credit (out)   1     one input buffer entry freed
+====================== ===== =================================================
+
+The input buffer has four entries (``LANE_CREDITS``). The serializer starts
+with four credits for each bank and sends a beat only while every bank has a
+credit, since every beat puts one entry into every bank. Each entry leaves the
+buffer at the decision edge, and its credit reaches the serializer two edges
+later, so four entries carry one beat a cycle.
+
+Results out of the bank
+~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ===== ================================================
+Signal                  Width Meaning
+======================= ===== ================================================
+lane_out_valid          1     a result entry
+lane_out_replay         1     a replayed or flushed parked lane, returned alone
+lane_out_tile           1     result of a tile-port beat half
+lane_out_lanes          4     request lanes that this entry answers
+lane_out_status         2     idle, done, retry or error (for every lane in
+                              ``lane_out_lanes``)
+lane_out_data           128   read data (zero for other operations)
+lane_out_tag            10    request tag
+lane_out_beat_end       1     this bank's last entry of the beat
+lane_out_last           1     last beat of its request or tile command
+lane_out_credit (in)    1     one result queue slot freed
+======================= ===== ================================================
+
+A beat entry gives one result entry with ``lane_out_beat_end`` set, except a
+non-uniform PIXEL load, which gives one entry a lane and sets
+``lane_out_beat_end`` on the last. A null entry gives a result entry with no
+lanes. A parked lane gives its beat entry with status idle at once, and later
+a replay entry (``lane_out_replay`` set) with its final status.
+
+Each bank has eight slots (``RESULT_SLOTS``) in its result queue in
+``return_assembly``, and holds a credit for each. The decision stage takes a
+credit for every entry that it sends on, null and replay entries included, and
+waits while it has none. A slot is freed when return assembly takes the entry
+from the queue, and its credit is back at the decision stage six edges after it
+was taken, so eight slots carry one entry a cycle. This bounds every queue: a
+bank that falls behind stops the serializer through its input credits, and a
+return port that is busy with replay returns stops the banks through their
+result credits. Nothing is dropped, and the return port never owes more than
+its one return a cycle.
+
+Order events
+~~~~~~~~~~~~
+
+========================= ===== ==============================================
+Signal                    Width Meaning
+========================= ===== ==============================================
+order_issue_valid         1     a raster issue for one pixel of this bank
+order_issue_addr          8     its bank address
+order_issue_credit (out)  1     one issue buffer entry freed
+order_ticket_valid (out)  1     a ticket, in issue order
+order_ticket (out)        3     the ticket given to the pixel
+order_release_valid       1     a release of one pixel of this bank
+order_release_addr        8     its bank address
+order_error (out)         1     sticky: a release found nothing in flight
+order_error_clear         1     clears ``order_error``
+========================= ===== ==============================================
+
+The issue buffer holds four events (``ISSUE_CREDITS``). An event whose pixel
+already has seven fragments in flight waits at the head of the buffer until a
+release frees one.
+
+Test and MBIST
+~~~~~~~~~~~~~~
+
+========================= ===== ==============================================
+Signal                    Width Meaning
+========================= ===== ==============================================
+bist_flush                1     pulse: return every parked lane with retry
+bist_idle (out)           1     input buffer, pipeline and replay queue empty
+bist_active               1     the collars own the macros
+bist_ce                   1     March access enable
+bist_we                   1     March write
+bist_addr                 8     March address
+bist_wdata                1     data background written (all zeros or ones)
+bist_check                1     compare the read of this access
+bist_expect               1     expected background of that read
+bist_clear                1     clear the fail flags
+bist_fail (out)           8     sticky fail flag of each macro, bit ``m``
+scan_en, scan_mode        1     test controls
+scan_in, scan_out         K     bank scan chains, ``K = SCAN_CHAINS``
+clk, rst_n                1     clock, and reset already synchronized in the
+                                spine (active low, registered at the pin)
+========================= ===== ==============================================
+
+The March signals arrive at every bank in the same cycle, pass the bank's pin
+register and reach the macros at the next edge. ``bist_check`` and
+``bist_expect`` arrive one cycle after the read that they judge, so every
+collar compares ``rd_out`` in the cycle after the read and sets its flag at the
+next edge.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are synchronized in both directions by
+``reset_sync`` (two flip-flops), because every flip-flop but the synchronizers'
+has a synchronous reset or none. In the core domain the synchronized reset
+first clears the ready registers of the ports at one edge, and resets the rest
+of the logic from the next edge, so a handshake that completes at the edge on
+which ready falls still finds its logic awake. The banks receive the logic
+reset through their pin register, one edge later. The minimum lengths and what
+each reset does alone are in the interface specification.
+
+Clocks and modes
+----------------
+
+``clk`` feeds the spine, the banks and the macros. ``ring_clk`` feeds only the
+ring node. Register accesses cross between them by a four-phase request and
+acknowledge handshake through ``sync_cell``, with the data held stable while
+the request is high.
+
+======== ============================== ======================================
+Mode     Clocks                         Case analysis
+======== ============================== ======================================
+func     ``clk`` 1.0 ns, ``ring_clk``   ``scan_en`` 0, ``scan_mode`` 0
+         5.0 ns
+shift    both 10 ns                     ``scan_en`` 1, ``scan_mode`` 1
+mbist    ``clk`` 1.0 ns, ``ring_clk``   ``scan_en`` 0, ``scan_mode`` 0,
+         5.0 ns                         BIST-active register at 1
+======== ============================== ======================================
+
+Clock gating uses ``clock_gate`` with its test enable on ``scan_en``. Full scan
+uses SDFH flip-flops in chains of at most 300, and each bank's chains enter
+and leave on its spine edge.

@@ -1,0 +1,90 @@
+kind = "block"
+kit = "asap7"
+cells = 32000                   # ceiling, twice the 16,000-cell spine estimate
+
+[limits]
+ir_drop_pct = 2.0               # top share of the 3% static IR limit, bumps to bank pins
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"                   # targets hold at SS, 0.63 V, 100 C
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "mbist"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "req_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "tile_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "rast_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 2.0]
+
+# conflict-free quads completed per 1,000 cycles
+[[goal]]
+figure = "bench_quads_per_kcycle"
+min = 1000
+
+# cycles from acceptance to return of an uncontended load
+[[goal]]
+figure = "bench_load_latency_max"
+max = 8
+
+# March C- on all 32 macros at once
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 2999
