@@ -1,0 +1,12 @@
+# caldera_lsu functional mode
+
+set clk_period 1000
+set ring_period 5000
+source [file join [file dirname [info script]] clocks.tcl]
+
+# Hold scan off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] crossings.tcl]

@@ -1,0 +1,56 @@
+# caldera_lsu port budgets
+
+# Drive and load every port
+if {![info exists driving_cell]} {
+    set driving_cell BUFx4_ASAP7_75t_R
+}
+if {$driving_cell ne ""} {
+    set_driving_cell -lib_cell $driving_cell [all_inputs]
+}
+set_load 5 [all_outputs]
+set_load 5 [all_inputs]
+
+# Count budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Request from load-store issue
+set request_inputs [get_ports -filter "direction == input" req_*]
+set_input_delay {*}$core -max 450 $request_inputs
+set_input_delay {*}$core -min 0 $request_inputs
+set_output_delay {*}$core -max 450 [get_ports req_ready]
+set_output_delay {*}$core -min 0 [get_ports req_ready]
+
+# Return to the register file
+set_output_delay {*}$core -max 500 [get_ports ret_*]
+set_output_delay {*}$core -min 0 [get_ports ret_*]
+
+# Rasterizer issue, tickets and release
+set raster_inputs [get_ports -filter "direction == input" rast_*]
+set raster_outputs [get_ports -filter "direction == output" rast_*]
+set_input_delay {*}$core -max 650 $raster_inputs
+set_input_delay {*}$core -min 0 $raster_inputs
+set_output_delay {*}$core -max 650 $raster_outputs
+set_output_delay {*}$core -min 0 $raster_outputs
+
+# Tile port to L2
+set tile_inputs [get_ports -filter "direction == input" tile_*]
+set tile_outputs [get_ports -filter "direction == output" tile_*]
+set_input_delay {*}$core -max 400 $tile_inputs
+set_input_delay {*}$core -min 0 $tile_inputs
+set_output_delay {*}$core -max 400 $tile_outputs
+set_output_delay {*}$core -min 0 $tile_outputs
+
+# Register ring
+set_input_delay {*}$ring -max 2000 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 2000 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Scan chain ends, at a share of the period in every mode
+set scan_budget [expr {0.2 * $clk_period}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

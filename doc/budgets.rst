@@ -1,0 +1,81 @@
+Bank port budgets
+=================
+
+Every port of ``lsu_bank`` is registered at its pin inside the bank, and the
+spine may use the bank's outputs without a register of its own (Caldera-LSU
+implementation plan, Bank link). A path across the bank boundary therefore
+runs between a spine register and a bank pin register, and the 1.0 ns cycle
+is split between the two sides. The bank is hardened first, so its
+constraints give it a small, fixed share, and the spine gets the rest. The
+split in this document is what you find in the bank's constraints as port
+delays.
+
+Split of the cycle
+------------------
+
+The setup uncertainty (30 ps) is taken once per path, which leaves 970 ps to
+share. Budgets count from the mean clock arrival at the registers, so clock
+latency is left out on both sides.
+
+On an input, the bank's share holds the port buffer, the wire to the pin
+register, room for up to four hold buffers, the write select of the
+four-entry input buffer and the register's setup time. That comes to about
+190 ps at the slow corner, and the bank gets 250 ps. On an output, the
+bank's share holds the clock-to-output time, the inverter behind a QN-only
+flip-flop, the port buffer and the wire to the pin, about 110 ps. The bank
+gets 200 ps.
+
+The spine's share is the port delay in the bank's constraints: 720 ps on
+inputs and 770 ps on outputs. Its need for each group is estimated below
+from the pipeline (Caldera-LSU implementation plan, Pipeline) and from the
+floorplan distances, with a repeated wire on M4 to M6 taken at 35 ps per
+100 um and a logic level at 25 ps at the slow corner. These are first
+estimates, and the top-level global route replaces them.
+
+===================== ===== ================================================ ======== ======== ======
+Group                 Dir   Spine work before or after the bank pin          Spine    Spine    Bank
+                                                                             estimate budget   share
+===================== ===== ================================================ ======== ======== ======
+``lane_in_*``         in    edge 0 to 1: serializer, crossbar, about 230 um  430 ps   720 ps   250 ps
+                            from the north band to the lane pins
+``lane_in_credit``    out   230 um to the serializer, credit count           235 ps   770 ps   200 ps
+``lane_out_*``        out   edge 4 to 5: 50 um to the result queue, slot     150 ps   770 ps   200 ps
+                            write select
+``lane_out_credit``   in    queue take, 50 um                                145 ps   720 ps   250 ps
+``order_*``           in    issue split, 400 um from the raster port at the  215 ps   720 ps   250 ps
+                            west end of the north band
+``order_*``           out   400 um back, ticket gathering in issue order     320 ps   770 ps   200 ps
+``bist_*``            in    March signals from ``mbist_ctrl``, fan-out to    165 ps   720 ps   250 ps
+                            four banks, 190 um
+``bist_*``            out   190 um, fail flags and the drain status of the   145 ps   770 ps   200 ps
+                            four banks
+``rst_n``             in    synchronized reset, fan-out to four banks        165 ps   720 ps   250 ps
+===================== ===== ================================================ ======== ======== ======
+
+Every minimum delay is 0, so the bank fixes hold at its pin registers
+against any spine path, however short.
+
+Scan ports
+----------
+
+``scan_in`` and ``scan_out`` are timed in every mode at 30% of the clock
+period: 3,000 ps at the 10 ns shift clock and 300 ps at full speed. The top
+level times its own scan ports at 20% of the period. A chain end that runs
+from a top scan port to a bank pin spends 2,000 ps outside the die and
+about 140 ps on 400 um from the south edge, so the bank's 3,000 ps covers
+it in both directions. ``scan_en`` and ``scan_mode`` are held by case
+analysis and have no delay.
+
+Timing views
+------------
+
+The bank's timing views for the top level must be written without the
+driving cell on the inputs, because the view would otherwise count it into
+every arc. Set the Tcl variable ``driving_cell`` to an empty string before
+you source a mode file of the bank, for example in the session that writes
+the views:
+
+.. code-block:: tcl
+
+   set driving_cell ""
+   source constraints/lsu_bank/func.sdc
