@@ -170,6 +170,10 @@ lanes of that bank. A lane that must park while the queue is full is not
 performed and returns status retry. A lane whose ticket is not in flight is
 not performed and returns status error.
 
+The lanes of a PIXEL request address one pixel and must carry one ticket. A
+PIXEL LOAD is checked once, with the ticket of its lowest enabled lane, and
+parks or proceeds as a whole.
+
 The shader must keep these rules, which the design relies on:
 
 - a fragment keeps at most one request outstanding for each pixel, and
@@ -204,8 +208,10 @@ unaligned QUAD takes one beat, a ROW or COLUMN two and a PIXEL four. A PIXEL
 LOAD is the exception: it travels to its bank as one beat, the bank reads the
 pixel once if it is uniform and returns the value to every enabled lane, and
 otherwise reads one lane's sample a cycle. An expansion adds one bank cycle,
-and so does each replayed lane. ``req_ready`` is low while a request still
-has beats to send, and while any bank has no room for another beat. With
+and so does each replayed lane. The request port has a skid buffer, so ``req_ready``
+can stay high for one more request while a request still has beats to send.
+It is low while that buffer is full and while any bank has no room for
+another beat. With
 conflict-free QUADs offered every cycle and nothing parked, the block accepts
 one request and returns one a cycle (1000 quads in every 1000 cycles).
 
@@ -217,7 +223,11 @@ Case                                            Outcome
 =============================================== ==============================
 two lanes of one request on one pixel           performed in lane order
                                                 (lane 0 first); a later
-                                                load sees an earlier store
+                                                load sees an earlier store;
+                                                a lane that returns retry
+                                                or error is skipped, and
+                                                the lanes after it are
+                                                still performed
 two requests on one pixel (same ticket)         performed in acceptance order
 requests of different tickets on one pixel      performed in ticket order
 parked lane against a newer lane of its ticket  the parked lane first
@@ -372,8 +382,10 @@ open again.
 Resets
 ------
 
-Each reset is asserted and released asynchronously at the pin and is
-synchronized inside in both directions, two edges of its clock.
+Each reset may be asserted and released asynchronously at the pin. Inside,
+both its assertion and its release are synchronized by two flip-flops on its
+clock, so the block sees a change of ``rst_n`` at the second or third edge of
+``clk`` after it.
 
 ======================= ====================================================
 Item                    Rule
@@ -386,12 +398,14 @@ first access after      a transfer may be offered from the first edge after
                         release; ready rises within 8 cycles of its clock
 ======================= ====================================================
 
-While ``rst_n`` is low or being synchronized, ``req_ready``,
-``tile_cmd_ready`` and ``rast_issue_ready`` are 0, ``ret_valid``,
-``rast_ticket_valid`` and ``tile_rsp_valid`` are 0, and releases are
-ignored. A ready output falls at a clock edge, never between edges, and a
-transfer that completes at the edge at which ready falls is discarded with the
-rest of the work in flight. A reset of the core alone clears every request,
+From the third edge of ``clk`` after ``rst_n`` falls until the logic is out
+of reset, ``req_ready``, ``tile_cmd_ready`` and ``rast_issue_ready`` are 0,
+``ret_valid``, ``rast_ticket_valid`` and ``tile_rsp_valid`` are 0, and
+releases are ignored. A ready output changes only just after a clock edge,
+never between edges. A transfer that completes in the first edges after
+``rst_n`` falls, while ready is still 1, is discarded with the rest of the
+work in flight, since the neighbours drop their own work in flight on a
+reset. A reset of the core alone clears every request,
 command, ticket, flag and parked lane, and leaves the ring forwarding and
 answering. Core registers then read zero. The rasterizer and the shader must
 drop their fragments in flight when the core is reset, and L2 its commands.

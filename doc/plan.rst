@@ -108,7 +108,8 @@ lane_in_lanes          4     request lanes that the entry serves; several
 lane_in_samples        8     sample of each lane, 2 bits a lane
 lane_in_ticket         3     fragment ticket (request entries only)
 lane_in_data           128   store data
-lane_in_tag            10    request tag
+lane_in_tag            10    request tag; for a tile beat, bit 0 is 1 for
+                             a read
 lane_in_last           1     last beat of its request or tile command
 lane_in_credit (out)   1     one input buffer entry freed
 ====================== ===== =================================================
@@ -138,11 +139,18 @@ lane_out_last           1     last beat of its request or tile command
 lane_out_credit (in)    1     one result queue slot freed
 ======================= ===== ================================================
 
+The serializer never interleaves a request's beats with a tile beat. After a
+request's last beat the tile port has the next turn, and after a tile beat the
+request port.
+
 A beat entry gives one result entry with ``lane_out_beat_end`` set, except a
 non-uniform PIXEL load, which gives one entry a lane and sets
 ``lane_out_beat_end`` on the last. A null entry gives a result entry with no
 lanes. A parked lane gives its beat entry with status idle at once, and later
-a replay entry (``lane_out_replay`` set) with its final status.
+a replay entry (``lane_out_replay`` set) with its final status. Return
+assembly sends replay entries ahead of the current beat, lowest bank first,
+and gathers the entries of one replayed PIXEL load up to its
+``lane_out_beat_end`` into one return.
 
 Each bank has eight slots (``RESULT_SLOTS``) in its result queue in
 ``return_assembly``, and holds a credit for each. The decision stage takes a
