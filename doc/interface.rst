@@ -166,8 +166,9 @@ only when its ticket equals ``head`` and ``count`` is not zero. A lane whose
 ticket is in flight, that is ``(ticket - head) mod 8 < count``, but is not the
 oldest is parked in its bank's replay queue. A parked lane wakes when a
 release makes its ticket the oldest, and is then performed ahead of newer
-lanes of that bank. A lane that must park while the queue is full is not
-performed and returns status retry. A lane whose ticket is not in flight is
+lanes of that bank. Each bank's replay queue holds 10 lanes
+(``REPLAY_DEPTH``), and a parked PIXEL LOAD takes one place. A lane that must
+park while the queue is full is not performed and returns status retry. A lane whose ticket is not in flight is
 not performed and returns status error.
 
 The lanes of a PIXEL request address one pixel and must carry one ticket. A

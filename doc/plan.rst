@@ -22,7 +22,7 @@ Hardened partition, 4 copies   ``lsu_bank`` as ``u_bank0`` to ``u_bank3``
 Core clock, 1.0 GHz            ``clk``, reset ``rst_n``
 Ring clock, 200 MHz            ``ring_clk``, reset ``ring_rst_n``
 Modes                          ``func``, ``shift``, ``mbist``
-Sizing parameter               ``REPLAY_DEPTH`` in ``lsu_bank`` (4 to 10)
+Sizing parameter               ``REPLAY_DEPTH`` in ``lsu_bank``, 10
 ============================== ===========================================
 
 Pixel interleave
@@ -162,6 +162,26 @@ bank that falls behind stops the serializer through its input credits, and a
 return port that is busy with replay returns stops the banks through their
 result credits. Nothing is dropped, and the return port never owes more than
 its one return a cycle.
+
+Bank decision stage
+~~~~~~~~~~~~~~~~~~~
+
+Each cycle the decision stage takes a woken parked lane (oldest first) or, if
+none waits, the head of the input buffer. A new lane waits in any cycle in
+which a release wakes a parked lane. A request lane is checked against
+``head`` and ``count`` after the release of the same cycle. The uniform flag
+is read and written in this stage, and the flag write of one decision is seen
+by the next.
+
+A replay queue entry keeps the distance of its ticket from its pixel's head
+rather than the ticket. Every release of that pixel counts it down, the
+release that arrives while the lane is being written included, and a distance
+of one means that the release makes the ticket the head. This takes the head
+table off the wake-up path. A woken lane is performed without a second check,
+and its entry is freed when the decision stage has finished it. From
+``bist_flush`` until MBIST has ended, every parked lane and every lane that
+would park returns retry, except an entry already selected for replay, whose
+ticket is the head.
 
 Order events
 ~~~~~~~~~~~~
