@@ -197,7 +197,17 @@ every enabled lane has had its final status.
 
 An uncontended LOAD is accepted at one edge and its return is seen at the
 seventh edge after it (at most eight is required). A request is uncontended
-when the block is idle, the request takes one bank cycle and it does not park.
+when no expansion, replay or extra bank cycle is in flight with it, it takes
+one bank cycle and it does not park.
+
+Contention delays a load by at most one cycle for each bank event near it:
+an expansion, a replayed lane, a read of a non-uniform PIXEL load after its
+first, and each beat after the first of a request. An event is near a load
+when the request that causes it is accepted, or the release that wakes it
+arrives, between 16 cycles before and 8 cycles after the load's acceptance.
+A load with no event near it returns within 8 cycles. The delay does not
+build up under sustained traffic, because the banks stop the request port for
+one cycle for each extra bank cycle.
 
 Bank cycles and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,8 +278,9 @@ A write beat writes sample ``index[1:0]`` of both pixels. A write to a uniform
 pixel expands it first, so the samples that the beat does not carry keep the
 uniform value. A read beat returns that sample of both pixels, and a uniform
 pixel returns its one value for every sample. Read responses come in command
-order. The block holds at most eight read responses, and stops accepting read
-commands while eight are held or owed. Commands and requests share the banks,
+order. The block holds at most eight read responses. A read command is counted from
+its acceptance until its response is taken, and while eight are counted
+``tile_cmd_ready`` is 0 for every command. Commands and requests share the banks,
 and the block alternates between them when both are waiting.
 
 Register ring
@@ -288,7 +299,10 @@ Bits    Field       Meaning
 
 A read or write packet with ``hops`` zero is taken by this node. Any other read
 or write packet is forwarded with ``hops`` decremented, and a response or
-reserved packet is forwarded unchanged, one cycle later. The node answers a
+reserved packet is forwarded unchanged. A flit sampled on ``ring_in`` at one
+edge of ``ring_clk`` appears on ``ring_out`` after the second edge that
+follows, because the node registers the flit both at its input and at its
+output. The node answers a
 taken packet with a response packet (header ``{2'b10, 6'd0, address}``, then
 the read data, or zero for a write). The ring master keeps at most one access
 outstanding on the ring and waits for its response, so a response never meets
@@ -395,8 +409,13 @@ Item                    Rule
                         8 cycles of ``ring_clk``
 ``ring_rst_n`` minimum  low for at least 8 cycles of ``ring_clk`` and at
                         least 40 cycles of ``clk``
-first access after      a transfer may be offered from the first edge after
-                        release; ready rises within 8 cycles of its clock
+end of ``rst_n``        the core ports may offer a transfer from the first
+                        edge after ``rst_n`` rises, and ready rises within
+                        8 cycles of ``clk``
+end of ``ring_rst_n``   the ring node takes flits from the third edge of
+                        ``ring_clk`` after ``ring_rst_n`` rises, when the
+                        synchronized reset is released, and ignores flits
+                        before it
 ======================= ====================================================
 
 From the third edge of ``clk`` after ``rst_n`` falls until the logic is out

@@ -76,7 +76,6 @@ module caldera_lsu (
   logic         tile_write;
   logic [10:0]  tile_index;
   logic [255:0] tile_data;
-  logic         tile_read_ok;
   logic         tile_pop;
   logic         tile_rsp_push;
   logic [255:0] tile_rsp_push_data;
@@ -217,7 +216,6 @@ module caldera_lsu (
     .head_write      (tile_write),
     .head_index      (tile_index),
     .head_data       (tile_data),
-    .head_read_ok    (tile_read_ok),
     .head_pop        (tile_pop),
     .rsp_push        (tile_rsp_push),
     .rsp_push_data   (tile_rsp_push_data),
@@ -242,7 +240,6 @@ module caldera_lsu (
     .tile_valid       (tile_valid),
     .tile_write       (tile_write),
     .tile_index       (tile_index),
-    .tile_read_ok     (tile_read_ok),
     .tile_pop         (tile_pop),
     .lane_in_credit   (lane_in_credit),
     .beat_valid       (beat_valid),

@@ -4,7 +4,7 @@ module lsu_bank #(
   parameter int REPLAY_DEPTH = 10,
   parameter int SCAN_CHAINS = 16,
   parameter int RESULT_SLOTS = 8,
-  parameter int LANE_CREDITS = 4,
+  parameter int LANE_CREDITS = 3,
   parameter int ISSUE_CREDITS = 4
 ) (
   input  logic                   clk,

@@ -17,7 +17,6 @@ module conflict_serializer (
   input  logic         tile_valid,
   input  logic         tile_write,
   input  logic [10:0]  tile_index,
-  input  logic         tile_read_ok,
   output logic         tile_pop,
 
   input  logic [3:0]   lane_in_credit,
@@ -36,7 +35,7 @@ module conflict_serializer (
   output logic [3:0]   bank_tile_select
 );
 
-  localparam logic [2:0] LANE_CREDITS = 3'd4;
+  localparam logic [2:0] LANE_CREDITS = 3'd3;
 
   logic [3:0] sent_q;
   logic       tile_turn_q;
@@ -73,7 +72,7 @@ module conflict_serializer (
   assign request_last = head_pixel_load | ((pending & ~picked) == 4'd0);
 
   // Alternate between requests and tile beats, never inside a request
-  assign tile_waiting = tile_valid & (tile_write | tile_read_ok);
+  assign tile_waiting = tile_valid;
   assign grant_tile = tile_waiting & (sent_q == 4'd0) & (tile_turn_q | ~head_valid);
   assign send = (&credit_ok_q) & (head_valid | tile_waiting);
   assign send_request = send & ~grant_tile;

@@ -19,7 +19,6 @@ module tile_port (
   output logic         head_write,
   output logic [10:0]  head_index,
   output logic [255:0] head_data,
-  output logic         head_read_ok,
   input  logic         head_pop,
 
   input  logic         rsp_push,
@@ -76,7 +75,7 @@ module tile_port (
     if (!port_rst_n) begin
       tile_cmd_ready <= 1'b0;
     end else begin
-      tile_cmd_ready <= ~skid_valid_next & ~port_close;
+      tile_cmd_ready <= ~skid_valid_next & ~port_close & (owed_next != 4'(RSP_SLOTS));
     end
   end
 
@@ -105,17 +104,16 @@ module tile_port (
   assign head_valid = main_valid_q;
   assign {head_write, head_index, head_data} = main_q;
 
-  // Reserve a response slot for every read sent to the banks
+  // Reserve a response slot for every read as it is accepted
+  // Counting at acceptance, not at issue, keeps reads held in the command registers inside the eight slots.
   assign rsp_pop = rsp_valid_q[0] & tile_rsp_ready;
-  assign owed_next = owed_q + {3'd0, head_pop & ~head_write} - {3'd0, rsp_pop};
+  assign owed_next = owed_q + {3'd0, accept & ~tile_cmd_write} - {3'd0, rsp_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_q <= 4'd0;
-      head_read_ok <= 1'b1;
     end else begin
       owed_q <= owed_next;
-      head_read_ok <= owed_next != 4'(RSP_SLOTS);
     end
   end
 
