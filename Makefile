@@ -3,12 +3,11 @@
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all model bench synth place signoff ci-flow check-floorplan early
+.PHONY: all model bench synth place signoff ci
 
 all: place
 
 include tools/tools.mk
-include tools/pnr.mk
 include flow/flow.mk
 
 # Model checks of the interlock, outside CI
@@ -22,3 +21,15 @@ bench:
 synth: synth-lsu_bank synth-caldera_lsu
 
 place: place-lsu_bank place-caldera_lsu
+
+# Checks of every landing
+SIGNOFF ?= signoff
+CI_OUT = $(BUILD)/ci
+
+ci:
+	$(SIGNOFF) run signoff/lsu_bank.toml --only lock,design,bench --out $(CI_OUT)/lsu_bank
+	$(SIGNOFF) run signoff/caldera_lsu.toml --only lock,design,bench --out $(CI_OUT)/caldera_lsu
+	$(MAKE) place-lsu_bank check-lsu_bank
+	$(SIGNOFF) run signoff/lsu_bank.toml --early $(BUILD)/lsu_bank/pnr/place.def --out $(CI_OUT)/lsu_bank.early
+	$(MAKE) synth-caldera_lsu
+	$(SIGNOFF) run signoff/caldera_lsu.toml --early $(BUILD)/caldera_lsu/synth/caldera_lsu.v --out $(CI_OUT)/caldera_lsu.early

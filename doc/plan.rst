@@ -114,11 +114,16 @@ lane_in_last           1     last beat of its request or tile command
 lane_in_credit (out)   1     one input buffer entry freed
 ====================== ===== =================================================
 
-The input buffer has four entries (``LANE_CREDITS``). The serializer starts
-with four credits for each bank and sends a beat only while every bank has a
-credit, since every beat puts one entry into every bank. Each entry leaves the
-buffer at the decision edge, and its credit reaches the serializer two edges
-later, so four entries carry one beat a cycle.
+The input buffer has three entries (``LANE_CREDITS``). The serializer starts
+with three credits for each bank and sends a beat only while every bank has a
+credit, since every beat puts one entry into every bank. A credit taken in
+one cycle is back at the serializer three cycles later, so three entries
+carry exactly one beat a cycle. A bank that spends a cycle on anything else
+(an expansion's write, a replayed lane, a further read of a PIXEL load) falls
+one entry behind, and the serializer then skips one beat for all four banks.
+This is the empty cycle that pays for the bank's extra cycle and keeps the
+banks aligned, so the delay of later loads does not build up. A fourth
+entry would let a bank stay one entry behind for good.
 
 Results out of the bank
 ~~~~~~~~~~~~~~~~~~~~~~~
