@@ -1,0 +1,71 @@
+include = "signoff/lsu_bank.limits.toml"
+design = "designs/lsu_bank.json"
+
+[files]
+synth = "build/lsu_bank/synth/lsu_bank.v"
+def = "build/lsu_bank/final/lsu_bank.def"
+gds = "build/lsu_bank/final/lsu_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsu_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsu_bank/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lsu_bank/mbist.sdc"]
+
+# Port budgets of the bank (Bank port budgets, Split of the cycle)
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lane_in_*"
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.77]
+
+[[timing.port]]
+name = "lane_out_*"
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.77]
+
+[[timing.port]]
+name = "order_*"
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.77]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.77]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"

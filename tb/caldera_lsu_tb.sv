@@ -1,0 +1,2314 @@
+// Caldera-LSU top-level testbench
+`timescale 1ns/1ps
+
+module caldera_lsu_tb;
+  import lsu_ref_pkg::*;
+
+  localparam int SCAN_CHAINS = 96;
+  localparam real RESET_MIN_NS = 40.0;
+
+  // Outputs may keep their values until the third edge after a reset pin falls.
+  localparam int RESET_EDGES = 3;
+
+  localparam int GEN_NONE = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_STREAM = 2;
+  localparam int GEN_RANDOM = 3;
+
+  localparam int REG_ID = 8'h00;
+  localparam int REG_RING_STATUS = 8'h01;
+  localparam int REG_MBIST_CTRL = 8'h08;
+  localparam int REG_MBIST_FAIL_LO = 8'h09;
+  localparam int REG_MBIST_FAIL_HI = 8'h0A;
+  localparam int REG_MBIST_CYCLES = 8'h0B;
+  localparam int REG_ORDER_ERROR = 8'h0C;
+
+  localparam int RING_READ = 0;
+  localparam int RING_WRITE = 1;
+  localparam int RING_RESPONSE = 2;
+  localparam int RING_RESERVED = 3;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [511:0] req_data = '0;
+  logic [9:0] req_tag = '0;
+  logic [1:0] req_op = '0;
+  logic [3:0] req_lane_en = '0;
+  logic [4:0] req_x = '0;
+  logic [4:0] req_y = '0;
+  logic [1:0] req_shape = '0;
+  logic [7:0] req_sample = '0;
+  logic [11:0] req_ticket = '0;
+
+  logic ret_valid;
+  logic [511:0] ret_data;
+  logic [9:0] ret_tag;
+  logic [7:0] ret_status;
+
+  logic rast_issue_valid = 1'b0;
+  logic rast_issue_ready;
+  logic [7:0] rast_issue_quad = '0;
+  logic [3:0] rast_issue_cover = '0;
+  logic rast_ticket_valid;
+  logic [11:0] rast_ticket;
+  logic rast_release_valid = 1'b0;
+  logic [7:0] rast_release_quad = '0;
+  logic [3:0] rast_release_cover = '0;
+
+  logic tile_cmd_valid = 1'b0;
+  logic tile_cmd_ready;
+  logic tile_cmd_write = 1'b0;
+  logic [10:0] tile_cmd_index = '0;
+  logic [255:0] tile_cmd_data = '0;
+  logic tile_rsp_valid;
+  logic tile_rsp_ready = 1'b1;
+  logic [255:0] tile_rsp_data;
+
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  caldera_lsu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .req_tag(req_tag),
+    .req_op(req_op),
+    .req_lane_en(req_lane_en),
+    .req_x(req_x),
+    .req_y(req_y),
+    .req_shape(req_shape),
+    .req_sample(req_sample),
+    .req_ticket(req_ticket),
+    .ret_valid(ret_valid),
+    .ret_data(ret_data),
+    .ret_tag(ret_tag),
+    .ret_status(ret_status),
+    .rast_issue_valid(rast_issue_valid),
+    .rast_issue_ready(rast_issue_ready),
+    .rast_issue_quad(rast_issue_quad),
+    .rast_issue_cover(rast_issue_cover),
+    .rast_ticket_valid(rast_ticket_valid),
+    .rast_ticket(rast_ticket),
+    .rast_release_valid(rast_release_valid),
+    .rast_release_quad(rast_release_quad),
+    .rast_release_cover(rast_release_cover),
+    .tile_cmd_valid(tile_cmd_valid),
+    .tile_cmd_ready(tile_cmd_ready),
+    .tile_cmd_write(tile_cmd_write),
+    .tile_cmd_index(tile_cmd_index),
+    .tile_cmd_data(tile_cmd_data),
+    .tile_rsp_valid(tile_rsp_valid),
+    .tile_rsp_ready(tile_rsp_ready),
+    .tile_rsp_data(tile_rsp_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  class release_item;
+    int quad;
+    bit [3:0] covered;
+    longint not_before;
+    longint at_edge;
+    bit sent;
+  endclass
+
+  class tile_item;
+    bit write;
+    int index;
+    bit [255:0] data;
+    longint not_before;
+    longint at_edge;
+    bit accepted;
+  endclass
+
+  // Transfers on offer, kept in an object because the simulator folded them as constants when they were module variables
+  class port_offers;
+    lsu_request req;
+    issue_record issue;
+    release_item release_entry;
+    tile_item tile;
+  endclass
+
+  // Run settings
+  real period_ns = 1.0;
+  real ring_period_ns = 5.0;
+  real ring_phase_ns;
+  int seed = 1;
+  string test_name = "workload";
+  int min_checks = 100;
+  bit trace = 1'b0;
+  real watchdog_ns = 30000.0;
+
+  lsu_ref_model model;
+  lsu_random rng;
+
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  // Agents
+  lsu_request req_queue[$];
+  issue_record issue_queue[$];
+  release_item release_queue[$];
+  tile_item tile_queue[$];
+  port_offers offers = new();
+  int tile_ready_percent = 100;
+  bit tag_pending [1024];
+  int next_tag = 1;
+  int generator = GEN_NONE;
+
+  // Core-side observation
+  bit [2:0] ready_after_edge;
+  bit [2:0] ready_seen;
+  int core_low = 1;
+  int core_age = 0;
+  int core_resets = 0;
+  bit tile_rsp_held = 1'b0;
+  bit [255:0] tile_rsp_last;
+  bit [255:0] last_tile_response;
+  int tile_responses = 0;
+  longint req_accepts = 0;
+  longint tile_accepts = 0;
+  longint last_req_accept_edge = 0;
+  longint last_release_edge = 0;
+  longint core_reset_release_edge = 0;
+  longint accept_edges[$];
+  longint return_edges[$];
+  bit port_watch = 1'b1;
+  int req_wait = 0;
+  int tile_wait = 0;
+
+  // Ring master
+  bit [15:0] ring_tx_queue[$];
+  bit [15:0] ring_rx_data[$];
+  longint ring_rx_edge[$];
+  longint ring_last_tx_edge = 0;
+  int ring_tx_sent = 0;
+  int ring_resets = 0;
+  int ring_low = 1;
+  int ring_age = 0;
+  bit ring_busy = 1'b0;
+
+  function automatic void note(string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // Read plusargs
+  function automatic void read_settings();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    ring_phase_ns = 1.31 + 0.37 * (seed % 5);
+    trace = $test$plusargs("trace");
+  endfunction
+
+  // Clocks
+
+  task automatic core_clock();
+    real half;
+    half = period_ns / 2.0;
+    #(half);
+    forever begin
+      clk = 1'b1;
+      cycle++;
+      #(0.005);
+      sample_core_after_edge();
+      #(0.1 * period_ns - 0.005);
+      drive_core();
+      #(half - 0.1 * period_ns);
+      clk = 1'b0;
+      #(half - 0.02);
+      sample_core_before_edge();
+      #(0.02);
+    end
+  endtask
+
+  task automatic ring_clock();
+    real half;
+    half = ring_period_ns / 2.0;
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = 1'b1;
+      ring_cycle++;
+      #(0.5);
+      drive_ring();
+      #(half - 0.5);
+      ring_clk = 1'b0;
+      #(half - 0.02);
+      sample_ring_before_edge();
+      #(0.02);
+    end
+  endtask
+
+  // Core port drivers
+
+  function automatic void drive_request(lsu_request request);
+    req_valid = 1'b1;
+    req_tag = 10'(request.tag);
+    req_op = 2'(request.op);
+    req_shape = 2'(request.shape);
+    req_lane_en = request.lane_en;
+    req_x = 5'(request.x);
+    req_y = 5'(request.y);
+    for (int i = 0; i < 4; i++) begin
+      req_data[128*i +: 128] = request.data[i];
+      req_sample[2*i +: 2] = request.sample[i];
+      req_ticket[3*i +: 3] = request.ticket[i];
+    end
+  endfunction
+
+  function automatic void drive_core();
+    if (generator != GEN_NONE && rst_n && core_age > 2)
+      generate_traffic();
+
+    if (offers.req == null && rst_n && req_queue.size() != 0)
+      if (req_queue[0].not_before <= cycle)
+        offers.req = req_queue.pop_front();
+    if (offers.req != null)
+      drive_request(offers.req);
+    else
+      req_valid = 1'b0;
+
+    if (offers.issue == null && rst_n && issue_queue.size() != 0)
+      if (issue_queue[0].not_before <= cycle)
+        offers.issue = issue_queue.pop_front();
+    if (offers.issue != null) begin
+      rast_issue_valid = 1'b1;
+      rast_issue_quad = 8'(offers.issue.quad);
+      rast_issue_cover = offers.issue.covered;
+    end
+    else
+      rast_issue_valid = 1'b0;
+
+    offers.release_entry = null;
+    if (release_queue.size() != 0)
+      if (release_queue[0].not_before <= cycle)
+        offers.release_entry = release_queue.pop_front();
+    if (offers.release_entry != null) begin
+      rast_release_valid = 1'b1;
+      rast_release_quad = 8'(offers.release_entry.quad);
+      rast_release_cover = offers.release_entry.covered;
+    end
+    else
+      rast_release_valid = 1'b0;
+
+    if (offers.tile == null && rst_n && tile_queue.size() != 0)
+      if (tile_queue[0].not_before <= cycle)
+        offers.tile = tile_queue.pop_front();
+    if (offers.tile != null) begin
+      tile_cmd_valid = 1'b1;
+      tile_cmd_write = offers.tile.write;
+      tile_cmd_index = 11'(offers.tile.index);
+      tile_cmd_data = offers.tile.data;
+    end
+    else
+      tile_cmd_valid = 1'b0;
+
+    if (!tile_rsp_held)
+      tile_rsp_ready = rng.below(100) < tile_ready_percent;
+    else
+      tile_rsp_ready = rng.below(100) < tile_ready_percent || rng.chance(10);
+  endfunction
+
+  function automatic void drop_core_agents();
+    foreach (req_queue[k])
+      tag_pending[req_queue[k].tag] = 0;
+    if (offers.req != null)
+      tag_pending[offers.req.tag] = 0;
+    req_queue.delete();
+    offers.req = null;
+    issue_queue.delete();
+    offers.issue = null;
+    tile_queue.delete();
+    offers.tile = null;
+    generator = GEN_NONE;
+    req_valid = 1'b0;
+    rast_issue_valid = 1'b0;
+    tile_cmd_valid = 1'b0;
+    next_tag = (next_tag + 512) % 1024;
+  endfunction
+
+  // Core port monitors
+
+  function automatic void sample_core_after_edge();
+    ready_after_edge = {req_ready, tile_cmd_ready, rast_issue_ready};
+  endfunction
+
+  function automatic void sample_core_before_edge();
+    longint at_edge;
+    bit [2:0] ready_now;
+    bit live;
+    at_edge = cycle + 1;
+    model.now = at_edge;
+    ready_now = {req_ready, tile_cmd_ready, rast_issue_ready};
+
+    // Check that ready outputs change only at clock edges
+    if (cycle > 2)
+      model.expect_true(ready_now == ready_after_edge,
+                        $sformatf("ready outputs changed between edges: %b after the edge, %b before the next", ready_after_edge, ready_now));
+
+    if (rst_n) begin
+      core_age++;
+      core_low = 0;
+    end
+    else begin
+      core_age = 0;
+      core_low++;
+    end
+
+    // Check outputs held in reset and during synchronization
+    if (core_low > RESET_EDGES || (rst_n && core_age <= 2))
+      model.expect_true(ready_now == 0, $sformatf("ready outputs %b during core reset", ready_now));
+    if (core_low > RESET_EDGES || (rst_n && core_age <= 2))
+      model.expect_true(!ret_valid && !rast_ticket_valid && !tile_rsp_valid,
+                        $sformatf("valid outputs during core reset (ret %b ticket %b tile %b)", ret_valid, rast_ticket_valid, tile_rsp_valid));
+    if (rst_n && core_age <= 9) begin
+      ready_seen |= ready_now;
+      if (core_age == 9)
+        model.expect_true(ready_seen == 3'b111, $sformatf("ready outputs %b did not all rise within 8 cycles of the reset release", ready_seen));
+    end
+    else if (!rst_n)
+      ready_seen = 0;
+
+    live = core_low <= RESET_EDGES;
+    if (live) begin
+      if (trace && ret_valid)
+        note($sformatf("return tag %0d status %b", ret_tag, ret_status));
+      if (trace && rast_ticket_valid)
+        note($sformatf("tickets %o", rast_ticket));
+      if (trace && rast_release_valid)
+        note($sformatf("release quad %0d cover %b", rast_release_quad, rast_release_cover));
+      if (trace && rast_issue_valid)
+        note($sformatf("issue quad %0d cover %b ready %b", rast_issue_quad, rast_issue_cover, rast_issue_ready));
+      if (trace && req_valid && req_ready && offers.req != null)
+        note($sformatf("accept %s tickets %o", offers.req.describe(), req_ticket));
+      if (ret_valid) begin
+        model.on_return(at_edge, int'(ret_tag), ret_status, ret_data);
+        return_edges.push_back(at_edge);
+      end
+
+      if (rast_release_valid && offers.release_entry != null) begin
+        offers.release_entry.at_edge = at_edge;
+        offers.release_entry.sent = 1;
+        last_release_edge = at_edge;
+        if (rst_n && core_age > 2)
+          model.on_release(offers.release_entry.quad, offers.release_entry.covered);
+      end
+
+      if (rast_ticket_valid)
+        model.on_ticket(at_edge, rast_ticket);
+
+      if (rast_issue_valid && rast_issue_ready && offers.issue != null) begin
+        model.issue_accepted(offers.issue, at_edge);
+        offers.issue = null;
+      end
+
+      if (tile_rsp_held)
+        model.expect_true(tile_rsp_valid && tile_rsp_data == tile_rsp_last, "tile response changed or withdrawn before it was taken");
+      tile_rsp_held = 1'b0;
+      if (tile_rsp_valid && tile_rsp_ready) begin
+        model.on_tile_response(tile_rsp_data);
+        last_tile_response = tile_rsp_data;
+        tile_responses++;
+      end
+      else if (tile_rsp_valid && rst_n) begin
+        tile_rsp_held = 1'b1;
+        tile_rsp_last = tile_rsp_data;
+      end
+
+      if (tile_cmd_valid && tile_cmd_ready && offers.tile != null) begin
+        if (!offers.tile.write)
+          model.expect_true(model.tile_reads.size() < 8, $sformatf("tile read accepted while %0d responses were held or owed", model.tile_reads.size()));
+        model.tile_command(offers.tile.write, offers.tile.index, offers.tile.data);
+        offers.tile.at_edge = at_edge;
+        offers.tile.accepted = 1;
+        offers.tile = null;
+        tile_accepts++;
+      end
+
+      if (req_valid && req_ready && offers.req != null) begin
+        model.accept_request(offers.req, at_edge);
+        tag_pending[offers.req.tag] = 0;
+        offers.req = null;
+        req_accepts++;
+        last_req_accept_edge = at_edge;
+        accept_edges.push_back(at_edge);
+      end
+    end
+
+    // Check that an offered transfer is not held off for long
+    if (port_watch && rst_n && core_age > 10 && !model.mbist_window) begin
+      req_wait = (req_valid && !req_ready) ? req_wait + 1 : 0;
+      tile_wait = (tile_cmd_valid && !tile_cmd_ready && !tile_rsp_valid) ? tile_wait + 1 : 0;
+      if (req_wait == 300)
+        model.fail("request held off for 300 cycles");
+      if (tile_wait == 300)
+        model.fail("tile command held off for 300 cycles");
+    end
+    else begin
+      req_wait = 0;
+      tile_wait = 0;
+    end
+
+    if (core_low == RESET_EDGES + 1) begin
+      core_resets++;
+      model.core_reset();
+      drop_core_agents();
+      tile_rsp_held = 1'b0;
+    end
+  endfunction
+
+  // Ring driver and monitor
+
+  function automatic void drive_ring();
+    if (ring_tx_queue.size() != 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_tx_queue.pop_front();
+    end
+    else
+      ring_in_valid = 1'b0;
+  endfunction
+
+  function automatic void sample_ring_before_edge();
+    longint at_edge;
+    at_edge = ring_cycle + 1;
+    if (ring_rst_n) begin
+      ring_low = 0;
+      ring_age++;
+    end
+    else begin
+      ring_low++;
+      ring_age = 0;
+    end
+    if (ring_low > RESET_EDGES)
+      model.expect_true(!ring_out_valid, "ring_out_valid during ring reset");
+    else begin
+      if (ring_in_valid && ring_rst_n) begin
+        ring_tx_sent++;
+        ring_last_tx_edge = at_edge;
+      end
+      if (ring_out_valid) begin
+        ring_rx_data.push_back(ring_out_data);
+        ring_rx_edge.push_back(at_edge);
+      end
+    end
+    if (ring_low == 1) begin
+      ring_resets++;
+      ring_tx_queue.delete();
+      ring_in_valid = 1'b0;
+    end
+    if (ring_low == RESET_EDGES + 1) begin
+      ring_rx_data.delete();
+      ring_rx_edge.delete();
+    end
+  endfunction
+
+  task automatic ring_wait_sent(int target, int resets_before);
+    int waited;
+    waited = 0;
+    while (ring_tx_sent < target && ring_resets == resets_before && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+  endtask
+
+  // Perform one access as the ring master; ok is 0 when a ring reset lost it.
+  task automatic ring_access(int kind, int address, bit [15:0] write_data, output bit [15:0] read_data, output bit ok);
+    int resets_before;
+    longint data_edge;
+    longint header_edge;
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+    ok = 1'b0;
+    read_data = 0;
+    while (!ring_rst_n || ring_age < 4)
+      @(posedge ring_clk);
+    if (ring_rx_data.size() != 0) begin
+      model.fail($sformatf("unexpected ring flit %h", ring_rx_data[0]));
+      ring_rx_data.delete();
+      ring_rx_edge.delete();
+    end
+    resets_before = ring_resets;
+    ring_tx_queue.push_back({2'(kind), 6'd0, 8'(address)});
+    ring_tx_queue.push_back(write_data);
+    ring_wait_sent(ring_tx_sent + 2, resets_before);
+    data_edge = ring_last_tx_edge;
+    while (ring_rx_data.size() < 2 && ring_resets == resets_before && ring_cycle < data_edge + 70)
+      @(posedge ring_clk);
+    if (ring_resets != resets_before) begin
+      ring_busy = 1'b0;
+      return;
+    end
+    if (ring_rx_data.size() < 2) begin
+      model.fail($sformatf("no ring response to %s of address %h", kind == RING_READ ? "read" : "write", address));
+      ring_rx_data.delete();
+      ring_rx_edge.delete();
+      ring_busy = 1'b0;
+      return;
+    end
+    header_edge = ring_rx_edge[0];
+    model.expect_true(ring_rx_data[0] == {2'b10, 6'd0, 8'(address)},
+                      $sformatf("ring response header %h for address %h", ring_rx_data[0], address));
+    model.expect_true(ring_rx_edge[1] == header_edge + 1, "ring response data flit not in the cycle after its header");
+    model.expect_true(header_edge - data_edge <= 65, $sformatf("ring response after %0d ring cycles", header_edge - data_edge));
+    if (kind == RING_WRITE)
+      model.expect_true(ring_rx_data[1] == 0, $sformatf("ring write response data %h", ring_rx_data[1]));
+    read_data = ring_rx_data[1];
+    void'(ring_rx_data.pop_front());
+    void'(ring_rx_data.pop_front());
+    void'(ring_rx_edge.pop_front());
+    void'(ring_rx_edge.pop_front());
+    ok = 1'b1;
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic ring_read(int address, output bit [15:0] value);
+    bit ok;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ring_access(RING_READ, address, 16'h0, value, ok);
+      if (ok)
+        return;
+    end
+    model.fail($sformatf("ring read of %h lost four times", address));
+  endtask
+
+  task automatic ring_write(int address, bit [15:0] value);
+    bit ok;
+    bit [15:0] unused;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      ring_access(RING_WRITE, address, value, unused, ok);
+      if (ok)
+        return;
+    end
+    model.fail($sformatf("ring write of %h lost four times", address));
+  endtask
+
+  task automatic ring_expect(int address, bit [15:0] expected, string what);
+    bit [15:0] value;
+    ring_read(address, value);
+    model.expect_true(value == expected, $sformatf("%s: register %h read %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Send a packet for another node and check that it passes unchanged but for hops.
+  task automatic ring_forward(bit [15:0] header, bit [15:0] payload);
+    bit [15:0] expected;
+    int resets_before;
+    longint header_edge;
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+    expected = header;
+    if (header[15:14] < 2)
+      expected[13:8] = header[13:8] - 1;
+    resets_before = ring_resets;
+    ring_tx_queue.push_back(header);
+    ring_tx_queue.push_back(payload);
+    ring_wait_sent(ring_tx_sent + 1, resets_before);
+    header_edge = ring_last_tx_edge;
+    repeat (4)
+      @(posedge ring_clk);
+    model.expect_true(ring_rx_data.size() == 2, $sformatf("packet %h forwarded as %0d flits", header, ring_rx_data.size()));
+    if (ring_rx_data.size() == 2) begin
+      model.expect_true(ring_rx_data[0] == expected && ring_rx_data[1] == payload,
+                        $sformatf("packet %h %h forwarded as %h %h", header, payload, ring_rx_data[0], ring_rx_data[1]));
+      model.expect_true(ring_rx_edge[0] == header_edge + 1 && ring_rx_edge[1] == header_edge + 2,
+                        $sformatf("packet %h forwarded %0d cycles later", header, ring_rx_edge[0] - header_edge));
+    end
+    ring_rx_data.delete();
+    ring_rx_edge.delete();
+    ring_busy = 1'b0;
+  endtask
+
+  // Stimulus helpers
+
+  function automatic int allocate_tag();
+    for (int attempt = 0; attempt < 1024; attempt++) begin
+      int tag;
+      tag = next_tag;
+      next_tag = (next_tag + 1) % 1024;
+      if (!tag_pending[tag] && !model.outstanding.exists(tag)) begin
+        tag_pending[tag] = 1;
+        return tag;
+      end
+    end
+    model.fail("no free tag");
+    return 0;
+  endfunction
+
+  // Build a request whose lanes carry the oldest ticket of their pixels.
+  function automatic lsu_request make_request(int op, int shape, int x, int y, bit [3:0] lane_en);
+    lsu_request request;
+    request = new();
+    request.tag = allocate_tag();
+    request.op = op;
+    request.shape = shape;
+    request.x = x;
+    request.y = y;
+    request.lane_en = lane_en;
+    request.locate();
+    for (int i = 0; i < 4; i++) begin
+      request.sample[i] = 2'(rng.below(4));
+      request.data[i] = rng.word();
+      request.ticket[i] = model.head[request.pixel[i]];
+    end
+    return request;
+  endfunction
+
+  function automatic lsu_request quad_request(int op, int quad, bit [3:0] lane_en);
+    return make_request(op, SHAPE_QUAD, 2 * (quad % 16), 2 * (quad / 16), lane_en);
+  endfunction
+
+  function automatic void send(lsu_request request);
+    req_queue.push_back(request);
+  endfunction
+
+  task automatic wait_request(lsu_request request, int limit = 400);
+    int waited;
+    waited = 0;
+    while (!request.finished && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!request.finished)
+      model.fail($sformatf("%s did not complete within %0d cycles", request.describe(), limit));
+  endtask
+
+  task automatic run_request(lsu_request request, int limit = 400);
+    send(request);
+    wait_request(request, limit);
+  endtask
+
+  function automatic issue_record queue_issue(int quad, bit [3:0] covered, longint not_before = 0);
+    issue_record record;
+    record = new();
+    record.quad = quad;
+    record.covered = covered;
+    record.not_before = int'(not_before);
+    record.ticketed = 0;
+    issue_queue.push_back(record);
+    return record;
+  endfunction
+
+  task automatic wait_ticket(issue_record record, int limit = 400);
+    int waited;
+    waited = 0;
+    while (!record.ticketed && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!record.ticketed)
+      model.fail($sformatf("issue of quad %0d got no ticket within %0d cycles", record.quad, limit));
+  endtask
+
+  task automatic issue_quads(int first, int total, bit [3:0] covered);
+    issue_record last;
+    for (int q = first; q < first + total; q++)
+      last = queue_issue(q % 256, covered);
+    wait_ticket(last, 4 * total + 100);
+  endtask
+
+  function automatic release_item queue_release(int quad, bit [3:0] covered, longint not_before = 0);
+    release_item item;
+    item = new();
+    item.quad = quad;
+    item.covered = covered;
+    item.not_before = not_before;
+    item.sent = 0;
+    release_queue.push_back(item);
+    return item;
+  endfunction
+
+  function automatic tile_item queue_tile(bit write, int index, bit [255:0] data, longint not_before = 0);
+    tile_item item;
+    item = new();
+    item.write = write;
+    item.index = index;
+    item.data = data;
+    item.not_before = not_before;
+    item.accepted = 0;
+    tile_queue.push_back(item);
+    return item;
+  endfunction
+
+  function automatic int tile_index(int x, int y, int sample);
+    return ((y & 31) << 6) | (((x >> 1) & 15) << 2) | (sample & 3);
+  endfunction
+
+  task automatic wait_cycles(int total);
+    repeat (total)
+      @(posedge clk);
+  endtask
+
+  function automatic bit agents_idle();
+    return req_queue.size() == 0 && offers.req == null && issue_queue.size() == 0 && offers.issue == null &&
+           release_queue.size() == 0 && tile_queue.size() == 0 && offers.tile == null;
+  endfunction
+
+  task automatic wait_quiet(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(agents_idle() && model.quiet()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(agents_idle() && model.quiet())) begin
+      model.fail($sformatf("%s: traffic did not drain within %0d cycles", what, limit));
+      model.report_outstanding();
+    end
+  endtask
+
+  // Load every sample of a pixel with one PIXEL request.
+  function automatic lsu_request pixel_load(int x, int y);
+    lsu_request request;
+    request = make_request(OP_LOAD, SHAPE_PIXEL, x, y, 4'b1111);
+    for (int i = 0; i < 4; i++)
+      request.sample[i] = 2'(i);
+    return request;
+  endfunction
+
+  // Store every sample of a pixel with one PIXEL request.
+  function automatic lsu_request pixel_store(int x, int y);
+    lsu_request request;
+    request = make_request(OP_STORE, SHAPE_PIXEL, x, y, 4'b1111);
+    for (int i = 0; i < 4; i++)
+      request.sample[i] = 2'(i);
+    return request;
+  endfunction
+
+  function automatic bit pixel_busy(int pixel);
+    foreach (model.outstanding[tag]) begin
+      lsu_request other;
+      other = model.outstanding[tag];
+      for (int i = 0; i < 4; i++)
+        if (other.lane_en[i] && other.pixel[i] == pixel)
+          return 1;
+    end
+    foreach (req_queue[k])
+      for (int i = 0; i < 4; i++)
+        if (req_queue[k].lane_en[i] && req_queue[k].pixel[i] == pixel)
+          return 1;
+    if (offers.req != null)
+      for (int i = 0; i < 4; i++)
+        if (offers.req.lane_en[i] && offers.req.pixel[i] == pixel)
+          return 1;
+    return 0;
+  endfunction
+
+  function automatic bit request_free(lsu_request request);
+    for (int i = 0; i < 4; i++)
+      if (request.lane_en[i] && pixel_busy(request.pixel[i]))
+        return 0;
+    return 1;
+  endfunction
+
+  // Prefer samples that the model knows, so that loads are compared.
+  function automatic void pick_known_samples(lsu_request request);
+    for (int i = 0; i < 4; i++) begin
+      int p;
+      p = request.pixel[i];
+      for (int k = 0; k < 4; k++) begin
+        int s;
+        s = (int'(request.sample[i]) + k) % 4;
+        if (model.known[p][s]) begin
+          request.sample[i] = 2'(s);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // Traffic generators
+
+  int workload_total;
+  int workload_sent;
+  int workload_window_index;
+  int stream_first_quad;
+  int stream_quads;
+  int stream_sent;
+  int stream_limit;
+  int stream_expand_every;
+  int stream_expand_next;
+  int stream_wake_every;
+  int stream_wake_next;
+  int stream_load_percent = 50;
+  longint stream_latency_max;
+  bit stream_tile;
+  bit stream_issue;
+  int stream_issue_next;
+  int random_region_quads = 192;
+  int random_sent;
+  int release_sweep = 0;
+  int random_limit;
+  bit random_release_only;
+  int reissue_pixel[$];
+  lsu_request reissue_source[$];
+  int reissue_lane[$];
+  lsu_request random_requests[$];
+
+  function automatic void generate_traffic();
+    case (generator)
+      GEN_WORKLOAD: generate_workload();
+      GEN_STREAM: generate_stream();
+      GEN_RANDOM: generate_random();
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void generate_workload();
+    lsu_request request;
+    if (req_queue.size() != 0 || workload_sent >= workload_total)
+      return;
+    if (workload_sent < 256) begin
+      request = quad_request(OP_STORE, (workload_sent * 73) % 256, 4'b1111);
+    end
+    else begin
+      int op;
+      op = rng.chance(50) ? OP_LOAD : OP_STORE;
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        int quad;
+        int dx;
+        int dy;
+        quad = (workload_sent * 37 + attempt * 11) % 256;
+        dx = rng.chance(50) ? 1 : 0;
+        dy = rng.chance(50) ? 1 : 0;
+        if (request != null)
+          tag_pending[request.tag] = 0;
+        request = make_request(op, SHAPE_QUAD, 2 * (quad % 16) + dx, 2 * (quad / 16) + dy, 4'b1111);
+        if (request_free(request))
+          break;
+      end
+      if (op == OP_LOAD)
+        pick_known_samples(request);
+    end
+    if (workload_sent == workload_window_index)
+      request.not_before = -1;
+    send(request);
+    workload_sent++;
+  endfunction
+
+  // Conflict-free QUADs with optional expansions, wake-ups, tile and issue traffic.
+  function automatic void generate_stream();
+    lsu_request request;
+    if (stream_tile && tile_queue.size() == 0 && offers.tile == null) begin
+      int index;
+      index = tile_index(2 * rng.below(16), 24 + rng.below(8), rng.below(4));
+      void'(queue_tile(rng.chance(50), index, {rng.word(), rng.word()}));
+    end
+    if (stream_issue && issue_queue.size() == 0 && offers.issue == null) begin
+      void'(queue_issue(64 + stream_issue_next % 64, 4'b1111));
+      stream_issue_next++;
+    end
+    if (req_queue.size() != 0 || stream_sent >= stream_limit)
+      return;
+    stream_sent++;
+
+    if (stream_expand_every > 0 && stream_sent % stream_expand_every == 0) begin
+      request = quad_request(OP_STORE, 96 + stream_expand_next % 32, 4'b1111);
+      stream_expand_next++;
+      if (request_free(request)) begin
+        send(request);
+        return;
+      end
+      tag_pending[request.tag] = 0;
+    end
+
+    if (stream_wake_every > 0 && stream_sent % stream_wake_every == 0) begin
+      int quad;
+      int position;
+      int p;
+      quad = 128 + (stream_wake_next / 4) % 64;
+      position = stream_wake_next % 4;
+      stream_wake_next++;
+      p = quad_pixel(quad, position);
+      if (model.count[p] >= 2) begin
+        request = quad_request(OP_STORE, quad, 4'b0001 << position);
+        request.ticket[position] = model.head[p] + 1;
+        send(request);
+        void'(queue_release(quad, 4'b0001 << position, cycle + 3 + rng.below(4)));
+        return;
+      end
+    end
+
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int quad;
+      int dx;
+      int dy;
+      quad = stream_first_quad + rng.below(stream_quads);
+      dx = (quad % 16 != 15 && rng.chance(30)) ? 1 : 0;
+      dy = (quad / 16 != (stream_first_quad + stream_quads - 1) / 16 && rng.chance(30)) ? 1 : 0;
+      if (request != null)
+        tag_pending[request.tag] = 0;
+      request = make_request(rng.chance(stream_load_percent) ? OP_LOAD : OP_STORE, SHAPE_QUAD, 2 * (quad % 16) + dx, 2 * (quad / 16) + dy, 4'b1111);
+      if (request_free(request))
+        break;
+    end
+    if (request.op == OP_LOAD)
+      pick_known_samples(request);
+    if (request_free(request))
+      send(request);
+    else
+      tag_pending[request.tag] = 0;
+  endfunction
+
+  function automatic bit ticket_busy(int pixel, bit [2:0] ticket);
+    foreach (model.outstanding[tag]) begin
+      lsu_request other;
+      other = model.outstanding[tag];
+      for (int i = 0; i < 4; i++)
+        if (other.lane_en[i] && other.pixel[i] == pixel && other.ticket[i] == ticket)
+          return 1;
+    end
+    foreach (req_queue[k])
+      for (int i = 0; i < 4; i++)
+        if (req_queue[k].lane_en[i] && req_queue[k].pixel[i] == pixel && req_queue[k].ticket[i] == ticket)
+          return 1;
+    if (offers.req != null)
+      for (int i = 0; i < 4; i++)
+        if (offers.req.lane_en[i] && offers.req.pixel[i] == pixel && offers.req.ticket[i] == ticket)
+          return 1;
+    foreach (reissue_pixel[k])
+      if (reissue_pixel[k] == pixel && reissue_source[k].ticket[reissue_lane[k]] == ticket)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit release_pending(int pixel);
+    foreach (release_queue[k])
+      for (int i = 0; i < 4; i++)
+        if (release_queue[k].covered[i] && quad_pixel(release_queue[k].quad, i) == pixel)
+          return 1;
+    if (offers.release_entry != null)
+      for (int i = 0; i < 4; i++)
+        if (offers.release_entry.covered[i] && quad_pixel(offers.release_entry.quad, i) == pixel)
+          return 1;
+    return 0;
+  endfunction
+
+  function automatic int issues_pending(int pixel);
+    int total;
+    total = 0;
+    foreach (model.pending_issues[k])
+      for (int i = 0; i < 4; i++)
+        if (model.pending_issues[k].covered[i] && quad_pixel(model.pending_issues[k].quad, i) == pixel)
+          total++;
+    foreach (issue_queue[k])
+      for (int i = 0; i < 4; i++)
+        if (issue_queue[k].covered[i] && quad_pixel(issue_queue[k].quad, i) == pixel)
+          total++;
+    if (offers.issue != null)
+      for (int i = 0; i < 4; i++)
+        if (offers.issue.covered[i] && quad_pixel(offers.issue.quad, i) == pixel)
+          total++;
+    return total;
+  endfunction
+
+  // Collect retried lanes, which the shader must send again before anything newer.
+  function automatic void collect_retries();
+    for (int k = random_requests.size() - 1; k >= 0; k--) begin
+      lsu_request request;
+      request = random_requests[k];
+      if (!request.finished)
+        continue;
+      for (int i = 0; i < 4; i++)
+        if (request.lane_en[i] && request.status[i] == ST_RETRY && request.op != OP_RESERVED) begin
+          bit seen;
+          seen = 0;
+          if (request.shape == SHAPE_PIXEL)
+            for (int j = 0; j < i; j++)
+              if (request.lane_en[j] && request.status[j] == ST_RETRY)
+                seen = 1;
+          if (!seen) begin
+            reissue_pixel.push_back(request.pixel[i]);
+            reissue_source.push_back(request);
+            reissue_lane.push_back(i);
+          end
+        end
+      random_requests.delete(k);
+    end
+  endfunction
+
+  function automatic void random_release();
+    int quad;
+    bit [3:0] covered;
+    quad = release_sweep % random_region_quads;
+    release_sweep++;
+    covered = 0;
+    for (int i = 0; i < 4; i++) begin
+      int p;
+      p = quad_pixel(quad, i);
+      if (model.count[p] > 0 && !ticket_busy(p, model.head[p]) && !release_pending(p) && issues_pending(p) == 0)
+        covered[i] = 1;
+    end
+    if (covered != 0)
+      void'(queue_release(quad, covered));
+  endfunction
+
+  function automatic void generate_random();
+    lsu_request request;
+    int shape;
+    int op;
+    int x;
+    int y;
+
+    collect_retries();
+
+    if (random_release_only || rng.chance(25))
+      random_release();
+
+    if (!random_release_only && rng.chance(8) && issue_queue.size() == 0 && offers.issue == null) begin
+      int quad;
+      bit [3:0] covered;
+      quad = rng.below(random_region_quads);
+      covered = 4'(1 + rng.below(15));
+      for (int i = 0; i < 4; i++)
+        if (model.count[quad_pixel(quad, i)] + issues_pending(quad_pixel(quad, i)) >= 6)
+          covered[i] = 0;
+      if (covered != 0)
+        void'(queue_issue(quad, covered));
+    end
+
+    if (!random_release_only && rng.chance(1) && release_queue.size() == 0) begin
+      int quad;
+      quad = rng.below(random_region_quads);
+      if (model.count[quad_pixel(quad, 0)] == 0 && issues_pending(quad_pixel(quad, 0)) == 0 && !release_pending(quad_pixel(quad, 0)))
+        void'(queue_release(quad, 4'b0001));
+    end
+
+    if (!random_release_only && tile_queue.size() == 0 && offers.tile == null && rng.chance(30)) begin
+      int index;
+      index = tile_index(2 * rng.below(16), 24 + rng.below(8), rng.below(4));
+      void'(queue_tile(rng.chance(50), index, {rng.word(), rng.word()}));
+    end
+
+    if (req_queue.size() != 0 || random_sent >= random_limit)
+      return;
+
+    // Send a retried lane again first
+    if (reissue_pixel.size() != 0) begin
+      lsu_request source;
+      int lane;
+      int p;
+      source = reissue_source[0];
+      lane = reissue_lane[0];
+      p = reissue_pixel[0];
+      request = make_request(source.op, SHAPE_PIXEL, p % 32, p / 32, 4'b0001);
+      request.sample[0] = source.sample[lane];
+      request.data[0] = source.data[lane];
+      request.ticket[0] = source.ticket[lane];
+      if (source.shape == SHAPE_PIXEL && source.op != OP_LOAD) begin
+        request.lane_en = source.lane_en;
+        for (int i = 0; i < 4; i++) begin
+          request.sample[i] = source.sample[i];
+          request.data[i] = source.data[i];
+          request.ticket[i] = source.ticket[lane];
+        end
+      end
+      void'(reissue_pixel.pop_front());
+      void'(reissue_source.pop_front());
+      void'(reissue_lane.pop_front());
+      send(request);
+      random_requests.push_back(request);
+      random_sent++;
+      return;
+    end
+
+    if (random_release_only || !rng.chance(70))
+      return;
+
+    shape = rng.below(4);
+    case (rng.below(20))
+      0, 1, 2, 3, 4, 5, 6, 7: op = OP_LOAD;
+      8, 9, 10, 11, 12, 13, 14: op = OP_STORE;
+      15, 16, 17: op = OP_STORE_PIXEL;
+      18: op = OP_RESERVED;
+      default: op = OP_LOAD;
+    endcase
+    x = rng.below(32);
+    case (shape)
+      SHAPE_QUAD: y = rng.below(random_region_quads / 8 - 1);
+      SHAPE_COLUMN: y = rng.below(random_region_quads / 8 - 3);
+      default: y = rng.below(random_region_quads / 8);
+    endcase
+    request = make_request(op, shape, x, y, 4'(rng.below(16)));
+    if (rng.chance(2))
+      request.lane_en = 0;
+
+    // Choose one ticket per pixel, mostly the oldest
+    for (int i = 0; i < 4; i++) begin
+      int p;
+      bit [2:0] ticket;
+      bit shared;
+      if (!request.lane_en[i])
+        continue;
+      p = request.pixel[i];
+      shared = 0;
+      for (int j = 0; j < i; j++)
+        if (request.lane_en[j] && request.pixel[j] == p) begin
+          request.ticket[i] = request.ticket[j];
+          shared = 1;
+        end
+      if (shared)
+        continue;
+      if (model.count[p] == 0 || rng.chance(4)) begin
+        ticket = model.head[p] + 3'(model.count[p] + rng.below(8 - model.count[p]));
+        if (issues_pending(p) != 0)
+          ticket = model.head[p];
+      end
+      else if (rng.chance(70))
+        ticket = model.head[p];
+      else
+        ticket = model.head[p] + 3'(rng.below(model.count[p]));
+      if (ticket_busy(p, ticket))
+        request.lane_en[i] = 0;
+      else
+        request.ticket[i] = ticket;
+    end
+    if (request.op == OP_LOAD)
+      pick_known_samples(request);
+    send(request);
+    random_requests.push_back(request);
+    random_sent++;
+  endfunction
+
+  // Resets
+
+  task automatic to_before_edge(real before_ns);
+    @(posedge clk);
+    #(period_ns - before_ns);
+  endtask
+
+  task automatic release_core();
+    rst_n = 1'b1;
+    drive_core();
+  endtask
+
+  task automatic release_ring();
+    ring_rst_n = 1'b1;
+    drive_ring();
+  endtask
+
+  task automatic core_reset_pulse(real length_ns, real before_ns = 0.3);
+    to_before_edge(before_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    release_core();
+  endtask
+
+  task automatic ring_reset_pulse(real length_ns);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    release_ring();
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_MIN_NS + 3.3);
+    release_core();
+    #(1.7);
+    release_ring();
+    wait_cycles(12);
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    longint window_cycles;
+    longint window_start;
+    int window_returns;
+    int window_accepts;
+    note("issuing one fragment to every quad");
+    issue_quads(0, 256, 4'b1111);
+    note("sustained QUAD loads and stores");
+    workload_total = 1500;
+    workload_sent = 0;
+    workload_window_index = 400;
+    generator = GEN_WORKLOAD;
+    while (workload_sent < workload_window_index + 1)
+      @(posedge clk);
+    while (offers.req != null || req_queue.size() != 0)
+      @(posedge clk);
+    window_start = last_req_accept_edge + 7;
+    wait_cycles(1010);
+    window_returns = 0;
+    window_accepts = 0;
+    foreach (return_edges[k])
+      if (return_edges[k] >= window_start && return_edges[k] < window_start + 1000)
+        window_returns++;
+    foreach (accept_edges[k])
+      if (accept_edges[k] >= window_start - 7 && accept_edges[k] < window_start + 993)
+        window_accepts++;
+    note($sformatf("steady window from edge %0d: %0d returns, %0d accepts in 1000 cycles", window_start, window_returns, window_accepts));
+    $display("FIGURE quads_per_kcycle %0d", window_returns);
+    model.expect_true(window_returns >= 1000, $sformatf("%0d quads per 1000 cycles, 1000 required", window_returns));
+    model.expect_true(window_accepts >= 1000, $sformatf("%0d requests accepted in 1000 cycles, 1000 required", window_accepts));
+    while (workload_sent < workload_total)
+      @(posedge clk);
+    generator = GEN_NONE;
+    wait_quiet(200, "workload");
+    $display("FIGURE load_latency_max %0d", model.load_latency_max);
+    model.expect_true(model.load_latency_max <= 8 && model.load_latency_max > 0,
+                      $sformatf("load latency %0d, at most 8 required", model.load_latency_max));
+    window_cycles = cycle;
+    $display("FIGURE cycles %0d", window_cycles);
+  endtask
+
+  // Measure how many cycles apart back-to-back requests of one kind are accepted.
+  task automatic shape_rate(string what, int shape, int op, bit [3:0] lane_en, int x_step, int y_step, int total);
+    lsu_request requests[$];
+    longint accepted[$];
+    lsu_request request;
+    int beats;
+    longint span;
+    for (int k = 0; k < total; k++) begin
+      request = make_request(op, shape, (k * x_step) % 32, (k * y_step) % 16, lane_en);
+      if (op == OP_LOAD)
+        pick_known_samples(request);
+      requests.push_back(request);
+      send(request);
+    end
+    wait_request(requests[total - 1], 400);
+    wait_quiet(200, what);
+    foreach (requests[k])
+      accepted.push_back(requests[k].accept_cycle);
+    // The skid buffer may take one request early, so only the span is held to the beat count.
+    beats = requests[0].beats();
+    span = accepted[total - 1] - accepted[0];
+    model.expect_true(span >= (total - 2) * beats && span <= (total - 1) * beats + 8,
+                      $sformatf("%s: %0d requests took %0d cycles to accept, %0d beats each", what, total, span, beats));
+    for (int k = 2; k < total; k++)
+      model.expect_true(accepted[k] - accepted[k - 2] >= beats + 1,
+                        $sformatf("%s: three requests accepted within %0d cycles, %0d beats each", what, accepted[k] - accepted[k - 2], beats));
+    note($sformatf("%s: %0d beats each, %0d requests accepted over %0d cycles", what, beats, total, span));
+  endtask
+
+  task automatic test_conflicts();
+    lsu_request request;
+    lsu_request uniform_load;
+    lsu_request plain_load;
+    longint uniform_latency;
+    bit [127:0] value;
+
+    note("setup: one fragment on every quad, two on quads 128 to 223");
+    issue_quads(0, 256, 4'b1111);
+    issue_quads(128, 96, 4'b1111);
+
+    note("ROW, COLUMN and PIXEL data");
+    for (int k = 0; k < 8; k++)
+      run_request(make_request(OP_STORE, SHAPE_ROW, 4 * k, k, 4'b1111));
+    for (int k = 0; k < 8; k++) begin
+      request = make_request(OP_LOAD, SHAPE_ROW, 4 * k, k, 4'b1111);
+      pick_known_samples(request);
+      run_request(request);
+    end
+    for (int k = 0; k < 8; k++)
+      run_request(make_request(OP_STORE, SHAPE_COLUMN, 2 * k + 1, 8, 4'b1111));
+    for (int k = 0; k < 8; k++) begin
+      request = make_request(OP_LOAD, SHAPE_COLUMN, 2 * k + 1, 8, 4'b1111);
+      pick_known_samples(request);
+      run_request(request);
+    end
+    for (int k = 0; k < 8; k++)
+      run_request(pixel_store(k, 12));
+    for (int k = 0; k < 8; k++)
+      run_request(pixel_load(k, 12));
+
+    note("beats per shape");
+    shape_rate("ROW stores", SHAPE_ROW, OP_STORE, 4'b1111, 4, 1, 8);
+    shape_rate("COLUMN loads", SHAPE_COLUMN, OP_LOAD, 4'b1111, 3, 4, 8);
+    shape_rate("PIXEL stores", SHAPE_PIXEL, OP_STORE, 4'b1111, 1, 1, 6);
+    shape_rate("PIXEL two-lane stores", SHAPE_PIXEL, OP_STORE, 4'b0101, 5, 3, 6);
+    shape_rate("QUAD loads", SHAPE_QUAD, OP_LOAD, 4'b1111, 2, 2, 8);
+
+    note("STORE_PIXEL, expansion and uniform PIXEL load");
+    request = make_request(OP_STORE_PIXEL, SHAPE_QUAD, 20, 20, 4'b1111);
+    run_request(request);
+    value = request.data[0];
+    uniform_load = pixel_load(20, 20);
+    run_request(uniform_load);
+    uniform_latency = uniform_load.first_return_cycle - uniform_load.accept_cycle;
+    for (int i = 0; i < 4; i++)
+      model.expect_true(uniform_load.status[i] == ST_DONE, "uniform PIXEL load not done");
+    model.expect_true(uniform_latency <= 8, $sformatf("PIXEL load of a uniform pixel took %0d cycles, one bank cycle expected", uniform_latency));
+    request = make_request(OP_STORE, SHAPE_QUAD, 20, 20, 4'b1111);
+    for (int i = 0; i < 4; i++)
+      request.sample[i] = 2'(i);
+    run_request(request);
+    for (int k = 0; k < 4; k++)
+      run_request(pixel_load(20 + k % 2, 20 + k / 2));
+    model.expect_true(model.known[pixel_at(20, 20)][1] && model.mem[pixel_at(20, 20)][1] == value, "expansion lost the uniform value of sample 1");
+
+    note("R8: PIXEL load of a non-uniform pixel");
+    run_request(pixel_store(24, 20));
+    plain_load = pixel_load(24, 20);
+    run_request(plain_load);
+    note($sformatf("PIXEL load latency %0d uniform, %0d non-uniform", uniform_latency, plain_load.first_return_cycle - plain_load.accept_cycle));
+    model.expect_true(plain_load.first_return_cycle - plain_load.accept_cycle >= uniform_latency + 3,
+                      "PIXEL load of a non-uniform pixel returned before four reads could have been made");
+    model.expect_true(plain_load.returns == 1, "non-uniform PIXEL load returned more than once");
+
+    note("expansions back to back");
+    for (int q = 96; q < 128; q++)
+      send(quad_request(OP_STORE_PIXEL, q, 4'b1111));
+    wait_quiet(300, "STORE_PIXEL");
+    begin
+      lsu_request expansions[$];
+      for (int q = 96; q < 104; q++) begin
+        request = quad_request(OP_STORE, q, 4'b1111);
+        expansions.push_back(request);
+        send(request);
+      end
+      wait_quiet(300, "expansions");
+      note($sformatf("eight expanding QUAD stores accepted over %0d cycles", expansions[7].accept_cycle - expansions[0].accept_cycle));
+      for (int q = 96; q < 104; q++)
+        send(quad_request(OP_STORE_PIXEL, q, 4'b1111));
+      wait_quiet(300, "STORE_PIXEL");
+    end
+
+    note("R3: sustained QUADs with expansions and wake-ups");
+    stream_first_quad = 0;
+    stream_quads = 96;
+    stream_sent = 0;
+    stream_limit = 600;
+    stream_expand_every = 16;
+    stream_expand_next = 0;
+    stream_wake_every = 23;
+    stream_wake_next = 0;
+    model.load_latency_max = 0;
+    generator = GEN_STREAM;
+    while (stream_sent < stream_limit)
+      @(posedge clk);
+    generator = GEN_NONE;
+    wait_quiet(400, "R3 stream");
+    note($sformatf("R3: %0d expansions, %0d wake-ups, load latency at most %0d", stream_expand_next, stream_wake_next, model.load_latency_max));
+    model.expect_true(model.load_latency_max <= 8, $sformatf("R3: load latency %0d with expansions and wake-ups, at most 8 required (%s)",
+                                                             model.load_latency_max, model.load_latency_worst));
+
+    note("review case a: four one-lane stores parked on each of eight quads");
+    begin
+      lsu_request parked[$];
+      for (int q = 0; q < 8; q++)
+        for (int position = 0; position < 4; position++) begin
+          int quad;
+          quad = 192 + q;
+          request = quad_request(OP_STORE, quad, 4'b0001 << position);
+          request.ticket[position] = model.head[quad_pixel(quad, position)] + 1;
+          parked.push_back(request);
+          send(request);
+        end
+      wait_cycles(40);
+      foreach (parked[k])
+        model.expect_true(parked[k].returns == 1 && !parked[k].finished, $sformatf("review case a: %s did not park", parked[k].describe()));
+      for (int q = 0; q < 8; q++)
+        void'(queue_release(192 + q, 4'b1111));
+      wait_quiet(300, "review case a");
+      foreach (parked[k])
+        for (int i = 0; i < 4; i++)
+          if (parked[k].lane_en[i])
+            model.expect_true(parked[k].status[i] == ST_DONE, $sformatf("review case a: %s lane %0d ended %s", parked[k].describe(), i, status_name(parked[k].status[i])));
+      for (int q = 0; q < 8; q++)
+        for (int position = 0; position < 4; position++) begin
+          request = make_request(OP_LOAD, SHAPE_PIXEL, 2 * (q % 16) + position % 2, 24 + position / 2, 4'b0001);
+          pick_known_samples(request);
+          send(request);
+        end
+      wait_quiet(300, "review case a loads");
+    end
+
+    note("review case b: non-uniform PIXEL loads rotating over the banks, then a QUAD");
+    for (int k = 0; k < 8; k++)
+      send(pixel_store(k % 2 + 2 * (k / 4), (k / 2) % 2 + 4));
+    wait_quiet(300, "review case b stores");
+    for (int k = 0; k < 16; k++)
+      send(pixel_load((k % 2) + 2 * ((k / 4) % 2), ((k / 2) % 2) + 4));
+    request = make_request(OP_LOAD, SHAPE_QUAD, 0, 4, 4'b1111);
+    pick_known_samples(request);
+    send(request);
+    wait_quiet(400, "review case b");
+  endtask
+
+  task automatic test_order();
+    lsu_request request;
+    lsu_request first_store;
+    lsu_request second_store;
+    issue_record record;
+    lsu_request retry_set[$];
+    release_item release_point;
+    int idle_count;
+    int retry_count;
+
+    note("raster issue, tickets and release");
+    for (int k = 0; k < 3; k++)
+      record = queue_issue(5, 4'b1111);
+    record = queue_issue(5, 4'b0101);
+    wait_ticket(record);
+    void'(queue_release(5, 4'b0011));
+    wait_cycles(4);
+    record = queue_issue(5, 4'b1010);
+    wait_ticket(record);
+    run_request(quad_request(OP_STORE, 5, 4'b1111));
+    request = quad_request(OP_LOAD, 5, 4'b1111);
+    pick_known_samples(request);
+    run_request(request);
+
+    note("replay: a younger fragment parks until the older one is released");
+    record = queue_issue(6, 4'b1111);
+    record = queue_issue(6, 4'b1111);
+    wait_ticket(record);
+    second_store = quad_request(OP_STORE, 6, 4'b1111);
+    for (int i = 0; i < 4; i++)
+      second_store.ticket[i] = 1;
+    send(second_store);
+    wait_cycles(20);
+    model.expect_true(second_store.returns == 1 && !second_store.finished, "replay: the younger fragment's store did not park");
+    first_store = quad_request(OP_STORE, 6, 4'b1111);
+    run_request(first_store);
+    request = quad_request(OP_LOAD, 6, 4'b1111);
+    request.sample = first_store.sample;
+    run_request(request);
+    void'(queue_release(6, 4'b1111));
+    wait_request(second_store, 100);
+    request = quad_request(OP_LOAD, 6, 4'b1111);
+    request.sample = second_store.sample;
+    run_request(request);
+    model.expect_true(request.ticket[0] == 1, "replay: head did not advance");
+
+    note("retry with the replay queue full, then reissue in program order");
+    for (int q = 32; q < 32 + REPLAY_DEPTH + 2; q++) begin
+      record = queue_issue(q, 4'b0001);
+      record = queue_issue(q, 4'b0001);
+    end
+    wait_ticket(record);
+    for (int q = 32; q < 32 + REPLAY_DEPTH + 2; q++) begin
+      request = quad_request(OP_STORE, q, 4'b0001);
+      request.ticket[0] = 1;
+      retry_set.push_back(request);
+      send(request);
+    end
+    wait_cycles(40);
+    idle_count = 0;
+    retry_count = 0;
+    foreach (retry_set[k]) begin
+      if (retry_set[k].returns == 1 && !retry_set[k].finished)
+        idle_count++;
+      if (retry_set[k].finished && retry_set[k].status[0] == ST_RETRY)
+        retry_count++;
+    end
+    model.expect_true(idle_count == REPLAY_DEPTH && retry_count == 2,
+                      $sformatf("queue full: %0d parked and %0d retried, expected %0d and 2", idle_count, retry_count, REPLAY_DEPTH));
+    void'(queue_release(32, 4'b0001));
+    wait_request(retry_set[0], 100);
+    for (int k = REPLAY_DEPTH; k < REPLAY_DEPTH + 2; k++) begin
+      if (!retry_set[k].finished || retry_set[k].status[0] != ST_RETRY)
+        continue;
+      request = quad_request(OP_STORE, 32 + k, 4'b0001);
+      request.ticket[0] = 1;
+      request.sample[0] = retry_set[k].sample[0];
+      request.data[0] = retry_set[k].data[0];
+      retry_set[k] = request;
+      send(request);
+      wait_cycles(20);
+    end
+    for (int q = 33; q < 32 + REPLAY_DEPTH + 2; q++)
+      void'(queue_release(q, 4'b0001));
+    wait_quiet(200, "retry set");
+    for (int k = REPLAY_DEPTH; k < REPLAY_DEPTH + 2; k++) begin
+      if (retry_set[k].status[0] != ST_RETRY)
+        continue;
+      request = quad_request(OP_STORE, 32 + k, 4'b0001);
+      request.sample[0] = retry_set[k].sample[0];
+      request.data[0] = retry_set[k].data[0];
+      run_request(request);
+    end
+    for (int q = 32; q < 32 + REPLAY_DEPTH + 2; q++) begin
+      request = quad_request(OP_LOAD, q, 4'b0001);
+      pick_known_samples(request);
+      send(request);
+    end
+    wait_quiet(200, "retry loads");
+
+    note("error: ticket not in flight, reserved operation, no lanes");
+    run_request(quad_request(OP_LOAD, 250, 4'b1111));
+    record = queue_issue(7, 4'b0011);
+    wait_ticket(record);
+    request = quad_request(OP_STORE, 7, 4'b1111);
+    request.ticket[1] = 3;
+    run_request(request);
+    request = quad_request(OP_RESERVED, 5, 4'b1011);
+    run_request(request);
+    request = quad_request(OP_LOAD, 5, 4'b0000);
+    run_request(request);
+    request = make_request(OP_LOAD, SHAPE_ROW, 9, 31, 4'b1111);
+    run_request(request);
+
+    note("R1: eight back-to-back issues to one quad");
+    for (int k = 0; k < 8; k++)
+      record = queue_issue(60, 4'b1111);
+    begin
+      issue_record blocked;
+      issue_record behind;
+      blocked = record;
+      behind = queue_issue(61, 4'b1111);
+      wait_cycles(60);
+      model.expect_true(!blocked.ticketed, "R1: the eighth issue to a quad got a ticket with seven in flight");
+      model.expect_true(!behind.ticketed, "R1: an issue behind a waiting one got its ticket first");
+      release_point = queue_release(60, 4'b1111);
+      wait_ticket(behind, 100);
+      model.expect_true(blocked.ticketed && blocked.ticket_cycle > release_point.at_edge, "R1: the eighth ticket came before the release");
+      model.expect_true(blocked.tickets == 12'o7777, $sformatf("R1: eighth tickets %o, expected 7777", blocked.tickets));
+    end
+    for (int k = 0; k < 7; k++)
+      void'(queue_release(60, 4'b1111));
+    void'(queue_release(61, 4'b1111));
+    wait_quiet(100, "R1 releases");
+
+    note("R2: a release in each cycle around a park");
+    for (int offset = -3; offset <= 6; offset++) begin
+      int quad;
+      lsu_request store;
+      release_item item;
+      quad = 80 + offset + 3;
+      record = queue_issue(quad, 4'b0001);
+      record = queue_issue(quad, 4'b0001);
+      wait_ticket(record);
+      wait_quiet(50, "R2 setup");
+      @(posedge clk);
+      store = quad_request(OP_STORE, quad, 4'b0001);
+      store.ticket[0] = model.head[quad_pixel(quad, 0)] + 1;
+      store.not_before = int'(cycle) + 4;
+      send(store);
+      item = queue_release(quad, 4'b0001, cycle + 4 + offset);
+      wait_request(store, 100);
+      note($sformatf("R2: release %0d cycles after the request, status %s", item.at_edge - store.accept_cycle, status_name(store.status[0])));
+      model.expect_true(store.status[0] == ST_DONE, $sformatf("R2: store with the release %0d cycles after it ended %s", offset, status_name(store.status[0])));
+      request = quad_request(OP_LOAD, quad, 4'b0001);
+      request.sample[0] = store.sample[0];
+      run_request(request);
+      void'(queue_release(quad, 4'b0001));
+    end
+
+    note("ticket wrap");
+    for (int round = 0; round < 10; round++) begin
+      record = queue_issue(70, 4'b1111);
+      wait_ticket(record);
+      run_request(quad_request(OP_STORE, 70, 4'b1111));
+      request = quad_request(OP_LOAD, 70, 4'b1111);
+      pick_known_samples(request);
+      run_request(request);
+      void'(queue_release(70, 4'b1111));
+    end
+    for (int k = 0; k < 7; k++)
+      record = queue_issue(71, 4'b1111);
+    wait_ticket(record);
+    for (int k = 0; k < 5; k++)
+      void'(queue_release(71, 4'b1111));
+    for (int k = 0; k < 5; k++)
+      record = queue_issue(71, 4'b1111);
+    wait_ticket(record);
+    model.expect_true(record.tickets[2:0] == 3'd3, $sformatf("ticket wrap: eleventh ticket %0d, expected 3", record.tickets[2:0]));
+    request = quad_request(OP_STORE, 71, 4'b1111);
+    run_request(request);
+    request = quad_request(OP_LOAD, 71, 4'b1111);
+    for (int i = 0; i < 4; i++)
+      request.ticket[i] = 3'd4;
+    run_request(request);
+    wait_quiet(100, "ticket wrap");
+  endtask
+
+  task automatic test_tile();
+    tile_item items[$];
+    lsu_request request;
+    bit [127:0] uniform_value;
+    bit [127:0] tile_value;
+    bit [255:0] beat;
+    int index;
+    int both_valid;
+    longint requests_before;
+    longint tiles_before;
+
+    note("tile writes and reads with back-pressure and command gaps");
+    tile_ready_percent = 40;
+    for (int k = 0; k < 64; k++)
+      items.push_back(queue_tile(1, tile_index(2 * (k % 16), k / 16, k / 4), {rng.word(), rng.word()}, cycle + rng.below(3 * k + 1)));
+    for (int k = 0; k < 64; k++)
+      items.push_back(queue_tile(0, tile_index(2 * (k % 16), k / 16, k / 4), 256'h0, cycle + 100 + rng.below(2 * k + 1)));
+    wait_quiet(1000, "tile reads");
+    tile_ready_percent = 10;
+    for (int k = 0; k < 24; k++)
+      void'(queue_tile(0, tile_index(2 * (k % 16), 0, k % 4), 256'h0));
+    wait_quiet(1000, "tile reads held");
+    tile_ready_percent = 100;
+
+    note("requests read what the tile port wrote");
+    issue_quads(0, 64, 4'b1111);
+    for (int k = 0; k < 8; k++) begin
+      request = quad_request(OP_LOAD, k, 4'b1111);
+      pick_known_samples(request);
+      send(request);
+    end
+    wait_quiet(200, "loads of tile data");
+    for (int k = 0; k < 8; k++)
+      send(quad_request(OP_STORE, 16 + k, 4'b1111));
+    wait_quiet(200, "stores before tile reads");
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 4; s++)
+        void'(queue_tile(0, tile_index(2 * k, 2, s), 256'h0));
+    wait_quiet(300, "tile reads of stored data");
+
+    note("R6: STORE_PIXEL, one tile write, then every sample");
+    request = make_request(OP_STORE_PIXEL, SHAPE_PIXEL, 10, 6, 4'b0001);
+    run_request(request);
+    uniform_value = request.data[0];
+    request = make_request(OP_STORE_PIXEL, SHAPE_PIXEL, 11, 6, 4'b0001);
+    run_request(request);
+    index = tile_index(10, 6, 2);
+    beat = {rng.word(), rng.word()};
+    tile_value = beat[127:0];
+    void'(queue_tile(1, index, beat));
+    void'(queue_tile(0, index, 256'h0));
+    wait_quiet(200, "R6 tile beat");
+    request = pixel_load(10, 6);
+    run_request(request);
+    model.expect_true(model.known[pixel_at(10, 6)][1] && model.mem[pixel_at(10, 6)][1] == uniform_value && model.mem[pixel_at(10, 6)][2] == tile_value,
+                      "R6: model lost track of the uniform value");
+    run_request(pixel_load(11, 6));
+
+    note("tile read of a uniform pixel");
+    request = make_request(OP_STORE_PIXEL, SHAPE_QUAD, 12, 6, 4'b1111);
+    run_request(request);
+    for (int s = 0; s < 4; s++) begin
+      void'(queue_tile(0, tile_index(12, 6, s), 256'h0));
+      void'(queue_tile(0, tile_index(12, 7, s), 256'h0));
+    end
+    wait_quiet(200, "uniform tile reads");
+
+    note("requests and tile commands waiting together");
+    requests_before = req_accepts;
+    tiles_before = tile_accepts;
+    both_valid = 0;
+    for (int k = 0; k < 120; k++) begin
+      send(quad_request(OP_LOAD, 32 + k % 32, 4'b1111));
+      void'(queue_tile(k % 2, tile_index(2 * (k % 16), 24 + (k / 16) % 8, k % 4), {rng.word(), rng.word()}));
+    end
+    wait_quiet(800, "shared banks");
+    note($sformatf("shared banks: %0d requests and %0d tile commands accepted", req_accepts - requests_before, tile_accepts - tiles_before));
+
+    note("request store and tile write on one sample at once");
+    request = make_request(OP_STORE, SHAPE_PIXEL, 14, 6, 4'b0001);
+    request.sample[0] = 0;
+    beat = {rng.word(), rng.word()};
+    send(request);
+    void'(queue_tile(1, tile_index(14, 6, 0), beat));
+    wait_quiet(200, "collision");
+    model.known[pixel_at(14, 6)][0] = 0;
+    void'(queue_tile(0, tile_index(14, 6, 0), 256'h0));
+    wait_quiet(200, "collision read");
+    model.expect_true(last_tile_response[127:0] == request.data[0] || last_tile_response[127:0] == beat[127:0],
+                      "collision: the sample holds neither the store nor the tile data");
+    model.mem[pixel_at(14, 6)][0] = last_tile_response[127:0];
+    model.known[pixel_at(14, 6)][0] = 1;
+    request = make_request(OP_LOAD, SHAPE_PIXEL, 14, 6, 4'b0001);
+    request.sample[0] = 0;
+    run_request(request);
+  endtask
+
+  task automatic test_ring();
+    bit [15:0] value;
+    issue_record record;
+    int addresses [6] = '{8'h02, 8'h07, 8'h0D, 8'h10, 8'h80, 8'hFF};
+
+    note("register reads after reset");
+    ring_expect(REG_ID, 16'hCA15, "ID");
+    ring_expect(REG_RING_STATUS, 16'h0000, "RING_STATUS");
+    ring_expect(REG_MBIST_CTRL, 16'h0000, "MBIST_CTRL");
+    ring_expect(REG_MBIST_FAIL_LO, 16'h0000, "MBIST_FAIL_LO");
+    ring_expect(REG_MBIST_FAIL_HI, 16'h0000, "MBIST_FAIL_HI");
+    ring_expect(REG_MBIST_CYCLES, 16'h0000, "MBIST_CYCLES");
+    ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR");
+    foreach (addresses[k]) begin
+      ring_write(addresses[k], 16'hFFFF);
+      ring_expect(addresses[k], 16'h0000, "unused address");
+    end
+    ring_write(REG_ID, 16'h1234);
+    ring_expect(REG_ID, 16'hCA15, "ID after a write");
+    ring_write(REG_RING_STATUS, 16'hFFFF);
+    ring_expect(REG_RING_STATUS, 16'h0000, "RING_STATUS after a write");
+
+    note("forwarding");
+    ring_forward({2'(RING_READ), 6'd1, 8'h00}, 16'h0000);
+    ring_forward({2'(RING_WRITE), 6'd2, 8'h0C}, 16'h000F);
+    ring_forward({2'(RING_READ), 6'd63, 8'h08}, 16'h5A5A);
+    ring_forward({2'(RING_WRITE), 6'd17, 8'h08}, 16'h0001);
+    ring_forward({2'(RING_RESPONSE), 6'd0, 8'h0C}, 16'hBEEF);
+    ring_forward({2'(RING_RESPONSE), 6'd5, 8'h00}, 16'hCA15);
+    ring_forward({2'(RING_RESERVED), 6'd0, 8'h0B}, 16'h1357);
+    ring_forward({2'(RING_RESERVED), 6'd9, 8'h33}, 16'h2468);
+    ring_expect(REG_MBIST_CTRL, 16'h0000, "MBIST_CTRL after a forwarded write");
+    ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR after a forwarded write");
+
+    note("ORDER_ERROR after releases at count 0");
+    record = queue_issue(100, 4'b0001);
+    wait_ticket(record);
+    void'(queue_release(100, 4'b0001));
+    void'(queue_release(100, 4'b0001));
+    void'(queue_release(101, 4'b1010));
+    wait_quiet(50, "stale releases");
+    ring_expect(REG_ORDER_ERROR, 16'(model.order_error), "ORDER_ERROR after stale releases");
+    model.expect_true(model.order_error == 4'b1011, "ORDER_ERROR model");
+    ring_write(REG_ORDER_ERROR, 16'h0002);
+    model.order_error[1] = 0;
+    ring_expect(REG_ORDER_ERROR, 16'(model.order_error), "ORDER_ERROR after clearing bit 1");
+    ring_write(REG_ORDER_ERROR, 16'h0004);
+    ring_expect(REG_ORDER_ERROR, 16'(model.order_error), "ORDER_ERROR after writing a clear bit");
+    ring_write(REG_ORDER_ERROR, 16'hFFFF);
+    model.order_error = 0;
+    ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR after clearing all");
+    record = queue_issue(100, 4'b0001);
+    wait_ticket(record);
+    run_request(quad_request(OP_STORE, 100, 4'b0001));
+    ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR after a valid access");
+  endtask
+
+  task automatic mbist_wait_done(longint started, output longint finished);
+    bit [15:0] value;
+    finished = 0;
+    for (int poll = 0; poll < 60; poll++) begin
+      ring_read(REG_MBIST_CTRL, value);
+      if (value[1] && !value[0]) begin
+        finished = cycle;
+        return;
+      end
+      wait_cycles(100);
+    end
+    model.fail("MBIST did not finish within 6000 cycles");
+  endtask
+
+  task automatic test_mbist();
+    lsu_request request;
+    lsu_request parked[$];
+    lsu_request plain_load;
+    bit [15:0] value;
+    longint started;
+    longint finished;
+    int closed_at;
+
+    note("setup: fragments, a uniform quad and parked lanes");
+    issue_quads(0, 32, 4'b1111);
+    issue_quads(20, 4, 4'b1111);
+    run_request(make_request(OP_STORE_PIXEL, SHAPE_QUAD, 2 * 10, 0, 4'b1111));
+    request = pixel_load(20, 0);
+    run_request(request);
+    model.expect_true(request.first_return_cycle - request.accept_cycle <= 8, "PIXEL load of a uniform pixel before MBIST not one bank cycle");
+    for (int q = 20; q < 24; q++)
+      for (int position = 0; position < 4; position++) begin
+        request = quad_request(position % 2 ? OP_LOAD : OP_STORE, q, 4'b0001 << position);
+        request.ticket[position] = 1;
+        parked.push_back(request);
+        send(request);
+      end
+    wait_cycles(30);
+    foreach (parked[k])
+      model.expect_true(parked[k].returns == 1 && !parked[k].finished, "MBIST setup: lane did not park");
+
+    note("R4: MBIST started over the ring in mid-traffic");
+    stream_first_quad = 0;
+    stream_quads = 16;
+    stream_sent = 0;
+    stream_limit = 1000000;
+    stream_expand_every = 0;
+    stream_wake_every = 0;
+    stream_tile = 1;
+    generator = GEN_STREAM;
+    wait_cycles(40);
+    model.mbist_begin();
+    started = cycle;
+    ring_write(REG_MBIST_CTRL, 16'h0001);
+    generator = GEN_NONE;
+    closed_at = int'(cycle);
+    wait_cycles(4);
+    model.expect_true({req_ready, tile_cmd_ready, rast_issue_ready} == 3'b000,
+                      $sformatf("ports not closed four cycles after the MBIST start was answered (ready %b)", {req_ready, tile_cmd_ready, rast_issue_ready}));
+    ring_read(REG_MBIST_CTRL, value);
+    model.expect_true(value[0] == 1'b1, $sformatf("MBIST_CTRL %h while MBIST runs", value));
+    ring_write(REG_MBIST_CTRL, 16'h0001);
+    for (int q = 20; q < 24; q++)
+      void'(queue_release(q, 4'b1111));
+    wait_cycles(300);
+    foreach (parked[k])
+      model.expect_true(parked[k].finished && parked[k].status[0] + parked[k].status[1] + parked[k].status[2] + parked[k].status[3] == ST_RETRY,
+                        $sformatf("R4: parked %s did not return retry", parked[k].describe()));
+    mbist_wait_done(started, finished);
+    note($sformatf("MBIST done, seen %0d cycles after the start", finished - started));
+    model.expect_true(finished - started < 5800, "MBIST restarted by a write while it ran");
+    model.mbist_end();
+    ring_read(REG_MBIST_CTRL, value);
+    model.expect_true(value == 16'h0002, $sformatf("MBIST_CTRL %h after a passing March, expected 0002", value));
+    ring_expect(REG_MBIST_FAIL_LO, 16'h0000, "MBIST_FAIL_LO");
+    ring_expect(REG_MBIST_FAIL_HI, 16'h0000, "MBIST_FAIL_HI");
+    ring_read(REG_MBIST_CYCLES, value);
+    $display("FIGURE mbist_cycles %0d", value);
+    model.expect_true(value >= 2560 && value <= 2999, $sformatf("MBIST_CYCLES %0d, between 2560 and 2999 required", value));
+    wait_quiet(400, "traffic held during MBIST");
+
+    note("after MBIST: heads moved, flags clear, traffic works");
+    for (int q = 20; q < 24; q++) begin
+      request = quad_request(OP_STORE, q, 4'b1111);
+      model.expect_true(request.ticket[0] == 1, "release during MBIST did not advance head");
+      run_request(request);
+      request = quad_request(OP_LOAD, q, 4'b1111);
+      for (int i = 0; i < 4; i++)
+        request.ticket[i] = 0;
+      run_request(request);
+    end
+    plain_load = pixel_load(20, 0);
+    run_request(plain_load);
+    model.expect_true(plain_load.first_return_cycle - plain_load.accept_cycle >= 10,
+                      $sformatf("PIXEL load after MBIST returned after %0d cycles, as if the pixel were still uniform", plain_load.first_return_cycle - plain_load.accept_cycle));
+    for (int q = 0; q < 16; q++)
+      send(quad_request(OP_STORE, q, 4'b1111));
+    for (int q = 0; q < 16; q++) begin
+      request = quad_request(OP_LOAD, q, 4'b1111);
+      pick_known_samples(request);
+      send(request);
+    end
+    wait_quiet(300, "traffic after MBIST");
+  endtask
+
+  // Background traffic for the reset runs
+  task automatic start_background();
+    stream_first_quad = 0;
+    stream_quads = 32;
+    stream_sent = 0;
+    stream_limit = 1000000;
+    stream_expand_every = 0;
+    stream_wake_every = 0;
+    stream_tile = 1;
+    stream_issue = 1;
+    stream_issue_next = 0;
+    generator = GEN_STREAM;
+  endtask
+
+  task automatic stop_background();
+    generator = GEN_NONE;
+    stream_tile = 0;
+    stream_issue = 0;
+  endtask
+
+  task automatic setup_fragments();
+    issue_quads(0, 32, 4'b1111);
+    issue_quads(40, 4, 4'b1111);
+    issue_quads(40, 4, 4'b1111);
+    for (int q = 40; q < 44; q++) begin
+      lsu_request request;
+      request = quad_request(OP_STORE, q, 4'b1111);
+      for (int i = 0; i < 4; i++)
+        request.ticket[i] = 1;
+      send(request);
+    end
+    wait_cycles(20);
+  endtask
+
+  // Wait until all three ports offer a transfer with ready high, then reset before the next edge.
+  task automatic reset_with_handshakes(bit core, bit ring);
+    int waited;
+    int pending;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(0.2 * period_ns);
+      waited++;
+      pending = int'(req_valid && req_ready) + int'(tile_cmd_valid && tile_cmd_ready) + int'(rast_issue_valid && rast_issue_ready);
+    end while (!(pending == 3 || (waited > 100 && pending == 2 && req_valid && tile_cmd_valid && rast_issue_valid)) && waited < 300);
+    model.expect_true(pending >= 2, "no cycle with the handshakes pending");
+    note($sformatf("reset with ready %b and all three valid", {req_ready, tile_cmd_ready, rast_issue_ready}));
+    #(0.5 * period_ns);
+    if (core)
+      rst_n = 1'b0;
+    if (ring)
+      ring_rst_n = 1'b0;
+  endtask
+
+  // Queue an access on every core port, to be offered from the first edge after the release.
+  task automatic first_accesses(output lsu_request request, output issue_record issue, output tile_item write, output tile_item read);
+    request = quad_request(OP_LOAD, 200, 4'b1111);
+    send(request);
+    issue = queue_issue(201, 4'b1111);
+    write = queue_tile(1, tile_index(6, 30, 1), {rng.word(), rng.word()});
+    read = queue_tile(0, tile_index(6, 30, 1), 256'h0);
+  endtask
+
+  task automatic check_first_accesses(lsu_request request, issue_record issue, tile_item write, tile_item read, string what);
+    wait_request(request, 100);
+    wait_ticket(issue, 100);
+    wait_quiet(100, what);
+    model.expect_true(request.status[0] == ST_ERROR, $sformatf("%s: first request after reset ended %s, error expected", what, status_name(request.status[0])));
+    model.expect_true(request.accept_cycle - core_reset_release_edge <= 10, $sformatf("%s: first request accepted %0d cycles after the release", what, request.accept_cycle - core_reset_release_edge));
+    model.expect_true(write.accepted && read.accepted, $sformatf("%s: first tile commands not accepted", what));
+  endtask
+
+  // Assert a reset in each cycle of a register access that crosses between the clocks.
+  task automatic reset_sweep(bit core, bit ring, int steps, real step_ns, string what);
+    bit [15:0] value;
+    bit ok;
+    bit [15:0] previous;
+    for (int k = 0; k < steps; k++) begin
+      int resets_before;
+      longint data_edge;
+      bit write;
+      write = k % 3 == 2;
+      void'(queue_release(110 + k % 8, 4'(1 << (k % 4))));
+      wait_cycles(4);
+      previous = 16'(model.order_error);
+      resets_before = ring_resets;
+      fork
+        begin
+          bit [15:0] result;
+          bit result_ok;
+          ring_access(write ? RING_WRITE : RING_READ, REG_ORDER_ERROR, 16'(1 << (k % 4)), result, result_ok);
+          if (result_ok && !write)
+            model.expect_true(result == previous || result == 0,
+                              $sformatf("%s step %0d: ORDER_ERROR read %h during the reset, expected %h or 0", what, k, result, previous));
+          if (ring)
+            model.expect_true(!result_ok || ring_resets == resets_before, $sformatf("%s step %0d: access answered after a ring reset", what, k));
+          else
+            model.expect_true(result_ok, $sformatf("%s step %0d: ring did not answer during a core reset", what, k));
+        end
+        begin
+          while (ring_tx_sent == 0 || !ring_in_valid)
+            @(posedge ring_clk);
+          @(posedge ring_clk);
+          #(0.31 + k * step_ns);
+          if (core)
+            rst_n = 1'b0;
+          if (ring)
+            ring_rst_n = 1'b0;
+          #(RESET_MIN_NS);
+          if (core)
+            rst_n = 1'b1;
+          if (ring)
+            ring_rst_n = 1'b1;
+        end
+      join
+      wait_cycles(30);
+      if (core) begin
+        ring_expect(REG_ORDER_ERROR, 16'h0000, $sformatf("%s step %0d: ORDER_ERROR after the core reset", what, k));
+      end
+      else begin
+        ring_read(REG_ORDER_ERROR, value);
+        model.expect_true(value == previous || (write && value == (previous & ~16'(1 << (k % 4)))),
+                          $sformatf("%s step %0d: ORDER_ERROR %h after the ring reset, expected %h", what, k, value, previous));
+        model.order_error = 4'(value);
+      end
+      ring_expect(REG_ID, 16'hCA15, $sformatf("%s step %0d: ID", what, k));
+    end
+  endtask
+
+  task automatic test_reset(bit core, bit ring);
+    lsu_request request;
+    issue_record issue;
+    tile_item write;
+    tile_item read;
+    bit [15:0] value;
+    bit ok;
+    string what;
+    what = core && ring ? "both resets" : core ? "core reset" : "ring reset";
+
+    note("setup and background traffic");
+    setup_fragments();
+    void'(queue_release(48, 4'b0100));
+    wait_cycles(4);
+    start_background();
+    wait_cycles(60);
+
+    note($sformatf("%s at the minimum length with handshakes pending", what));
+    fork
+      if (ring) begin
+        bit [15:0] lost;
+        bit lost_ok;
+        ring_access(RING_READ, REG_ORDER_ERROR, 16'h0, lost, lost_ok);
+      end
+      begin
+        if (ring)
+          #(7.0);
+        reset_with_handshakes(core, ring);
+        if (core)
+          void'(queue_release(0, 4'b1111));
+        #(RESET_MIN_NS);
+        if (!core)
+          stop_background();
+        if (core)
+          first_accesses(request, issue, write, read);
+        if (ring)
+          ring_tx_queue.push_back({2'(RING_READ), 6'd0, 8'(REG_ID)});
+        if (ring)
+          ring_tx_queue.push_back(16'h0);
+        if (core)
+          rst_n = 1'b1;
+        if (ring)
+          ring_rst_n = 1'b1;
+        core_reset_release_edge = cycle + 1;
+        if (core)
+          drive_core();
+        if (ring)
+          drive_ring();
+      end
+    join
+    if (ring) begin
+      int waited;
+      waited = 0;
+      while (ring_rx_data.size() < 2 && waited < 80) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      model.expect_true(ring_rx_data.size() == 2 && ring_rx_data[0] == {2'b10, 6'd0, 8'(REG_ID)} && ring_rx_data[1] == 16'hCA15,
+                        "ring read sent in the first cycle after the ring reset got no correct answer");
+      ring_rx_data.delete();
+      ring_rx_edge.delete();
+    end
+    if (core) begin
+      check_first_accesses(request, issue, write, read, what);
+      note("stale release after reset");
+      ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR after a release sent during reset");
+      void'(queue_release(1, 4'b1111));
+      wait_cycles(6);
+      ring_expect(REG_ORDER_ERROR, 16'h000F, "ORDER_ERROR after a stale release");
+      ring_write(REG_ORDER_ERROR, 16'h000F);
+      model.order_error = 0;
+      ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR after clearing");
+      setup_fragments();
+    end
+    else begin
+      for (int q = 40; q < 44; q++)
+        void'(queue_release(q, 4'b1111));
+      wait_quiet(400, "core traffic across the ring reset");
+      ring_expect(REG_ORDER_ERROR, 16'(model.order_error), "ORDER_ERROR kept across the ring reset");
+      model.expect_true(model.order_error == 4'b0100, "ORDER_ERROR model before the ring reset");
+    end
+    stop_background();
+    wait_cycles(10);
+
+    // Check that traffic runs after the reset
+    for (int q = 0; q < 8; q++)
+      send(quad_request(OP_STORE, q, 4'b1111));
+    for (int q = 0; q < 8; q++) begin
+      request = quad_request(OP_LOAD, q, 4'b1111);
+      pick_known_samples(request);
+      send(request);
+    end
+    for (int q = 40; q < 44; q++)
+      void'(queue_release(q, 4'b1111));
+    wait_quiet(300, $sformatf("traffic after the %s", what));
+
+    if (core && !ring) begin
+      note("long core reset: RING_STATUS and core registers");
+      void'(queue_release(2, 4'b0001));
+      wait_cycles(6);
+      to_before_edge(0.4);
+      rst_n = 1'b0;
+      wait_cycles(10);
+      ring_expect(REG_RING_STATUS, 16'h0001, "RING_STATUS in core reset");
+      ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR in core reset");
+      ring_write(REG_ORDER_ERROR, 16'h000F);
+      ring_expect(REG_MBIST_CTRL, 16'h0000, "MBIST_CTRL in core reset");
+      release_core();
+      wait_cycles(20);
+      ring_expect(REG_RING_STATUS, 16'h0000, "RING_STATUS after core reset");
+    end
+
+    note($sformatf("%s in each cycle of a ring-to-core access", what));
+    if (core && !ring)
+      reset_sweep(1, 0, 40, period_ns, what);
+    else if (ring && !core)
+      reset_sweep(0, 1, 14, ring_period_ns * 0.5 + 0.13, what);
+    else
+      reset_sweep(1, 1, 14, ring_period_ns * 0.5 + 0.13, what);
+    wait_quiet(200, "after the sweep");
+  endtask
+
+  task automatic test_random();
+    longint stop_at;
+    bit [15:0] value;
+    int reset_at;
+    int ring_reset_at;
+    note($sformatf("seed %0d", seed));
+    issue_quads(0, random_region_quads, 4'b1111);
+    issue_quads(0, random_region_quads / 2, 4'b1111);
+    for (int q = 0; q < random_region_quads; q++)
+      send(quad_request(OP_STORE_PIXEL, q, 4'b1111));
+    for (int k = 0; k < 16; k++)
+      void'(queue_tile(1, tile_index(2 * k, 24 + k % 8, k % 4), {rng.word(), rng.word()}));
+    wait_quiet(600, "random setup");
+    tile_ready_percent = 70;
+    random_sent = 0;
+    random_limit = 1000000;
+    random_release_only = 0;
+    generator = GEN_RANDOM;
+    reset_at = 1000 + rng.below(1000);
+    ring_reset_at = 500 + rng.below(2000);
+    stop_at = cycle + 3500;
+    fork
+      begin
+        wait_cycles(reset_at);
+        if (seed % 2 == 0) begin
+          note("core reset in mid-traffic");
+          core_reset_pulse(RESET_MIN_NS + 0.1 * rng.below(40), 0.05 + 0.01 * rng.below(80));
+          wait_cycles(10);
+          issue_quads(0, random_region_quads, 4'b1111);
+          reissue_pixel.delete();
+          reissue_source.delete();
+          reissue_lane.delete();
+          random_requests.delete();
+          generator = GEN_RANDOM;
+        end
+      end
+      begin
+        wait_cycles(ring_reset_at);
+        @(posedge ring_clk);
+        #(0.9 + 0.1 * rng.below(30));
+        note("ring reset");
+        ring_reset_pulse(RESET_MIN_NS);
+      end
+      begin
+        for (int k = 0; k < 12; k++) begin
+          wait_cycles(200 + rng.below(100));
+          ring_read(k % 2 ? REG_ID : REG_ORDER_ERROR, value);
+          if (k % 2)
+            model.expect_true(value == 16'hCA15, "ID during random traffic");
+        end
+      end
+    join
+    while (cycle < stop_at)
+      @(posedge clk);
+    note("draining");
+    random_release_only = 1;
+    begin
+      int waited;
+      waited = 0;
+      while (!(model.quiet() && req_queue.size() == 0 && offers.req == null && reissue_pixel.size() == 0) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    generator = GEN_NONE;
+    wait_quiet(300, "random");
+    ring_expect(REG_ORDER_ERROR, 16'(model.order_error), "ORDER_ERROR after random traffic");
+    note($sformatf("%0d requests, %0d lanes done, %0d retry, %0d error, %0d parked, %0d loads compared",
+                   model.requests_finished, model.lanes_done, model.lanes_retry, model.lanes_error, model.lanes_parked, model.loads_compared));
+  endtask
+
+  // Finish
+
+  function automatic void finish_run();
+    if (ring_rx_data.size() != 0)
+      model.fail($sformatf("%0d unexpected ring flits, first %h", ring_rx_data.size(), ring_rx_data[0]));
+    model.report_outstanding();
+    $display("%s: %0d checks, %0d errors, %0d returns, %0d lanes done, %0d retry, %0d error, %0d parked, %0d loads and %0d tile reads compared, %0d tickets",
+             test_name, model.checks, model.errors, model.returns_seen, model.lanes_done, model.lanes_retry, model.lanes_error,
+             model.lanes_parked, model.loads_compared, model.tile_reads_compared, model.tickets_compared);
+    if (model.checks < min_checks)
+      $display("too few checks: %0d, at least %0d required", model.checks, min_checks);
+    if (model.errors == 0 && model.checks >= min_checks)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  task automatic run_test();
+    start_up();
+    case (test_name)
+      "workload": begin
+        min_checks = 5000;
+        test_workload();
+      end
+      "conflicts": begin
+        min_checks = 3000;
+        test_conflicts();
+      end
+      "order": begin
+        min_checks = 1000;
+        test_order();
+      end
+      "tile": begin
+        min_checks = 1000;
+        test_tile();
+      end
+      "ring": begin
+        min_checks = 100;
+        test_ring();
+      end
+      "mbist": begin
+        min_checks = 500;
+        test_mbist();
+      end
+      "reset_core": begin
+        min_checks = 2000;
+        test_reset(1, 0);
+      end
+      "reset_ring": begin
+        min_checks = 2000;
+        test_reset(0, 1);
+      end
+      "reset_both": begin
+        min_checks = 2000;
+        test_reset(1, 1);
+      end
+      "random": begin
+        min_checks = 5000;
+        test_random();
+      end
+      default:
+        model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish_run();
+  endtask
+
+  task automatic watchdog();
+    #(watchdog_ns);
+    $display("[%0d] %s: watchdog expired after %0.0f ns", cycle, test_name, watchdog_ns);
+    model.report_outstanding();
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    read_settings();
+    model = new();
+    rng = new(seed);
+    $display("%s: seed %0d, clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, period_ns, ring_period_ns);
+    fork
+      core_clock();
+      ring_clock();
+      watchdog();
+      run_test();
+    join_none
+  end
+
+endmodule
