@@ -1,0 +1,324 @@
+Caldera-LSU floorplan
+=====================
+
+The top level ``caldera_lsu`` holds four hardened copies of ``lsu_bank``, two
+on each side of a vertical spine, with a port band along the north and the
+south edge. The west pair mirrors the east pair, and every bank turns its lane
+pins towards the crossbar at the die centre. The bank outline follows from its
+macros and its measured cell area, and the die follows from the bank outline.
+This guide gives the sizes, the pin plan and the power grid of both levels, and
+shows how you rebuild them.
+
+Bank floorplan
+--------------
+
+The bank is drawn in its own frame with the spine edge on the west. Its eight
+``fakeram_256x64`` macros (16.72 x 42.0 um each, pins on the west side of the
+macro on M4) stand in two columns of four that run the full core height. From
+west to east the core is divided as follows.
+
+============== ================= ==============================================
+Region         Width             Contents
+============== ================= ==============================================
+Strip          W - 63.44 um      input buffer, decision stage, uniform flags,
+                                 interlock, replay queue
+West column    16.72 um          macros of half 0, orientation MY, pins east
+Logic channel  30.0 um           BIST collars, write-data fan-out, sample
+                                 select, hold buffers for the macro pins
+East column    16.72 um          macros of half 1, orientation R0, pins west,
+                                 flush with the east core edge
+============== ================= ==============================================
+
+.. figure:: images/lsu_bank_placed.png
+   :width: 40%
+
+   The placed bank in its own frame, spine edge on the west.
+
+The floorplan script finds the macros by their master name and takes them in
+name order, so macro ``m`` (``u_ram<m>``) holds half ``m % 2`` of sample
+``m / 2``. Sample 0 sits at the south end, next to the lane pins.
+
+========= ============ ======== =============
+Macros    Column       y (um)   Samples
+========= ============ ======== =============
+0, 1      west, east   0        0
+2, 3      west, east   48       1
+4, 5      west, east   96       2
+6, 7      west, east   144      3
+========= ============ ======== =============
+
+Rows are cut 1 um beside every macro and 3 um above and below it. The 6 um
+gaps between stacked macros therefore keep no row over either column and hold
+no cells, which the floorplan check verifies. Tap cells (``TAPCELL_ASAP7_75t_R``,
+also used as end caps) are placed every 25 um. Because both columns touch the
+north and south core edges and the east column touches the east edge, no row
+piece shorter than 14 um is left beside a macro, so every row keeps its taps.
+
+Bank outline
+~~~~~~~~~~~~
+
+The height comes from the macro stack. Four macros and three gaps need
+4 x 42 + 3 x 6 = 186 um, which is rounded up to 689 rows of 0.27 um, so the
+core is 186.03 um high. The macros stand at a pitch of 48 um, which is exactly
+1,000 M4 tracks, so every macro pin lies on an M4 track. The stack then ends
+0.03 um below the north edge, which is less than a row.
+
+The width follows from the starting utilization of 54%::
+
+    W = (A_cells + A_macros) / (0.54 x H)
+
+``A_cells`` is the standard-cell area of the netlist after scan replacement
+and ``A_macros`` is 8 x 702.24 = 5,618 um2. The result is rounded up to a whole
+site of 0.054 um, and W never falls below 2 x 16.72 + 30 + 20 = 83.44 um, which
+keeps a strip of at least 20 um. The floorplan script measures ``A_cells`` on
+every run, so the outline follows the netlist. With the present netlist
+(2,909 um2 of cells) the core is 84.888 x 186.030 um and the strip is
+21.45 um wide. The aspect ratio is about 1:2.2.
+
+Bank pin plan
+~~~~~~~~~~~~~
+
+Every bank pin is on the west edge and on M4. With a single pin layer one
+small shift puts a mirrored copy's pins on the top's tracks. Pins on M4 and M6
+together could not all land on track, because the two pitches (0.048 and
+0.064 um) would need different shifts.
+
+========================================== ==================================
+Ports                                      Place on the west edge (from south)
+========================================== ==================================
+``lane_in_*``, ``lane_out_*``              2 to 80 um
+``order_*``, ``bist_*``                    84 to 184 um
+``rst_n``, ``scan_en``, ``scan_mode``      84 to 184 um
+``scan_in[k]``, ``scan_out[k]``            (k + 0.5) x H / 16, 0.48 um below
+                                           and above
+``clk``                                    H / 2
+========================================== ==================================
+
+The lane pins lie at the south end of the edge in the bank's own frame. After
+mirroring they face the crossbar at the die centre in every quadrant.
+
+Bank power grid
+~~~~~~~~~~~~~~~
+
+========= =========================================== ======= ======= ========
+Layer     Use                                         Width   Pitch   Offset
+                                                      (um)    (um)    (um)
+========= =========================================== ======= ======= ========
+M1, M2    rails along the rows                        0.018   0.27    rows
+M5        VDD and VSS straps north to south, also     0.12    5.4     0.3
+          over the macros, joined by V4 to their
+          M4 supply bars
+M6        VDD and VSS straps east to west, the        0.288   5.4     0.5
+          bank's supply pins
+========= =========================================== ======= ======= ========
+
+The M6 straps are the only supply pins of the bank. Signals cross the west
+column on M6 between the straps, since M5 runs along the column. The static
+drop inside the bank must stay within 1.0% of the supply, measured from the M6
+pins, with 3.5 mW on every macro.
+
+Bank scan chains
+~~~~~~~~~~~~~~~~
+
+After the floorplan every plain flip-flop (``DFFHQN``) is replaced by its
+``SDFH`` twin with ``SE`` on ``scan_en``. ``SDFH`` has only ``QN``, so every
+stage inverts. The 16 chains are stitched after a first global placement. The
+flops are sorted by height into 16 strips of equal count, and each chain leaves
+the west edge along the lower half of its strip and returns along the upper
+half, so that it enters and leaves on the spine edge. With the present netlist
+the 4,346 flops give chains of 271 or 272, under the limit of 300. Repair may
+later share buffers and inverters of the logic with a chain, which the check
+follows.
+
+Top floorplan
+-------------
+
+The die is built from the bank outline, in whole rows and sites. From south to
+north it holds the following.
+
+=================== ========= ========== ======================================
+Band                Rows      Height     Contents
+                              (um)
+=================== ========= ========== ======================================
+South port band     60        16.20      tile port, ring, scan, clocks and
+                                         resets
+South banks         689       186.03     ``u_bank2`` (west), ``u_bank3``
+                                         (east)
+Gap                 30        8.10       plain channel, no rows
+North banks         689       186.03     ``u_bank0`` (west), ``u_bank1``
+                                         (east)
+North port band     89        24.03      request, return, raster (west end)
+=================== ========= ========== ======================================
+
+.. figure:: images/caldera_lsu_placed.png
+   :width: 50%
+
+   The placed top with the four banks as abstracts.
+
+The height is 420.39 um. Across, the die holds a bank, the spine of 741 sites
+(40.014 um) and a bank, so with the present bank it is 2 x 84.888 + 40.014 =
+209.790 um wide.
+
+======== ============ ============ ===================================
+Bank     Quadrant     Orientation  Lane pins face
+======== ============ ============ ===================================
+u_bank0  north-west   MY           south-east, towards the centre
+u_bank1  north-east   R0           south-west, towards the centre
+u_bank2  south-west   R180         north-east, towards the centre
+u_bank3  south-east   MX           north-west, towards the centre
+======== ============ ============ ===================================
+
+The banks are placed with ``place_macro`` without ``-exact``, which moves a
+mirrored copy by up to half a track (0.018 um here) so that its M4 pins land on
+the top's tracks.
+
+Band heights and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the banks the top has only M7, which runs north to south, so the request
+and return wires must turn towards the spine inside the north band, on M4 and
+M6. M4 gives 20.8 tracks a micron and M6 gives 15.6, 36.4 together. About 470
+wires on each side of the spine need 470 / 36.4 = 13 um of band, and 24.03 um
+keeps half of the band's tracks for its own registers, the M6 straps and vias.
+The south band carries the tile port (about 530 wires), the ring and the scan
+ports, about 380 wires a side, which take 64% of the 590 tracks of 16.2 um.
+
+The gap between the north and south banks is 8.1 um. The halo of 4.1 um above
+and below each bank removes every row from it, so it is a plain channel with no
+cells, and it stays under the 10 um limit for plain channels. The spine is
+40 um wide. Its width is set by routing and must be confirmed at the first
+global route of the top.
+
+Spine scan chains
+~~~~~~~~~~~~~~~~~
+
+The spine's flip-flops are replaced and stitched like the bank's, on
+``scan_in[95:64]`` and ``scan_out[95:64]``, with the strips running north from
+the south edge. Each clock gets its own chains, in proportion to its flops and
+at least one, so that no chain crosses from ``clk`` to ``ring_clk``. A chain
+never ends on the first stage of a synchronizer (``meta_q`` of ``sync_cell``).
+The banks' chains reach their banks straight from ``scan_in[63:0]``.
+
+Top pin plan
+~~~~~~~~~~~~
+
+========================================= ======= =============================
+Ports                                     Edge    Span (from the west corner)
+========================================= ======= =============================
+``rast_*``                                north   2 to 40 um
+``req_*``, ``ret_*``                      north   44 um to 2 um short of the
+                                                  east corner
+``tile_*``, ``ring_*``, ``scan_*``        south   whole edge
+``rst_n``, ``ring_clk``, ``ring_rst_n``   south   whole edge
+``clk``                                   south   middle
+========================================= ======= =============================
+
+The pins use M5 and M7 and stand at least 0.25 um apart, so that the wide
+buses spread along their edges instead of crowding the spine.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+========= ============================================ ======= ======= ========
+Layer     Use                                          Width   Pitch   Offset
+                                                       (um)    (um)    (um)
+========= ============================================ ======= ======= ========
+M1, M2    rails along the rows of spine and bands      0.018   0.27    rows
+M5, M6    straps as in the bank, where cells stand     as bank as bank as bank
+M7        ladder straps that join M6 (and the banks'   0.544   10.8    3.0
+          M6 pins) to M8
+M8        straps east to west over the whole die       1.6     10.8    1.0
+M9        straps north to south over the whole die,    1.6     10.8    1.0
+          the top's supply pins
+========= ============================================ ======= ======= ========
+
+M6 and M8 both run east to west, so the narrow M7 ladder is needed to join
+them. It takes about 10% of the M7 tracks over the banks. The cuts from M6 to
+M7 are placed at a pitch of 0.078 um and those from M8 to M9 at 0.114 um,
+because the default via arrays break the V6 and V8 spacing rules of the kit.
+
+The grid is fed at VDD and VSS bump sites on M9, in a regular array of 36 um
+pitch:
+
+============ ============================================================
+Item         Value
+============ ============================================================
+Columns      x = 15 + 36 i um, i = 0 to 5
+Rows         y = 12 + 36 j um, j = 0 to 11
+Net          VDD where i + j is even, VSS where it is odd
+Pad          16 um square, centred on the site
+Feed points  the M9 straps of the pad's own net under the pad
+============ ============================================================
+
+This gives 36 sites of each net, each 50.9 um from its nearest neighbour of
+the same net. Every pad covers at least one M9 strap of its own net. The drop
+from the bumps to the bank pins must stay within 2.0% of the supply, so that
+with the bank's own 1.0% the total stays within 3%.
+
+Layers
+------
+
+=========== ================ ================ ==========================
+Level       Signal routing   Clock routing    Supply
+=========== ================ ================ ==========================
+lsu_bank    M2 to M6         M4 to M6         M1, M2, M5, M6 (pins M6)
+caldera_lsu M2 to M7         M4 to M7         M1, M2, M5 to M9 (pins M9)
+=========== ================ ================ ==========================
+
+Building the layout
+-------------------
+
+The layout flow is a make include, ``flow/flow.mk``. Each stage of a block
+has its own script in ``flow/<block>/``, and ``flow/common/`` holds the shared
+procedures. ``tools/pnr.mk`` sets the command line of the place-and-route
+tool. Run a stage of a block as follows::
+
+    make -f flow/flow.mk place-lsu_bank BUILD=/path/to/build
+    make -f flow/flow.mk abstract-lsu_bank place-caldera_lsu BUILD=/path/to/build
+
+The stages are ``floorplan``, ``pdn``, ``place``, ``clock``, ``route`` and
+``eco``. The netlist is read from ``$(BUILD)/<block>/synth/<block>.v``, and
+``lsu_bank_NETLIST`` or ``caldera_lsu_NETLIST`` point elsewhere. The top uses
+the LEF abstract and the slow-corner Liberty of the placed bank, which
+``abstract-lsu_bank`` writes.
+
+Every stage writes ``$(BUILD)/<block>/pnr/<stage>.odb``, a DEF and a Verilog
+netlist of the same state, a report in ``reports/`` and a log in ``logs/``.
+Beside each database a ``.sum`` file holds the SHA-256 sums of the stage's
+inputs: the previous database or the netlist, the stage's script, the block's
+settings, the shared procedures, the scan scripts and the block's constraints.
+The sum file keeps its date while the content is unchanged, so a later make
+call redoes only the stages whose inputs really changed. Touching a file does
+not rerun anything. Every run uses four threads.
+
+The flow reads the functional SDC and then frees ``scan_en``, so that the scan
+enable gets a buffer tree and shift paths get hold repair. Timing is reported
+at the slow corner, with the macros' single view derated by 10% in the SDC.
+
+After placement you can run the following checks and pictures:
+
+======================== ======================================================
+Target                   Result
+======================== ======================================================
+``check-<block>``        holds the placed DEF to the floorplan and scan targets
+                         (``scripts/check_floorplan.tcl``), exit 1 on a fault
+``picture-<block>``      ``doc/images/<block>_placed.png``
+``congestion-lsu_bank``  ``doc/images/lsu_bank_congestion.png``, after the
+                         route stage
+======================== ======================================================
+
+The check reads the flow's settings of the block and tests utilization, the
+macro columns or quadrants and orientations, the plain channels and keep-outs,
+the pin edges, the pin and wire layers, and every scan chain from its input to
+its output port. The congestion map is drawn by the open tool from its own
+global route of the clock-stage DEF, with the same layers and the same layer
+adjustment, because its heat map needs routes in its own session.
+
+Known limits
+------------
+
+With the present top netlist the spine has 10,183 scan flip-flops (10,076 on
+``clk`` and 107 on ``ring_clk``). The 32 spine chains on ``scan_in[95:64]``
+then hold 325 flops each, above the limit of 300, and the floorplan check
+fails on them. The spine needs at least 35 chains (34 on ``clk`` and one on
+``ring_clk``) before the top can pass.

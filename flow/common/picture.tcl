@@ -1,0 +1,38 @@
+# Layout pictures
+
+source [file join $::env(FLOW_ROOT) flow common kit.tcl]
+source [file join $::env(FLOW_ROOT) flow $::env(FLOW_BLOCK) setup.tcl]
+
+# Read the abstracts and the DEF
+read_kit_lefs $block_lefs
+read_def $::env(FLOW_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set long_side [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
+
+# Draw the placement without the supply rails, which would hide the cells at this scale
+if {$::env(FLOW_PICTURE) eq "placed"} {
+    save_image -resolution $picture_resolution \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        $::env(FLOW_IMAGE)
+    puts "picture: $::env(FLOW_IMAGE)"
+    exit
+}
+
+# Route globally with the flow's layers, since the heat map needs this tool's own routes
+make_kit_tracks
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -allow_congestion
+
+# Draw the congestion map in the window, where heat maps are filled
+set ::congestion_image $::env(FLOW_IMAGE)
+set ::congestion_resolution [expr {$long_side / 500.0}]
+gui::show {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing rebuild
+    gui::fit
+    save_image -resolution $::congestion_resolution $::congestion_image
+} false
+puts "picture: $::env(FLOW_IMAGE)"

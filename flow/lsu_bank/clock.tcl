@@ -1,0 +1,28 @@
+# lsu_bank clock tree
+
+load_stage place
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate clock wires on M5, since the kit's default clock resistance is nearly three times that layer's
+set_wire_rc -clock -layer M5
+
+# Build the tree from the clock port
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+report_clock_skew
+
+# Read the constraints again, so that port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+
+# Repair setup, then hold, then legalize the new cells
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_stage clock
+save_stage clock

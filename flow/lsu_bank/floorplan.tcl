@@ -1,0 +1,92 @@
+# lsu_bank floorplan
+
+read_kit_lefs
+read_kit_libs slow
+read_verilog $::env(FLOW_NETLIST)
+link_design lsu_bank
+read_flow_sdc
+
+# Swap in scan flops first, so that the outline counts their area
+source [file join $flow_root scripts scan_insert.tcl]
+scan_replace_flops scan_en
+
+# Measure the cells and macros of the netlist
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($unit * $unit)}]
+    if {[$master getName] eq $kit_macro} {
+        lappend macros [$inst getName]
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $macros] != 8} {
+    error "floorplan: expected 8 macros of $kit_macro, found [llength $macros]"
+}
+
+# Stack four macros and three gaps in whole rows, and widen the core to the starting utilization
+set macro_master [[ord::get_db] findMaster $kit_macro]
+set macro_width [expr {[$macro_master getWidth] / double($unit)}]
+set macro_height [expr {[$macro_master getHeight] / double($unit)}]
+set row_height 0.27
+set site_width 0.054
+set core_height [expr {ceil((4 * $macro_height + 3 * $macro_row_gap) / $row_height) * $row_height}]
+set needed_width [expr {($cell_area + $macro_area) / ($start_utilization / 100.0) / $core_height}]
+set least_width [expr {2 * $macro_width + $macro_column_gap + $least_strip_width}]
+set core_width [expr {ceil(max($needed_width, $least_width) / $site_width) * $site_width}]
+initialize_floorplan -site $kit_site \
+    -die_area [list 0 0 $core_width $core_height] \
+    -core_area [list 0 0 $core_width $core_height]
+make_kit_tracks
+puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2,\
+    core [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# Take macros in name order, so that macro m holds half m%2 of sample m/2
+# Put half 0 in the west column (pins east) and half 1 flush east (pins west), sample 0 at the south
+# The 48 um pitch keeps every macro pin on an M4 track, and the stack then ends 0.03 um short of the north edge.
+set pitch [expr {$macro_height + $macro_row_gap}]
+set east_x [expr {$core_width - $macro_width}]
+set west_x [expr {$east_x - $macro_column_gap - $macro_width}]
+set index 0
+foreach name [lsort -dictionary $macros] {
+    set y [expr {($index / 2) * $pitch}]
+    if {$index % 2 == 0} {
+        place_macro -macro_name $name -location [list $west_x $y] -orientation MY
+    } else {
+        place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+    }
+    [$block findInst $name] setPlacementStatus FIRM
+    incr index
+}
+
+# Cut rows around the macros and place taps
+tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Spread the scan ports along the spine edge, one pair a strip of the core
+for {set bit 0} {$bit < $scan_chains} {incr bit} {
+    set y [expr {($bit + 0.5) * $core_height / $scan_chains}]
+    place_pin -pin_name "scan_in\[$bit\]" -layer $pin_layer -location [list 0 [expr {$y - 0.48}]] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$bit\]" -layer $pin_layer -location [list 0 [expr {$y + 0.48}]] -force_to_die_boundary
+}
+
+# Put the clock at the middle of the spine edge
+place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$core_height / 2}]] -force_to_die_boundary
+
+# Put the lanes at the south end and everything else north of them
+lassign $lane_pin_span lane_low lane_high
+lassign $other_pin_span other_low other_high
+set lane_ports [get_ports {lane_in_* lane_out_*}]
+set other_ports [get_ports {order_* bist_* rst_n scan_en scan_mode}]
+set_io_pin_constraint -pin_names $lane_ports -region left:$lane_low-$lane_high
+set_io_pin_constraint -pin_names $other_ports -region left:$other_low-$other_high
+place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+report_stage floorplan
+save_stage floorplan

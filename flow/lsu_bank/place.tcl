@@ -1,0 +1,29 @@
+# lsu_bank placement
+
+load_stage pdn
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_max_fanout $max_fanout [current_design]
+
+# Place for wire length, to give the chains their order
+global_placement -density $place_density
+
+# Stitch the chains from the spine edge
+source [file join $flow_root scripts scan_stitch.tcl]
+set chain_lengths [scan_stitch scan_in scan_out left [list clk 0 $scan_chains]]
+puts "scan: chain lengths [dict values $chain_lengths]"
+
+# Place again for timing, with the chains in
+global_placement -timing_driven -density $place_density
+
+# Repair slew, load and fanout, the scan enable tree among them
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+check_flow_constraints
+report_stage place
+save_stage place
