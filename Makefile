@@ -9,6 +9,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
 
 # Model checks of the interlock, outside CI
 model:
