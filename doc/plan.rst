@@ -114,7 +114,11 @@ lane_in_last           1     last beat of its request or tile command
 lane_in_credit (out)   1     one input buffer entry freed
 ====================== ===== =================================================
 
-The input buffer has three entries (``LANE_CREDITS``). The serializer starts
+The input buffer has three entries (``LANE_CREDITS``), which are the pin
+registers of the lane signals. The free entry at the write pointer is loaded
+in every cycle, and ``lane_in_valid`` only decides whether the write pointer
+moves on and the entry is marked valid. The clock gates of the entries
+therefore see registered state only. The serializer starts
 with three credits for each bank and sends a beat only while every bank has a
 credit, since every beat puts one entry into every bank. A credit taken in
 one cycle is back at the serializer three cycles later, so three entries
@@ -205,9 +209,29 @@ order_error (out)         1     sticky: a release found nothing in flight
 order_error_clear         1     clears ``order_error``
 ========================= ===== ==============================================
 
-The issue buffer holds four events (``ISSUE_CREDITS``). An event whose pixel
-already has seven fragments in flight waits at the head of the buffer until a
-release frees one.
+The spine keeps one issue credit for each entry of a bank's issue buffer and
+charges it when the event leaves for the bank. Because the returned credit
+crosses the die from the farthest bank, the spine registers
+``order_issue_credit`` before its credit counters. For an issue accepted at
+edge 0 whose event leaves the issue buffer at once, the credit travels as
+follows.
+
+==== ====================================== =======
+Edge Step                                   Place
+==== ====================================== =======
+0    issue register loaded                  spine
+1    ``order_issue_valid`` pin register     bank
+2    issue buffer entry written             bank
+3    ``order_issue_credit`` set             bank
+4    returned credit registered             spine
+5    ``rast_issue_ready`` counts the credit spine
+6    next issue accepted on that credit     port
+==== ====================================== =======
+
+A credit is therefore out for six cycles, and the issue buffer holds six
+events (``ISSUE_CREDITS``), so one issue a cycle is accepted even when every
+issue covers all four banks. An event whose pixel already has seven fragments
+in flight waits at the head of the buffer until a release frees one.
 
 Test and MBIST
 ~~~~~~~~~~~~~~

@@ -48,8 +48,11 @@ module caldera_lsu (
 
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [95:0]  scan_in,
-  output logic [95:0]  scan_out
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The spine chains on scan_in[103:64] are stitched after placement.
+  input  logic [103:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [103:0] scan_out
 );
 
   // Resets
@@ -573,6 +576,6 @@ module caldera_lsu (
   );
 
   // Tie the spine chains low until they are stitched after placement
-  assign scan_out[95:64] = 32'd0;
+  assign scan_out[103:64] = 40'd0;
 
 endmodule

@@ -218,6 +218,9 @@ module bank_pipe #(
   logic [127:0]            read_select;
 
   // Write the buffer entries from the pins
+  // The free entry at the write pointer is loaded in every cycle, so its clock
+  // gate sees only registered state. lane_in_valid alone decides whether the
+  // entry is kept.
   for (genvar i = 0; i < LANE_CREDITS; i++) begin : g_buffer
     logic         entry_clk;
     logic         active;
@@ -233,7 +236,7 @@ module bank_pipe #(
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (lane_in_valid && write_ptr[i]),
+      .enable    (write_ptr[i] && !buffer_valid[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

@@ -5,7 +5,7 @@ module lsu_bank #(
   parameter int SCAN_CHAINS = 16,
   parameter int RESULT_SLOTS = 8,
   parameter int LANE_CREDITS = 3,
-  parameter int ISSUE_CREDITS = 4
+  parameter int ISSUE_CREDITS = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

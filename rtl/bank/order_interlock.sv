@@ -1,7 +1,7 @@
 // Raster order interlock
 
 module order_interlock #(
-  parameter int ISSUE_CREDITS = 4
+  parameter int ISSUE_CREDITS = 6
 ) (
   input  logic       clk,
   input  logic       reset,

@@ -26,7 +26,7 @@ module raster_port (
   output logic        tickets_empty
 );
 
-  localparam logic [2:0] ISSUE_CREDITS = 3'd4;
+  localparam logic [2:0] ISSUE_CREDITS = 3'd6;
   localparam int QUEUE_DEPTH = 8;
 
   logic                   accept;
@@ -34,12 +34,15 @@ module raster_port (
   logic [7:0]             issue_quad_q;
   logic [3:0]             issue_cover_q;
   logic [3:0]             issue_sent;
+  logic [3:0]             credit_return_q;
   logic [2:0]             credit_q [4];
   logic [2:0]             credit_next [4];
-  logic [3:0]             bank_room;
+  logic [3:0]             bank_free;
+  logic [3:0]             bank_last;
+  logic                   room_idle;
+  logic                   room_tight;
   logic [3:0]             queue_count_q;
   logic [3:0]             queue_count_next;
-  logic                   queue_room;
   logic [3:0]             cover_q [QUEUE_DEPTH];
   logic [2:0]             cover_write_q;
   logic [2:0]             cover_read_q;
@@ -76,10 +79,19 @@ module raster_port (
   assign order_issue_valid = issue_sent;
   assign order_issue_addr = issue_quad_q;
 
+  // Register the returned credits, which cross the die from the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= 4'd0;
+    end else begin
+      credit_return_q <= order_issue_credit;
+    end
+  end
+
   // Count issue credits, charged when the event leaves for the bank
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      credit_next[bank] = credit_q[bank] - {2'd0, issue_sent[bank]} + {2'd0, order_issue_credit[bank]};
+      credit_next[bank] = credit_q[bank] - {2'd0, issue_sent[bank]} + {2'd0, credit_return_q[bank]};
     end
   end
 
@@ -94,24 +106,23 @@ module raster_port (
   end
 
   // Leave room for the issue that the port takes at this edge, which is charged one edge later
+  // Only the last gate of the ready register sees the port's accept, which arrives late in the cycle.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (accept & rast_issue_cover[bank]) begin
-        bank_room[bank] = credit_next[bank] > 3'd1;
-      end else begin
-        bank_room[bank] = credit_next[bank] != 3'd0;
-      end
+      bank_free[bank] = credit_next[bank] != 3'd0;
+      bank_last[bank] = credit_next[bank] == 3'd1;
     end
   end
 
   assign queue_count_next = queue_count_q + {3'd0, issue_valid_q} - {3'd0, gather};
-  assign queue_room = accept ? (queue_count_next < 4'(QUEUE_DEPTH - 1)) : (queue_count_next < 4'(QUEUE_DEPTH));
+  assign room_idle = (&bank_free) & (queue_count_next < 4'(QUEUE_DEPTH)) & ~port_close;
+  assign room_tight = ((rast_issue_cover & bank_last) != 4'd0) | (queue_count_next == 4'(QUEUE_DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       rast_issue_ready <= 1'b0;
     end else begin
-      rast_issue_ready <= (&bank_room) & queue_room & ~port_close;
+      rast_issue_ready <= room_idle & ~(accept & room_tight);
     end
   end
 

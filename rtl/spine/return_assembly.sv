@@ -67,6 +67,8 @@ module return_assembly (
   logic                    beat_last;
   logic                    beat_tile;
   logic                    tile_read;
+  logic                    tile_read_done;
+  logic                    tile_rsp_clk;
   logic                    beat_return;
   logic                    return_send;
   logic [7:0]              merged_status;
@@ -194,8 +196,27 @@ module return_assembly (
 
   assign tile_read = merged_tag[0];
   assign beat_return = beat_done & beat_last & ~beat_tile;
-  assign tile_rsp_push = beat_done & beat_tile & tile_read;
-  assign tile_rsp_push_data = merged_data[255:0];
+  assign tile_read_done = beat_done & beat_tile & tile_read;
+
+  // Register the tile response before it travels to the tile port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_rsp_push <= 1'b0;
+    end else begin
+      tile_rsp_push <= tile_read_done;
+    end
+  end
+
+  clock_gate u_tile_rsp_gate (
+    .clk       (clk),
+    .enable    (tile_read_done),
+    .scan_en   (scan_en),
+    .gated_clk (tile_rsp_clk)
+  );
+
+  always_ff @(posedge tile_rsp_clk) begin
+    tile_rsp_push_data <= merged_data[255:0];
+  end
 
   // Track the open beat and the request gathered so far
   always_ff @(posedge clk) begin
@@ -260,8 +281,11 @@ module return_assembly (
     logic         lane_clk;
     logic [127:0] lane_data_q;
 
+    // Reset the status so that no lane reads unknown before the first return
     always_ff @(posedge clk) begin
-      if (ret_lane_load[lane]) begin
+      if (!port_rst_n) begin
+        ret_status[2*lane +: 2] <= 2'd0;
+      end else if (ret_lane_load[lane]) begin
         ret_status[2*lane +: 2] <= merged_status[2*lane +: 2];
       end
     end
