@@ -196,18 +196,20 @@ returns of one request may come in any order. The request is complete when
 every enabled lane has had its final status.
 
 An uncontended LOAD is accepted at one edge and its return is seen at the
-seventh edge after it (at most eight is required). A request is uncontended
-when no expansion, replay or extra bank cycle is in flight with it, it takes
-one bank cycle and it does not park.
+seventh edge after it (at most eight is required). Under contention, a load
+that does not park returns within 8 cycles plus one cycle for each of the
+following:
 
-Contention delays a load by at most one cycle for each bank event near it:
-an expansion, a replayed lane, a read of a non-uniform PIXEL load after its
-first, and each beat after the first of a request. An event is near a load
-when the request that causes it is accepted, or the release that wakes it
-arrives, between 16 cycles before and 8 cycles after the load's acceptance.
-A load with no event near it returns within 8 cycles. The delay does not
-build up under sustained traffic, because the banks stop the request port for
-one cycle for each extra bank cycle.
+- an extra bank cycle of the load itself or of any request accepted before
+  it that has not returned in full when the load is accepted (an expansion,
+  a read of a non-uniform PIXEL load after its first, or a beat of a request
+  after its first);
+- a tile command accepted between 8 cycles before the load's acceptance and
+  its return;
+- a parked lane that wakes between the load's acceptance and its return.
+
+A load with none of these is uncontended. The delay does not build up under sustained traffic, because the banks stop the
+request port for one cycle for each extra bank cycle.
 
 Bank cycles and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

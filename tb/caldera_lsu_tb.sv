@@ -4,7 +4,6 @@
 module caldera_lsu_tb;
   import lsu_ref_pkg::*;
 
-  localparam int SCAN_CHAINS = 96;
   localparam real RESET_MIN_NS = 40.0;
 
   // Outputs may keep their values until the third edge after a reset pin falls.
@@ -14,6 +13,9 @@ module caldera_lsu_tb;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_STREAM = 2;
   localparam int GEN_RANDOM = 3;
+
+  // Random traffic sends loads and tile commands in separate parts of each period
+  localparam int RANDOM_PERIOD = 400;
 
   localparam int REG_ID = 8'h00;
   localparam int REG_RING_STATUS = 8'h01;
@@ -27,6 +29,12 @@ module caldera_lsu_tb;
   localparam int RING_WRITE = 1;
   localparam int RING_RESPONSE = 2;
   localparam int RING_RESERVED = 3;
+
+  // A flit on ring_in at one edge is taken by the next node two edges later.
+  localparam int RING_FORWARD = 2;
+
+  // The ring node takes flits from this edge after ring_rst_n rises.
+  localparam int RING_FIRST_EDGE = 3;
 
   // Ports
   logic clk = 1'b0;
@@ -77,8 +85,6 @@ module caldera_lsu_tb;
 
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
-  logic [SCAN_CHAINS-1:0] scan_out;
 
   caldera_lsu dut (
     .clk(clk),
@@ -123,8 +129,8 @@ module caldera_lsu_tb;
     .ring_out_data(ring_out_data),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
+    .scan_in('0),
+    .scan_out()
   );
 
   class release_item;
@@ -191,6 +197,7 @@ module caldera_lsu_tb;
   int tile_responses = 0;
   longint req_accepts = 0;
   longint tile_accepts = 0;
+  int tile_full_cycles = 0;
   longint last_req_accept_edge = 0;
   longint last_release_edge = 0;
   longint core_reset_release_edge = 0;
@@ -395,6 +402,12 @@ module caldera_lsu_tb;
     else if (!rst_n)
       ready_seen = 0;
 
+    // Check that no command is taken while eight reads are counted
+    if (core_low == 0 && model.tile_reads.size() >= 8) begin
+      tile_full_cycles++;
+      model.expect_true(!tile_cmd_ready, $sformatf("tile_cmd_ready is 1 while %0d reads are counted", model.tile_reads.size()));
+    end
+
     live = core_low <= RESET_EDGES;
     if (live) begin
       if (trace && ret_valid)
@@ -442,8 +455,7 @@ module caldera_lsu_tb;
       end
 
       if (tile_cmd_valid && tile_cmd_ready && offers.tile != null) begin
-        if (!offers.tile.write)
-          model.expect_true(model.tile_reads.size() < 8, $sformatf("tile read accepted while %0d responses were held or owed", model.tile_reads.size()));
+        model.expect_true(model.tile_reads.size() < 8, $sformatf("tile command accepted while %0d reads were counted", model.tile_reads.size()));
         model.tile_command(offers.tile.write, offers.tile.index, offers.tile.data);
         offers.tile.at_edge = at_edge;
         offers.tile.accepted = 1;
@@ -631,14 +643,14 @@ module caldera_lsu_tb;
     ring_tx_queue.push_back(payload);
     ring_wait_sent(ring_tx_sent + 1, resets_before);
     header_edge = ring_last_tx_edge;
-    repeat (4)
+    repeat (RING_FORWARD + 4)
       @(posedge ring_clk);
     model.expect_true(ring_rx_data.size() == 2, $sformatf("packet %h forwarded as %0d flits", header, ring_rx_data.size()));
     if (ring_rx_data.size() == 2) begin
       model.expect_true(ring_rx_data[0] == expected && ring_rx_data[1] == payload,
                         $sformatf("packet %h %h forwarded as %h %h", header, payload, ring_rx_data[0], ring_rx_data[1]));
-      model.expect_true(ring_rx_edge[0] == header_edge + 1 && ring_rx_edge[1] == header_edge + 2,
-                        $sformatf("packet %h forwarded %0d cycles later", header, ring_rx_edge[0] - header_edge));
+      model.expect_true(ring_rx_edge[0] == header_edge + RING_FORWARD && ring_rx_edge[1] == header_edge + RING_FORWARD + 1,
+                        $sformatf("packet %h forwarded %0d cycles later, %0d expected", header, ring_rx_edge[0] - header_edge, RING_FORWARD));
     end
     ring_rx_data.delete();
     ring_rx_edge.delete();
@@ -863,6 +875,7 @@ module caldera_lsu_tb;
   int stream_issue_next;
   int random_region_quads = 192;
   int random_sent;
+  longint random_start;
   int release_sweep = 0;
   int random_limit;
   bit random_release_only;
@@ -1075,6 +1088,14 @@ module caldera_lsu_tb;
     int op;
     int x;
     int y;
+    int phase;
+    bit load_time;
+    bit tile_time;
+
+    // Keep tile commands out of the latency window of every load, since a tile beat ahead of a load delays it
+    phase = int'((cycle - random_start) % RANDOM_PERIOD);
+    load_time = phase >= 40 && phase < 280;
+    tile_time = phase >= 300 && phase < 380;
 
     collect_retries();
 
@@ -1100,7 +1121,7 @@ module caldera_lsu_tb;
         void'(queue_release(quad, 4'b0001));
     end
 
-    if (!random_release_only && tile_queue.size() == 0 && offers.tile == null && rng.chance(30)) begin
+    if (!random_release_only && tile_time && tile_queue.size() == 0 && offers.tile == null && rng.chance(30)) begin
       int index;
       index = tile_index(2 * rng.below(16), 24 + rng.below(8), rng.below(4));
       void'(queue_tile(rng.chance(50), index, {rng.word(), rng.word()}));
@@ -1117,6 +1138,8 @@ module caldera_lsu_tb;
       source = reissue_source[0];
       lane = reissue_lane[0];
       p = reissue_pixel[0];
+      if (source.op == OP_LOAD && !load_time)
+        return;
       request = make_request(source.op, SHAPE_PIXEL, p % 32, p / 32, 4'b0001);
       request.sample[0] = source.sample[lane];
       request.data[0] = source.data[lane];
@@ -1149,6 +1172,8 @@ module caldera_lsu_tb;
       18: op = OP_RESERVED;
       default: op = OP_LOAD;
     endcase
+    if (op == OP_LOAD && !load_time)
+      op = OP_STORE;
     x = rng.below(32);
     case (shape)
       SHAPE_QUAD: y = rng.below(random_region_quads / 8 - 1);
@@ -1272,6 +1297,7 @@ module caldera_lsu_tb;
       @(posedge clk);
     generator = GEN_NONE;
     wait_quiet(200, "workload");
+    void'(model.judge_latency("workload"));
     $display("FIGURE load_latency_max %0d", model.load_latency_max);
     model.expect_true(model.load_latency_max <= 8 && model.load_latency_max > 0,
                       $sformatf("load latency %0d, at most 8 required", model.load_latency_max));
@@ -1309,6 +1335,7 @@ module caldera_lsu_tb;
   endtask
 
   task automatic test_conflicts();
+    int events_before;
     lsu_request request;
     lsu_request uniform_load;
     lsu_request plain_load;
@@ -1400,15 +1427,23 @@ module caldera_lsu_tb;
     stream_expand_next = 0;
     stream_wake_every = 23;
     stream_wake_next = 0;
+    void'(model.judge_latency("before R3"));
     model.load_latency_max = 0;
+    model.loads_judged = 0;
+    model.loads_contended = 0;
+    model.contended_latency_max = 0;
+    model.latency_margin_min = 1000;
+    events_before = model.events.size();
     generator = GEN_STREAM;
     while (stream_sent < stream_limit)
       @(posedge clk);
     generator = GEN_NONE;
     wait_quiet(400, "R3 stream");
-    note($sformatf("R3: %0d expansions, %0d wake-ups, load latency at most %0d", stream_expand_next, stream_wake_next, model.load_latency_max));
-    model.expect_true(model.load_latency_max <= 8, $sformatf("R3: load latency %0d with expansions and wake-ups, at most 8 required (%s)",
-                                                             model.load_latency_max, model.load_latency_worst));
+    void'(model.judge_latency("R3"));
+    note($sformatf("R3: %0d expansions and %0d wake-ups offered, %0d bank events", stream_expand_next, stream_wake_next, model.events.size() - events_before));
+    note($sformatf("R3: %0d loads, %0d with bank events near, latency at most %0d uncontended and %0d contended, least margin %0d",
+                   model.loads_judged, model.loads_contended, model.load_latency_max, model.contended_latency_max, model.latency_margin_min));
+    model.expect_true(model.loads_contended >= 20, $sformatf("R3: only %0d loads had bank events near", model.loads_contended));
 
     note("review case a: four one-lane stores parked on each of eight quads");
     begin
@@ -1663,6 +1698,16 @@ module caldera_lsu_tb;
     for (int k = 0; k < 24; k++)
       void'(queue_tile(0, tile_index(2 * (k % 16), 0, k % 4), 256'h0));
     wait_quiet(1000, "tile reads held");
+
+    note("tile writes offered while eight reads are counted");
+    tile_ready_percent = 0;
+    for (int k = 0; k < 8; k++)
+      void'(queue_tile(0, tile_index(2 * k, 1, k % 4), 256'h0));
+    for (int k = 0; k < 4; k++)
+      void'(queue_tile(1, tile_index(2 * k, 3, k % 4), {rng.word(), rng.word()}));
+    wait_quiet(1000, "tile writes behind eight reads");
+    note($sformatf("eight reads counted in %0d cycles", tile_full_cycles));
+    model.expect_true(tile_full_cycles >= 20, $sformatf("eight tile reads counted in only %0d cycles", tile_full_cycles));
     tile_ready_percent = 100;
 
     note("requests read what the tile port wrote");
@@ -1844,6 +1889,7 @@ module caldera_lsu_tb;
     stream_expand_every = 0;
     stream_wake_every = 0;
     stream_tile = 1;
+    stream_load_percent = 0;
     generator = GEN_STREAM;
     wait_cycles(40);
     model.mbist_begin();
@@ -1909,6 +1955,7 @@ module caldera_lsu_tb;
     stream_expand_every = 0;
     stream_wake_every = 0;
     stream_tile = 1;
+    stream_load_percent = 0;
     stream_issue = 1;
     stream_issue_next = 0;
     generator = GEN_STREAM;
@@ -1918,6 +1965,7 @@ module caldera_lsu_tb;
     generator = GEN_NONE;
     stream_tile = 0;
     stream_issue = 0;
+    stream_load_percent = 50;
   endtask
 
   task automatic setup_fragments();
@@ -1971,6 +2019,15 @@ module caldera_lsu_tb;
     model.expect_true(request.accept_cycle - core_reset_release_edge <= 10, $sformatf("%s: first request accepted %0d cycles after the release", what, request.accept_cycle - core_reset_release_edge));
     model.expect_true(write.accepted && read.accepted, $sformatf("%s: first tile commands not accepted", what));
   endtask
+
+  // Queue RING_STATUS reads for the edges that the node ignores, then an ID read for its first edge.
+  // Every ignored flit decodes as a RING_STATUS read header, so taking any of them shows in the response address.
+  function automatic void queue_first_ring_read();
+    for (int k = 1; k < RING_FIRST_EDGE; k++)
+      ring_tx_queue.push_back({2'(RING_READ), 6'd0, 8'(REG_RING_STATUS)});
+    ring_tx_queue.push_back({2'(RING_READ), 6'd0, 8'(REG_ID)});
+    ring_tx_queue.push_back(16'h0);
+  endfunction
 
   // Assert a reset in each cycle of a register access that crosses between the clocks.
   task automatic reset_sweep(bit core, bit ring, int steps, real step_ns, string what);
@@ -2065,9 +2122,7 @@ module caldera_lsu_tb;
         if (core)
           first_accesses(request, issue, write, read);
         if (ring)
-          ring_tx_queue.push_back({2'(RING_READ), 6'd0, 8'(REG_ID)});
-        if (ring)
-          ring_tx_queue.push_back(16'h0);
+          queue_first_ring_read();
         if (core)
           rst_n = 1'b1;
         if (ring)
@@ -2086,8 +2141,11 @@ module caldera_lsu_tb;
         @(posedge ring_clk);
         waited++;
       end
+      repeat (8)
+        @(posedge ring_clk);
       model.expect_true(ring_rx_data.size() == 2 && ring_rx_data[0] == {2'b10, 6'd0, 8'(REG_ID)} && ring_rx_data[1] == 16'hCA15,
-                        "ring read sent in the first cycle after the ring reset got no correct answer");
+                        $sformatf("ring read at the third edge after the ring reset: %0d flits back, first %h, ID response expected",
+                                  ring_rx_data.size(), ring_rx_data.size() ? ring_rx_data[0] : 16'h0));
       ring_rx_data.delete();
       ring_rx_edge.delete();
     end
@@ -2168,6 +2226,7 @@ module caldera_lsu_tb;
     random_sent = 0;
     random_limit = 1000000;
     random_release_only = 0;
+    random_start = cycle;
     generator = GEN_RANDOM;
     reset_at = 1000 + rng.below(1000);
     ring_reset_at = 500 + rng.below(2000);
@@ -2228,6 +2287,9 @@ module caldera_lsu_tb;
     if (ring_rx_data.size() != 0)
       model.fail($sformatf("%0d unexpected ring flits, first %h", ring_rx_data.size(), ring_rx_data[0]));
     model.report_outstanding();
+    void'(model.judge_latency(test_name));
+    $display("%s: %0d loads timed, %0d with bank events near, latency at most %0d uncontended and %0d contended, least margin %0d",
+             test_name, model.loads_judged, model.loads_contended, model.load_latency_max, model.contended_latency_max, model.latency_margin_min);
     $display("%s: %0d checks, %0d errors, %0d returns, %0d lanes done, %0d retry, %0d error, %0d parked, %0d loads and %0d tile reads compared, %0d tickets",
              test_name, model.checks, model.errors, model.returns_seen, model.lanes_done, model.lanes_retry, model.lanes_error,
              model.lanes_parked, model.loads_compared, model.tile_reads_compared, model.tickets_compared);

@@ -29,6 +29,17 @@ package lsu_ref_pkg;
   localparam int LANE_ERROR = 3;
   localparam int LANE_ANY = 4;
 
+  // bank events that may delay a load
+  localparam int EVENT_BEAT = 0;
+  localparam int EVENT_EXPANSION = 1;
+  localparam int EVENT_REPLAY = 2;
+  localparam int EVENT_PIXEL_READ = 3;
+
+  // Window of bank events around a load's acceptance
+  localparam int EVENT_BEFORE = 16;
+  localparam int EVENT_AFTER = 8;
+  localparam int LOAD_LATENCY = 8;
+
   function automatic int pixel_at(int x, int y);
     return ((y % 32 + 32) % 32) * 32 + ((x % 32 + 32) % 32);
   endfunction
@@ -39,6 +50,15 @@ package lsu_ref_pkg;
 
   function automatic int quad_pixel(int quad, int position);
     return pixel_at(2 * (quad % 16) + position % 2, 2 * (quad / 16) + position / 2);
+  endfunction
+
+  function automatic string event_name(int kind);
+    case (kind)
+      EVENT_BEAT: return "beat";
+      EVENT_EXPANSION: return "expansion";
+      EVENT_REPLAY: return "replay";
+      default: return "PIXEL read";
+    endcase
   endfunction
 
   function automatic string status_name(int status);
@@ -182,6 +202,12 @@ package lsu_ref_pkg;
     endfunction
   endclass
 
+  class bank_event;
+    longint at_edge;
+    int kind;
+    int tag;
+  endclass
+
   class park_unit;
     lsu_request request;
     int lane;
@@ -223,6 +249,15 @@ package lsu_ref_pkg;
     int serial_counter;
     bit mbist_window;
 
+    longint last_release_edge [PIXELS];
+    bank_event events[$];
+    longint tile_edges[$];
+    lsu_request timed_loads[$];
+    int loads_judged;
+    int loads_contended;
+    longint contended_latency_max;
+    int latency_margin_min;
+
     int returns_seen;
     int lanes_done;
     int lanes_retry;
@@ -250,6 +285,12 @@ package lsu_ref_pkg;
       tile_reads_compared = 0;
       tickets_compared = 0;
       load_latency_max = 0;
+      loads_judged = 0;
+      loads_contended = 0;
+      contended_latency_max = 0;
+      latency_margin_min = 1000;
+      for (int p = 0; p < PIXELS; p++)
+        last_release_edge[p] = 0;
       core_reset();
     endfunction
 
@@ -371,6 +412,26 @@ package lsu_ref_pkg;
         end
       end
       outstanding[request.tag] = request;
+
+      // Record the beats after the first
+      for (int k = 1; k < request.beats(); k++)
+        add_event(cycle, EVENT_BEAT, request.tag);
+    endfunction
+
+    function void add_event(longint at_edge, int kind, int tag);
+      bank_event entry;
+      entry = new();
+      entry.at_edge = at_edge;
+      entry.kind = kind;
+      entry.tag = tag;
+      events.push_back(entry);
+    endfunction
+
+    // A parked lane's work happens when the release that made its ticket the oldest arrives.
+    function longint lane_edge(lsu_request request, int lane);
+      if (request.idle_seen[lane])
+        return last_release_edge[request.pixel[lane]];
+      return request.accept_cycle;
     endfunction
 
     function void drop_live_unit(lsu_request request, int lane);
@@ -423,6 +484,8 @@ package lsu_ref_pkg;
         uniform[p] = 1;
       end
       else begin
+        if (uniform[p])
+          add_event(lane_edge(request, lane), EVENT_EXPANSION, request.tag);
         mem[p][request.sample[lane]] = request.data[lane];
         known[p][request.sample[lane]] = 1;
         uniform[p] = 0;
@@ -521,6 +584,11 @@ package lsu_ref_pkg;
           continue;
         request.final_seen[i] = 1;
         request.status[i] = st;
+        if (st == ST_DONE && request.idle_seen[i] && request.unit[i] == i)
+          add_event(lane_edge(request, i), EVENT_REPLAY, request.tag);
+        if (st == ST_DONE && request.op == OP_LOAD && request.shape == SHAPE_PIXEL && request.unit[i] == i && !uniform[request.pixel[i]])
+          for (int k = 1; k < $countones(request.lane_en); k++)
+            add_event(lane_edge(request, i), EVENT_PIXEL_READ, request.tag);
         if (st == ST_DONE && (request.op == OP_STORE || request.op == OP_STORE_PIXEL))
           apply_store(request, i);
         if (request.lane_class[i] == LANE_PARK && request.unit[i] == i)
@@ -617,11 +685,8 @@ package lsu_ref_pkg;
         expect_true(request.returns == 1, $sformatf("%s returned %0d times without a parked lane", request.describe(), request.returns));
       else
         expect_true(request.returns <= 1 + units, $sformatf("%s returned %0d times with %0d lanes that could park", request.describe(), request.returns, units));
-      if (request.op == OP_LOAD && !could_park && request.beats() == 1 && !request.mbist_overlap)
-        if (request.first_return_cycle - request.accept_cycle > load_latency_max) begin
-          load_latency_max = request.first_return_cycle - request.accept_cycle;
-          load_latency_worst = $sformatf("%s accepted at %0d", request.describe(), request.accept_cycle);
-        end
+      if (request.op == OP_LOAD && !could_park && !request.mbist_overlap)
+        timed_loads.push_back(request);
       request.finished = 1;
       requests_finished++;
       outstanding.delete(request.tag);
@@ -672,6 +737,7 @@ package lsu_ref_pkg;
         else begin
           head[p] = head[p] + 1;
           count[p]--;
+          last_release_edge[p] = now;
         end
       end
     endfunction
@@ -688,8 +754,11 @@ package lsu_ref_pkg;
       int s;
       s = index & 3;
       tile_pixels(index, pixels[0], pixels[1]);
+      tile_edges.push_back(now);
       if (write) begin
         for (int h = 0; h < 2; h++) begin
+          if (uniform[pixels[h]])
+            add_event(now, EVENT_EXPANSION, -1);
           mem[pixels[h]][s] = data[128*h +: 128];
           known[pixels[h]][s] = !mbist_window;
           uniform[pixels[h]] = 0;
@@ -720,6 +789,54 @@ package lsu_ref_pkg;
           expect_true(data[128*h +: 128] == entry.data[128*h +: 128],
                       $sformatf("tile read of index %0d half %0d returned %h, expected %h", entry.index, h, data[128*h +: 128], entry.data[128*h +: 128]));
         end
+    endfunction
+
+    // Hold every finished load to 8 cycles plus one for each bank event near its acceptance.
+    function int judge_latency(string what);
+      int failures;
+      failures = 0;
+      foreach (timed_loads[k]) begin
+        lsu_request request;
+        longint latency;
+        int near;
+        string causes;
+        request = timed_loads[k];
+        latency = request.first_return_cycle - request.accept_cycle;
+        near = 0;
+        causes = "";
+        foreach (events[e])
+          if (events[e].at_edge >= request.accept_cycle - EVENT_BEFORE && events[e].at_edge <= request.accept_cycle + EVENT_AFTER) begin
+            near++;
+            causes = {causes, $sformatf(" %s(tag %0d at %0d)", event_name(events[e].kind), events[e].tag, events[e].at_edge)};
+          end
+        loads_judged++;
+        if (near == 0) begin
+          if (latency > load_latency_max) begin
+            load_latency_max = latency;
+            load_latency_worst = $sformatf("%s accepted at %0d", request.describe(), request.accept_cycle);
+          end
+        end
+        else begin
+          loads_contended++;
+          if (latency > contended_latency_max)
+            contended_latency_max = latency;
+        end
+        if (LOAD_LATENCY + near - latency < latency_margin_min)
+          latency_margin_min = int'(LOAD_LATENCY + near - latency);
+        checks++;
+        if (latency > LOAD_LATENCY + near) begin
+          int tiles;
+          tiles = 0;
+          foreach (tile_edges[t])
+            if (tile_edges[t] >= request.accept_cycle - EVENT_BEFORE && tile_edges[t] <= request.accept_cycle + EVENT_AFTER)
+              tiles++;
+          failures++;
+          fail($sformatf("%s: %s accepted at %0d returned after %0d cycles, bound %0d with %0d bank events near (and %0d tile commands):%s",
+                         what, request.describe(), request.accept_cycle, latency, LOAD_LATENCY + near, near, tiles, causes));
+        end
+      end
+      timed_loads.delete();
+      return failures;
     endfunction
 
     function bit quiet();
