@@ -21,6 +21,13 @@ bench:
 
 synth: synth-lsu_bank synth-caldera_lsu
 
+# Hand the synthesized netlists to the layout flow
+$(abspath $(BUILD))/lsu_bank/synth/lsu_bank.v: $(BUILD)/lsu_bank/synth/netlist.done
+	@true
+
+$(abspath $(BUILD))/caldera_lsu/synth/caldera_lsu.v: $(BUILD)/caldera_lsu/synth/netlist.done
+	@true
+
 place: place-lsu_bank place-caldera_lsu
 
 # Checks of every landing
