@@ -206,7 +206,8 @@ following:
   after its first);
 - a tile command accepted between 8 cycles before the load's acceptance and
   its return;
-- a parked lane that wakes between the load's acceptance and its return.
+- a parked lane that wakes before the load's return and has not returned
+  when the load is accepted.
 
 A load with none of these is uncontended. The delay does not build up under sustained traffic, because the banks stop the
 request port for one cycle for each extra bank cycle.

@@ -14,9 +14,6 @@ module caldera_lsu_tb;
   localparam int GEN_STREAM = 2;
   localparam int GEN_RANDOM = 3;
 
-  // Random traffic sends loads and tile commands in separate parts of each period
-  localparam int RANDOM_PERIOD = 400;
-
   localparam int REG_ID = 8'h00;
   localparam int REG_RING_STATUS = 8'h01;
   localparam int REG_MBIST_CTRL = 8'h08;
@@ -692,6 +689,14 @@ module caldera_lsu_tb;
     return request;
   endfunction
 
+  function automatic int quad_of(int pixel);
+    return 16 * (pixel / 64) + (pixel % 32) / 2;
+  endfunction
+
+  function automatic int position_of(int pixel);
+    return pixel % 2 + 2 * ((pixel / 32) % 2);
+  endfunction
+
   function automatic lsu_request quad_request(int op, int quad, bit [3:0] lane_en);
     return make_request(op, SHAPE_QUAD, 2 * (quad % 16), 2 * (quad / 16), lane_en);
   endfunction
@@ -736,6 +741,18 @@ module caldera_lsu_tb;
     end
     if (!record.ticketed)
       model.fail($sformatf("issue of quad %0d got no ticket within %0d cycles", record.quad, limit));
+  endtask
+
+  // Offer fully covered issues back to back and check that one is accepted every cycle.
+  task automatic issue_rate(int total);
+    issue_record records[$];
+    longint span;
+    for (int q = 0; q < total; q++)
+      records.push_back(queue_issue(q % 256, 4'b1111));
+    wait_ticket(records[total - 1], 4 * total + 100);
+    span = records[total - 1].accept_cycle - records[0].accept_cycle;
+    note($sformatf("%0d issues accepted over %0d cycles", total, span + 1));
+    model.expect_true(span == total - 1, $sformatf("%0d fully covered issues took %0d cycles to accept, one a cycle required", total, span + 1));
   endtask
 
   task automatic issue_quads(int first, int total, bit [3:0] covered);
@@ -869,13 +886,17 @@ module caldera_lsu_tb;
   int stream_wake_every;
   int stream_wake_next;
   int stream_load_percent = 50;
+  int stream_store_op = OP_STORE;
+  int stream_park_every;
+  int stream_park_first;
+  int stream_park_quads;
+  int stream_park_next;
   longint stream_latency_max;
   bit stream_tile;
   bit stream_issue;
   int stream_issue_next;
   int random_region_quads = 192;
   int random_sent;
-  longint random_start;
   int release_sweep = 0;
   int random_limit;
   bit random_release_only;
@@ -968,6 +989,25 @@ module caldera_lsu_tb;
       end
     end
 
+    // Send a lane of the fragment after the oldest, which parks and is not released
+    if (stream_park_every > 0 && stream_sent % stream_park_every == 0) begin
+      int quad;
+      int position;
+      int p;
+      quad = stream_park_first + (stream_park_next / 4) % stream_park_quads;
+      position = stream_park_next % 4;
+      stream_park_next++;
+      p = quad_pixel(quad, position);
+      request = quad_request(OP_STORE, quad, 4'b0001 << position);
+      if (model.count[p] >= 2 && request_free(request)) begin
+        request.ticket[position] = model.head[p] + 1;
+        send(request);
+        return;
+      end
+      tag_pending[request.tag] = 0;
+      request = null;
+    end
+
     for (int attempt = 0; attempt < 8; attempt++) begin
       int quad;
       int dx;
@@ -977,7 +1017,7 @@ module caldera_lsu_tb;
       dy = (quad / 16 != (stream_first_quad + stream_quads - 1) / 16 && rng.chance(30)) ? 1 : 0;
       if (request != null)
         tag_pending[request.tag] = 0;
-      request = make_request(rng.chance(stream_load_percent) ? OP_LOAD : OP_STORE, SHAPE_QUAD, 2 * (quad % 16) + dx, 2 * (quad / 16) + dy, 4'b1111);
+      request = make_request(rng.chance(stream_load_percent) ? OP_LOAD : stream_store_op, SHAPE_QUAD, 2 * (quad % 16) + dx, 2 * (quad / 16) + dy, 4'b1111);
       if (request_free(request))
         break;
     end
@@ -1088,14 +1128,6 @@ module caldera_lsu_tb;
     int op;
     int x;
     int y;
-    int phase;
-    bit load_time;
-    bit tile_time;
-
-    // Keep tile commands out of the latency window of every load, since a tile beat ahead of a load delays it
-    phase = int'((cycle - random_start) % RANDOM_PERIOD);
-    load_time = phase >= 40 && phase < 280;
-    tile_time = phase >= 300 && phase < 380;
 
     collect_retries();
 
@@ -1121,7 +1153,7 @@ module caldera_lsu_tb;
         void'(queue_release(quad, 4'b0001));
     end
 
-    if (!random_release_only && tile_time && tile_queue.size() == 0 && offers.tile == null && rng.chance(30)) begin
+    if (!random_release_only && tile_queue.size() == 0 && offers.tile == null && rng.chance(8)) begin
       int index;
       index = tile_index(2 * rng.below(16), 24 + rng.below(8), rng.below(4));
       void'(queue_tile(rng.chance(50), index, {rng.word(), rng.word()}));
@@ -1138,8 +1170,6 @@ module caldera_lsu_tb;
       source = reissue_source[0];
       lane = reissue_lane[0];
       p = reissue_pixel[0];
-      if (source.op == OP_LOAD && !load_time)
-        return;
       request = make_request(source.op, SHAPE_PIXEL, p % 32, p / 32, 4'b0001);
       request.sample[0] = source.sample[lane];
       request.data[0] = source.data[lane];
@@ -1172,8 +1202,6 @@ module caldera_lsu_tb;
       18: op = OP_RESERVED;
       default: op = OP_LOAD;
     endcase
-    if (op == OP_LOAD && !load_time)
-      op = OP_STORE;
     x = rng.below(32);
     case (shape)
       SHAPE_QUAD: y = rng.below(random_region_quads / 8 - 1);
@@ -1268,8 +1296,8 @@ module caldera_lsu_tb;
     longint window_start;
     int window_returns;
     int window_accepts;
-    note("issuing one fragment to every quad");
-    issue_quads(0, 256, 4'b1111);
+    note("issuing one fragment to every quad, one issue a cycle");
+    issue_rate(256);
     note("sustained QUAD loads and stores");
     workload_total = 1500;
     workload_sent = 0;
@@ -1335,7 +1363,7 @@ module caldera_lsu_tb;
   endtask
 
   task automatic test_conflicts();
-    int events_before;
+    int wakes_before;
     lsu_request request;
     lsu_request uniform_load;
     lsu_request plain_load;
@@ -1433,17 +1461,40 @@ module caldera_lsu_tb;
     model.loads_contended = 0;
     model.contended_latency_max = 0;
     model.latency_margin_min = 1000;
-    events_before = model.events.size();
+    wakes_before = model.wake_edges.size();
     generator = GEN_STREAM;
     while (stream_sent < stream_limit)
       @(posedge clk);
     generator = GEN_NONE;
     wait_quiet(400, "R3 stream");
     void'(model.judge_latency("R3"));
-    note($sformatf("R3: %0d expansions and %0d wake-ups offered, %0d bank events", stream_expand_next, stream_wake_next, model.events.size() - events_before));
-    note($sformatf("R3: %0d loads, %0d with bank events near, latency at most %0d uncontended and %0d contended, least margin %0d",
+    note($sformatf("R3: %0d expansions and %0d wake-ups offered, %0d lanes woken", stream_expand_next, stream_wake_next, model.wake_edges.size() - wakes_before));
+    note($sformatf("R3: %0d loads, %0d contended, latency at most %0d uncontended and %0d contended, least margin %0d",
                    model.loads_judged, model.loads_contended, model.load_latency_max, model.contended_latency_max, model.latency_margin_min));
-    model.expect_true(model.loads_contended >= 20, $sformatf("R3: only %0d loads had bank events near", model.loads_contended));
+    model.expect_true(model.loads_contended >= 20, $sformatf("R3: only %0d loads were contended", model.loads_contended));
+
+    note("wake-ups ahead of loads: sixteen lanes woken together, then QUAD loads");
+    begin
+      lsu_request parked[$];
+      issue_quads(200, 4, 4'b1111);
+      for (int q = 200; q < 204; q++) begin
+        request = quad_request(OP_STORE, q, 4'b1111);
+        for (int i = 0; i < 4; i++)
+          request.ticket[i] = model.head[request.pixel[i]] + 1;
+        parked.push_back(request);
+        send(request);
+      end
+      wait_cycles(30);
+      for (int q = 200; q < 204; q++)
+        void'(queue_release(q, 4'b1111));
+      wait_cycles(4);
+      for (int q = 0; q < 8; q++) begin
+        request = quad_request(OP_LOAD, q, 4'b1111);
+        pick_known_samples(request);
+        send(request);
+      end
+      wait_quiet(300, "wake-ups ahead of loads");
+    end
 
     note("review case a: four one-lane stores parked on each of eight quads");
     begin
@@ -1629,24 +1680,30 @@ module caldera_lsu_tb;
       lsu_request store;
       release_item item;
       quad = 80 + offset + 3;
-      record = queue_issue(quad, 4'b0001);
-      record = queue_issue(quad, 4'b0001);
+      record = queue_issue(quad, 4'b1111);
+      record = queue_issue(quad, 4'b1111);
       wait_ticket(record);
       wait_quiet(50, "R2 setup");
       @(posedge clk);
-      store = quad_request(OP_STORE, quad, 4'b0001);
-      store.ticket[0] = model.head[quad_pixel(quad, 0)] + 1;
+      store = quad_request(OP_STORE, quad, 4'b1111);
+      for (int i = 0; i < 4; i++)
+        store.ticket[i] = model.head[quad_pixel(quad, i)] + 1;
       store.not_before = int'(cycle) + 4;
       send(store);
-      item = queue_release(quad, 4'b0001, cycle + 4 + offset);
+      item = queue_release(quad, 4'b1111, cycle + 4 + offset);
       wait_request(store, 100);
-      note($sformatf("R2: release %0d cycles after the request, status %s", item.at_edge - store.accept_cycle, status_name(store.status[0])));
-      model.expect_true(store.status[0] == ST_DONE, $sformatf("R2: store with the release %0d cycles after it ended %s", offset, status_name(store.status[0])));
-      request = quad_request(OP_LOAD, quad, 4'b0001);
-      request.sample[0] = store.sample[0];
+      note($sformatf("R2: release %0d cycles after the request, status %b", item.at_edge - store.accept_cycle,
+                     {2'(store.status[3]), 2'(store.status[2]), 2'(store.status[1]), 2'(store.status[0])}));
+      for (int i = 0; i < 4; i++)
+        model.expect_true(store.status[i] == ST_DONE, $sformatf("R2: store lane %0d with the release %0d cycles after it ended %s", i, offset, status_name(store.status[i])));
+      request = quad_request(OP_LOAD, quad, 4'b1111);
+      request.sample = store.sample;
       run_request(request);
-      void'(queue_release(quad, 4'b0001));
+      void'(queue_release(quad, 4'b1111));
     end
+
+    replay_lane_order();
+    replay_queue_fill();
 
     note("ticket wrap");
     for (int round = 0; round < 10; round++) begin
@@ -1674,6 +1731,138 @@ module caldera_lsu_tb;
       request.ticket[i] = 3'd4;
     run_request(request);
     wait_quiet(100, "ticket wrap");
+
+    tickets_everywhere();
+  endtask
+
+  // Build a PIXEL store whose lanes all write one sample, for the fragment after the oldest.
+  function automatic lsu_request younger_pixel_store(int pixel, bit [3:0] lane_en);
+    lsu_request store;
+    store = make_request(OP_STORE, SHAPE_PIXEL, pixel % 32, pixel / 32, lane_en);
+    for (int i = 0; i < 4; i++) begin
+      store.sample[i] = store.sample[0];
+      store.ticket[i] = model.head[pixel] + 1;
+    end
+    return store;
+  endfunction
+
+  // Load the sample that a PIXEL store wrote, so that the model compares the last lane's data.
+  task automatic load_stored_sample(lsu_request store);
+    lsu_request request;
+    request = make_request(OP_LOAD, SHAPE_PIXEL, store.x, store.y, 4'b0001);
+    request.sample[0] = store.sample[0];
+    run_request(request);
+    model.expect_true(request.status[0] == ST_DONE && model.known[store.pixel[0]][store.sample[0]],
+                      $sformatf("%s: stored sample not loaded", store.describe()));
+  endtask
+
+  task automatic replay_lane_order();
+    issue_record record;
+    lsu_request store;
+    note("two lanes of a parked PIXEL store on one sample, in every bank");
+    void'(queue_issue(152, 4'b1111));
+    record = queue_issue(152, 4'b1111);
+    wait_ticket(record);
+    wait_quiet(100, "lane order setup");
+    for (int bank = 0; bank < 4; bank++) begin
+      store = younger_pixel_store(quad_pixel(152, bank), 4'b0011);
+      send(store);
+      wait_cycles(30);
+      model.expect_true(store.returns == 1 && !store.finished, $sformatf("lane order: %s did not park", store.describe()));
+      void'(queue_release(152, 4'b0001 << bank));
+      wait_request(store, 100);
+      load_stored_sample(store);
+    end
+  endtask
+
+  task automatic replay_queue_fill();
+    lsu_request parked[$];
+    lsu_request request;
+    lsu_request store;
+    issue_record record;
+    int wake_order [7] = '{3, 6, 0, 5, 1, 4, 2};
+
+    note("seven mixed lanes parked in every bank's replay queue");
+    for (int q = 144; q < 151; q++) begin
+      void'(queue_issue(q, 4'b1111));
+      record = queue_issue(q, 4'b1111);
+    end
+    for (int q = 160; q < 167; q++) begin
+      void'(queue_issue(q, 4'b1111));
+      record = queue_issue(q, 4'b1111);
+    end
+    wait_ticket(record);
+    for (int q = 144; q < 151; q++)
+      send(quad_request(OP_STORE, q, 4'b1111));
+    wait_quiet(200, "replay queue setup");
+    for (int k = 0; k < 7; k++) begin
+      request = quad_request(k == 1 || k == 4 || k == 6 ? OP_LOAD : OP_STORE, 144 + k, 4'b1111);
+      for (int i = 0; i < 4; i++)
+        request.ticket[i] = model.head[request.pixel[i]] + 1;
+      if (request.op == OP_LOAD)
+        pick_known_samples(request);
+      parked.push_back(request);
+      send(request);
+    end
+    wait_cycles(40);
+    foreach (parked[k])
+      model.expect_true(parked[k].returns == 1 && !parked[k].finished, $sformatf("replay queue: %s did not park", parked[k].describe()));
+
+    note("three-lane PIXEL stores behind them, with a release in each cycle of their beats");
+    for (int offset = -1; offset <= 5; offset++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int quad;
+        quad = 161 + offset;
+        @(posedge clk);
+        store = younger_pixel_store(quad_pixel(quad, bank), 4'b0111);
+        store.not_before = int'(cycle) + 4;
+        send(store);
+        void'(queue_release(quad, 4'b0001 << bank, cycle + 4 + offset));
+        wait_request(store, 100);
+        for (int i = 0; i < 3; i++)
+          model.expect_true(store.status[i] == ST_DONE, $sformatf("replay queue: %s lane %0d ended %s", store.describe(), i, status_name(store.status[i])));
+        load_stored_sample(store);
+      end
+
+    note("seven parked lanes in every bank woken out of order");
+    foreach (wake_order[k])
+      void'(queue_release(144 + wake_order[k], 4'b1111, cycle + 3 * k));
+    wait_quiet(300, "replay queue wake-up");
+    foreach (parked[k])
+      for (int i = 0; i < 4; i++)
+        model.expect_true(parked[k].status[i] == ST_DONE, $sformatf("replay queue: %s lane %0d ended %s", parked[k].describe(), i, status_name(parked[k].status[i])));
+    for (int q = 144; q < 151; q++) begin
+      request = quad_request(OP_LOAD, q, 4'b1111);
+      pick_known_samples(request);
+      send(request);
+    end
+    wait_quiet(200, "replay queue loads");
+  endtask
+
+  // Issue to every quad with room, release one quad, and issue again, so that every pixel's ticket is compared.
+  task automatic tickets_everywhere();
+    issue_record record;
+    note("tickets of every pixel around a release");
+    for (int round = 0; round < 2; round++) begin
+      for (int q = 0; q < 256; q++) begin
+        bit room;
+        room = 1;
+        for (int i = 0; i < 4; i++)
+          if (model.count[quad_pixel(q, i)] + issues_pending(quad_pixel(q, i)) > 5)
+            room = 0;
+        if (room)
+          record = queue_issue(q, 4'b1111);
+      end
+      wait_ticket(record, 1200);
+      if (round == 0) begin
+        for (int k = 0; k < 3; k++)
+          record = queue_issue(120, 4'b1111);
+        wait_ticket(record);
+        void'(queue_release(120, 4'b1111));
+        wait_cycles(6);
+      end
+    end
+    wait_quiet(100, "tickets of every pixel");
   endtask
 
   task automatic test_tile();
@@ -1695,14 +1884,14 @@ module caldera_lsu_tb;
       items.push_back(queue_tile(0, tile_index(2 * (k % 16), k / 16, k / 4), 256'h0, cycle + 100 + rng.below(2 * k + 1)));
     wait_quiet(1000, "tile reads");
     tile_ready_percent = 10;
-    for (int k = 0; k < 24; k++)
-      void'(queue_tile(0, tile_index(2 * (k % 16), 0, k % 4), 256'h0));
-    wait_quiet(1000, "tile reads held");
+    for (int k = 0; k < 32; k++)
+      void'(queue_tile(0, tile_index(2 * (k % 16), k / 16, k / 4), 256'h0));
+    wait_quiet(1500, "tile reads held");
 
     note("tile writes offered while eight reads are counted");
     tile_ready_percent = 0;
-    for (int k = 0; k < 8; k++)
-      void'(queue_tile(0, tile_index(2 * k, 1, k % 4), 256'h0));
+    for (int k = 32; k < 40; k++)
+      void'(queue_tile(0, tile_index(2 * (k % 16), k / 16, k / 4), 256'h0));
     for (int k = 0; k < 4; k++)
       void'(queue_tile(1, tile_index(2 * k, 3, k % 4), {rng.word(), rng.word()}));
     wait_quiet(1000, "tile writes behind eight reads");
@@ -1861,15 +2050,20 @@ module caldera_lsu_tb;
     bit [15:0] value;
     longint started;
     longint finished;
+    longint uniform_latency;
     int closed_at;
+    lsu_request late[$];
+    bit late_uniform [PIXELS];
 
     note("setup: fragments, a uniform quad and parked lanes");
     issue_quads(0, 32, 4'b1111);
     issue_quads(20, 4, 4'b1111);
+    issue_quads(24, 8, 4'b1111);
     run_request(make_request(OP_STORE_PIXEL, SHAPE_QUAD, 2 * 10, 0, 4'b1111));
     request = pixel_load(20, 0);
     run_request(request);
-    model.expect_true(request.first_return_cycle - request.accept_cycle <= 8, "PIXEL load of a uniform pixel before MBIST not one bank cycle");
+    uniform_latency = request.first_return_cycle - request.accept_cycle;
+    model.expect_true(uniform_latency <= 8, "PIXEL load of a uniform pixel before MBIST not one bank cycle");
     for (int q = 20; q < 24; q++)
       for (int position = 0; position < 4; position++) begin
         request = quad_request(position % 2 ? OP_LOAD : OP_STORE, q, 4'b0001 << position);
@@ -1890,13 +2084,29 @@ module caldera_lsu_tb;
     stream_wake_every = 0;
     stream_tile = 1;
     stream_load_percent = 0;
+    stream_store_op = OP_STORE_PIXEL;
+    stream_park_every = 3;
+    stream_park_first = 24;
+    stream_park_quads = 8;
+    stream_park_next = 0;
     generator = GEN_STREAM;
     wait_cycles(40);
     model.mbist_begin();
     started = cycle;
     ring_write(REG_MBIST_CTRL, 16'h0001);
     generator = GEN_NONE;
+    stream_store_op = OP_STORE;
+    stream_park_every = 0;
     closed_at = int'(cycle);
+
+    // Note the requests still on offer, which may be taken only when the ports open again
+    late = req_queue;
+    if (offers.req != null)
+      late.push_back(offers.req);
+    foreach (late[k])
+      for (int i = 0; i < 4; i++)
+        if (late[k].lane_en[i] && late[k].op == OP_STORE_PIXEL)
+          late_uniform[late[k].pixel[i]] = 1;
     wait_cycles(4);
     model.expect_true({req_ready, tile_cmd_ready, rast_issue_ready} == 3'b000,
                       $sformatf("ports not closed four cycles after the MBIST start was answered (ready %b)", {req_ready, tile_cmd_ready, rast_issue_ready}));
@@ -1920,6 +2130,12 @@ module caldera_lsu_tb;
     ring_read(REG_MBIST_CYCLES, value);
     $display("FIGURE mbist_cycles %0d", value);
     model.expect_true(value >= 2560 && value <= 2999, $sformatf("MBIST_CYCLES %0d, between 2560 and 2999 required", value));
+
+    // Release the fragment ahead of a late lane that parks, so that it wakes
+    foreach (late[k])
+      for (int i = 0; i < 4; i++)
+        if (late[k].lane_en[i] && late[k].op == OP_STORE && late[k].ticket[i] != model.head[late[k].pixel[i]])
+          void'(queue_release(quad_of(late[k].pixel[i]), 4'b0001 << position_of(late[k].pixel[i])));
     wait_quiet(400, "traffic held during MBIST");
 
     note("after MBIST: heads moved, flags clear, traffic works");
@@ -1932,10 +2148,17 @@ module caldera_lsu_tb;
         request.ticket[i] = 0;
       run_request(request);
     end
-    plain_load = pixel_load(20, 0);
-    run_request(plain_load);
-    model.expect_true(plain_load.first_return_cycle - plain_load.accept_cycle >= 10,
-                      $sformatf("PIXEL load after MBIST returned after %0d cycles, as if the pixel were still uniform", plain_load.first_return_cycle - plain_load.accept_cycle));
+    // STORE_PIXEL requests were taken until the ports closed, and none may leave a uniform flag behind
+    for (int y = 0; y < 2; y++)
+      for (int x = 0; x < 32; x++) begin
+        if (late_uniform[pixel_at(x, y)])
+          continue;
+        plain_load = pixel_load(x, y);
+        run_request(plain_load);
+        model.expect_true(plain_load.first_return_cycle - plain_load.accept_cycle >= uniform_latency + 3,
+                          $sformatf("PIXEL load of (%0d,%0d) after MBIST returned after %0d cycles, as if the pixel were still uniform",
+                                    x, y, plain_load.first_return_cycle - plain_load.accept_cycle));
+      end
     for (int q = 0; q < 16; q++)
       send(quad_request(OP_STORE, q, 4'b1111));
     for (int q = 0; q < 16; q++) begin
@@ -1966,6 +2189,19 @@ module caldera_lsu_tb;
     stream_tile = 0;
     stream_issue = 0;
     stream_load_percent = 50;
+  endtask
+
+  // Make quad 50 uniform and return the latency of a PIXEL load of one of its pixels.
+  task automatic uniform_quad(output longint latency);
+    lsu_request request;
+    issue_quads(50, 1, 4'b1111);
+    run_request(quad_request(OP_STORE_PIXEL, 50, 4'b1111));
+    request = pixel_load(quad_pixel(50, 0) % 32, quad_pixel(50, 0) / 32);
+    run_request(request);
+    latency = request.first_return_cycle - request.accept_cycle;
+    model.expect_true(latency <= 8, $sformatf("PIXEL load of a uniform pixel took %0d cycles", latency));
+    void'(queue_release(50, 4'b1111));
+    wait_cycles(4);
   endtask
 
   task automatic setup_fragments();
@@ -2094,10 +2330,13 @@ module caldera_lsu_tb;
     bit [15:0] value;
     bit ok;
     string what;
+    longint uniform_latency;
     what = core && ring ? "both resets" : core ? "core reset" : "ring reset";
 
     note("setup and background traffic");
     setup_fragments();
+    if (core)
+      uniform_quad(uniform_latency);
     void'(queue_release(48, 4'b0100));
     wait_cycles(4);
     start_background();
@@ -2160,6 +2399,18 @@ module caldera_lsu_tb;
       model.order_error = 0;
       ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR after clearing");
       setup_fragments();
+
+      note("uniform flags cleared by the reset");
+      issue_quads(50, 1, 4'b1111);
+      for (int position = 0; position < 4; position++) begin
+        int p;
+        p = quad_pixel(50, position);
+        request = pixel_load(p % 32, p / 32);
+        run_request(request);
+        model.expect_true(request.first_return_cycle - request.accept_cycle >= uniform_latency + 3,
+                          $sformatf("PIXEL load of (%0d,%0d) after the %s returned after %0d cycles, as if the pixel were still uniform",
+                                    p % 32, p / 32, what, request.first_return_cycle - request.accept_cycle));
+      end
     end
     else begin
       for (int q = 40; q < 44; q++)
@@ -2172,6 +2423,10 @@ module caldera_lsu_tb;
     wait_cycles(10);
 
     // Check that traffic runs after the reset
+    // The parked lanes are woken and drained first, because their returns ahead of a load are not in its latency bound.
+    for (int q = 40; q < 44; q++)
+      void'(queue_release(q, 4'b1111));
+    wait_quiet(300, $sformatf("wake-ups after the %s", what));
     for (int q = 0; q < 8; q++)
       send(quad_request(OP_STORE, q, 4'b1111));
     for (int q = 0; q < 8; q++) begin
@@ -2179,8 +2434,6 @@ module caldera_lsu_tb;
       pick_known_samples(request);
       send(request);
     end
-    for (int q = 40; q < 44; q++)
-      void'(queue_release(q, 4'b1111));
     wait_quiet(300, $sformatf("traffic after the %s", what));
 
     if (core && !ring) begin
@@ -2226,7 +2479,6 @@ module caldera_lsu_tb;
     random_sent = 0;
     random_limit = 1000000;
     random_release_only = 0;
-    random_start = cycle;
     generator = GEN_RANDOM;
     reset_at = 1000 + rng.below(1000);
     ring_reset_at = 500 + rng.below(2000);
@@ -2288,7 +2540,7 @@ module caldera_lsu_tb;
       model.fail($sformatf("%0d unexpected ring flits, first %h", ring_rx_data.size(), ring_rx_data[0]));
     model.report_outstanding();
     void'(model.judge_latency(test_name));
-    $display("%s: %0d loads timed, %0d with bank events near, latency at most %0d uncontended and %0d contended, least margin %0d",
+    $display("%s: %0d loads timed, %0d contended, latency at most %0d uncontended and %0d contended, least margin %0d",
              test_name, model.loads_judged, model.loads_contended, model.load_latency_max, model.contended_latency_max, model.latency_margin_min);
     $display("%s: %0d checks, %0d errors, %0d returns, %0d lanes done, %0d retry, %0d error, %0d parked, %0d loads and %0d tile reads compared, %0d tickets",
              test_name, model.checks, model.errors, model.returns_seen, model.lanes_done, model.lanes_retry, model.lanes_error,

@@ -29,16 +29,9 @@ package lsu_ref_pkg;
   localparam int LANE_ERROR = 3;
   localparam int LANE_ANY = 4;
 
-  // bank events that may delay a load
-  localparam int EVENT_BEAT = 0;
-  localparam int EVENT_EXPANSION = 1;
-  localparam int EVENT_REPLAY = 2;
-  localparam int EVENT_PIXEL_READ = 3;
-
-  // Window of bank events around a load's acceptance
-  localparam int EVENT_BEFORE = 16;
-  localparam int EVENT_AFTER = 8;
+  // Load latency bound
   localparam int LOAD_LATENCY = 8;
+  localparam int TILE_BEFORE = 8;
 
   function automatic int pixel_at(int x, int y);
     return ((y % 32 + 32) % 32) * 32 + ((x % 32 + 32) % 32);
@@ -50,15 +43,6 @@ package lsu_ref_pkg;
 
   function automatic int quad_pixel(int quad, int position);
     return pixel_at(2 * (quad % 16) + position % 2, 2 * (quad / 16) + position / 2);
-  endfunction
-
-  function automatic string event_name(int kind);
-    case (kind)
-      EVENT_BEAT: return "beat";
-      EVENT_EXPANSION: return "expansion";
-      EVENT_REPLAY: return "replay";
-      default: return "PIXEL read";
-    endcase
   endfunction
 
   function automatic string status_name(int status);
@@ -126,6 +110,8 @@ package lsu_ref_pkg;
     int empty_returns;
     longint first_return_cycle;
     longint last_return_cycle;
+    int extra_cycles;
+    lsu_request ahead[$];
     bit mbist_overlap;
     bit finished;
     bit accepted;
@@ -143,6 +129,7 @@ package lsu_ref_pkg;
         park_upper[i] = 0;
       end
       not_before = 0;
+      extra_cycles = 0;
       returns = 0;
       empty_returns = 0;
       mbist_overlap = 0;
@@ -202,12 +189,6 @@ package lsu_ref_pkg;
     endfunction
   endclass
 
-  class bank_event;
-    longint at_edge;
-    int kind;
-    int tag;
-  endclass
-
   class park_unit;
     lsu_request request;
     int lane;
@@ -250,7 +231,8 @@ package lsu_ref_pkg;
     bit mbist_window;
 
     longint last_release_edge [PIXELS];
-    bank_event events[$];
+    longint wake_edges[$];
+    longint wake_return_edges[$];
     longint tile_edges[$];
     lsu_request timed_loads[$];
     int loads_judged;
@@ -411,27 +393,12 @@ package lsu_ref_pkg;
           live_units[request.bank[i]].push_back(entry);
         end
       end
+
+      // Note the requests still in flight ahead of this one
+      foreach (outstanding[tag])
+        request.ahead.push_back(outstanding[tag]);
       outstanding[request.tag] = request;
-
-      // Record the beats after the first
-      for (int k = 1; k < request.beats(); k++)
-        add_event(cycle, EVENT_BEAT, request.tag);
-    endfunction
-
-    function void add_event(longint at_edge, int kind, int tag);
-      bank_event entry;
-      entry = new();
-      entry.at_edge = at_edge;
-      entry.kind = kind;
-      entry.tag = tag;
-      events.push_back(entry);
-    endfunction
-
-    // A parked lane's work happens when the release that made its ticket the oldest arrives.
-    function longint lane_edge(lsu_request request, int lane);
-      if (request.idle_seen[lane])
-        return last_release_edge[request.pixel[lane]];
-      return request.accept_cycle;
+      request.extra_cycles = request.beats() - 1;
     endfunction
 
     function void drop_live_unit(lsu_request request, int lane);
@@ -468,6 +435,15 @@ package lsu_ref_pkg;
       return total;
     endfunction
 
+    // Check whether a later lane of the request already wrote what this lane writes.
+    function bit store_superseded(lsu_request request, int lane);
+      for (int j = lane + 1; j < 4; j++)
+        if (request.lane_en[j] && request.final_seen[j] && request.status[j] == ST_DONE && request.pixel[j] == request.pixel[lane])
+          if (request.op == OP_STORE_PIXEL || request.sample[j] == request.sample[lane])
+            return 1;
+      return 0;
+    endfunction
+
     function void apply_store(lsu_request request, int lane);
       int p;
       p = request.pixel[lane];
@@ -476,6 +452,10 @@ package lsu_ref_pkg;
           known[p][s] = 0;
         return;
       end
+
+      // Lanes on one pixel are performed in lane order, whatever the order of their returns
+      if (store_superseded(request, lane))
+        return;
       if (request.op == OP_STORE_PIXEL) begin
         for (int s = 0; s < 4; s++) begin
           mem[p][s] = request.data[lane];
@@ -485,7 +465,7 @@ package lsu_ref_pkg;
       end
       else begin
         if (uniform[p])
-          add_event(lane_edge(request, lane), EVENT_EXPANSION, request.tag);
+          request.extra_cycles++;
         mem[p][request.sample[lane]] = request.data[lane];
         known[p][request.sample[lane]] = 1;
         uniform[p] = 0;
@@ -584,11 +564,13 @@ package lsu_ref_pkg;
           continue;
         request.final_seen[i] = 1;
         request.status[i] = st;
-        if (st == ST_DONE && request.idle_seen[i] && request.unit[i] == i)
-          add_event(lane_edge(request, i), EVENT_REPLAY, request.tag);
+        // A parked lane wakes at the release that made its ticket the oldest.
+        if (st == ST_DONE && request.idle_seen[i] && request.unit[i] == i) begin
+          wake_edges.push_back(last_release_edge[request.pixel[i]]);
+          wake_return_edges.push_back(now);
+        end
         if (st == ST_DONE && request.op == OP_LOAD && request.shape == SHAPE_PIXEL && request.unit[i] == i && !uniform[request.pixel[i]])
-          for (int k = 1; k < $countones(request.lane_en); k++)
-            add_event(lane_edge(request, i), EVENT_PIXEL_READ, request.tag);
+          request.extra_cycles += $countones(request.lane_en) - 1;
         if (st == ST_DONE && (request.op == OP_STORE || request.op == OP_STORE_PIXEL))
           apply_store(request, i);
         if (request.lane_class[i] == LANE_PARK && request.unit[i] == i)
@@ -672,20 +654,24 @@ package lsu_ref_pkg;
 
     function void finish_request(lsu_request request);
       bit could_park;
+      bit parked;
       int units;
       could_park = 0;
+      parked = 0;
       units = 0;
       for (int i = 0; i < 4; i++)
         if (request.lane_en[i] && (request.lane_class[i] == LANE_PARK || request.lane_class[i] == LANE_ANY)) begin
           could_park = 1;
           if (request.unit[i] == i)
             units++;
+          if (request.idle_seen[i])
+            parked = 1;
         end
       if (!could_park)
         expect_true(request.returns == 1, $sformatf("%s returned %0d times without a parked lane", request.describe(), request.returns));
       else
         expect_true(request.returns <= 1 + units, $sformatf("%s returned %0d times with %0d lanes that could park", request.describe(), request.returns, units));
-      if (request.op == OP_LOAD && !could_park && !request.mbist_overlap)
+      if (request.op == OP_LOAD && !parked && !request.mbist_overlap)
         timed_loads.push_back(request);
       request.finished = 1;
       requests_finished++;
@@ -757,8 +743,6 @@ package lsu_ref_pkg;
       tile_edges.push_back(now);
       if (write) begin
         for (int h = 0; h < 2; h++) begin
-          if (uniform[pixels[h]])
-            add_event(now, EVENT_EXPANSION, -1);
           mem[pixels[h]][s] = data[128*h +: 128];
           known[pixels[h]][s] = !mbist_window;
           uniform[pixels[h]] = 0;
@@ -791,26 +775,46 @@ package lsu_ref_pkg;
         end
     endfunction
 
-    // Hold every finished load to 8 cycles plus one for each bank event near its acceptance.
+    // Hold every load that did not park to 8 cycles plus one for each cause of contention.
     function int judge_latency(string what);
       int failures;
       failures = 0;
       foreach (timed_loads[k]) begin
         lsu_request request;
         longint latency;
-        int near;
+        longint returned;
+        int bound;
+        int own;
+        int ahead;
+        int tiles;
+        int wakes;
+        int woken_ahead;
         string causes;
         request = timed_loads[k];
-        latency = request.first_return_cycle - request.accept_cycle;
-        near = 0;
+        returned = request.first_return_cycle;
+        latency = returned - request.accept_cycle;
+        own = request.extra_cycles;
+        ahead = 0;
         causes = "";
-        foreach (events[e])
-          if (events[e].at_edge >= request.accept_cycle - EVENT_BEFORE && events[e].at_edge <= request.accept_cycle + EVENT_AFTER) begin
-            near++;
-            causes = {causes, $sformatf(" %s(tag %0d at %0d)", event_name(events[e].kind), events[e].tag, events[e].at_edge)};
+        foreach (request.ahead[a])
+          if (request.ahead[a].extra_cycles != 0) begin
+            ahead += request.ahead[a].extra_cycles;
+            causes = {causes, $sformatf(" tag %0d (%0d)", request.ahead[a].tag, request.ahead[a].extra_cycles)};
           end
+        tiles = 0;
+        foreach (tile_edges[t])
+          if (tile_edges[t] >= request.accept_cycle - TILE_BEFORE && tile_edges[t] <= returned)
+            tiles++;
+        wakes = 0;
+        woken_ahead = 0;
+        foreach (wake_edges[w])
+          if (wake_edges[w] >= request.accept_cycle && wake_edges[w] <= returned)
+            wakes++;
+          else if (wake_edges[w] < request.accept_cycle && wake_return_edges[w] > request.accept_cycle)
+            woken_ahead++;
+        bound = LOAD_LATENCY + own + ahead + tiles + wakes;
         loads_judged++;
-        if (near == 0) begin
+        if (bound == LOAD_LATENCY) begin
           if (latency > load_latency_max) begin
             load_latency_max = latency;
             load_latency_worst = $sformatf("%s accepted at %0d", request.describe(), request.accept_cycle);
@@ -821,18 +825,14 @@ package lsu_ref_pkg;
           if (latency > contended_latency_max)
             contended_latency_max = latency;
         end
-        if (LOAD_LATENCY + near - latency < latency_margin_min)
-          latency_margin_min = int'(LOAD_LATENCY + near - latency);
+        if (bound - latency < latency_margin_min)
+          latency_margin_min = int'(bound - latency);
         checks++;
-        if (latency > LOAD_LATENCY + near) begin
-          int tiles;
-          tiles = 0;
-          foreach (tile_edges[t])
-            if (tile_edges[t] >= request.accept_cycle - EVENT_BEFORE && tile_edges[t] <= request.accept_cycle + EVENT_AFTER)
-              tiles++;
+        if (latency > bound) begin
           failures++;
-          fail($sformatf("%s: %s accepted at %0d returned after %0d cycles, bound %0d with %0d bank events near (and %0d tile commands):%s",
-                         what, request.describe(), request.accept_cycle, latency, LOAD_LATENCY + near, near, tiles, causes));
+          fail($sformatf("%s: %s accepted at %0d returned after %0d cycles, bound %0d: %0d extra bank cycles of its own, %0d of %0d requests ahead,%s %0d tile commands, %0d wake-ups (and %0d lanes woken before it, not yet returned)",
+                         what, request.describe(), request.accept_cycle, latency, bound, own, ahead, request.ahead.size(),
+                         causes, tiles, wakes, woken_ahead));
         end
       end
       timed_loads.delete();
