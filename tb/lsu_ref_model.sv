@@ -812,7 +812,7 @@ package lsu_ref_pkg;
             wakes++;
           else if (wake_edges[w] < request.accept_cycle && wake_return_edges[w] > request.accept_cycle)
             woken_ahead++;
-        bound = LOAD_LATENCY + own + ahead + tiles + wakes;
+        bound = LOAD_LATENCY + own + ahead + tiles + wakes + woken_ahead;
         loads_judged++;
         if (bound == LOAD_LATENCY) begin
           if (latency > load_latency_max) begin
