@@ -79,3 +79,24 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_out_n = scan_mode ? rst_in_n : rst_sync_n;"]
+reason = "scan_mode is held at 0 in functional runs; the reset bypass serves scan test only"
+
+[[coverage.exclude]]
+module = "bist_collar"
+text = ["end else if (bist_check && mismatch) begin", "bist_fail <= 1'b1;"]
+reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"
+
+[[coverage.exclude]]
+module = "reg_ring"
+text = ["end else if (!ack_sync) begin"]
+reason = "the ring master waits for each response, so the acknowledge of the previous access has fallen before the next packet arrives"
+
+[[coverage.exclude]]
+module = "reg_ring"
+text = ["default: begin"]
+reason = "node_state_q has five encoded states, and codes 5 to 7 are never loaded"

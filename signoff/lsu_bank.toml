@@ -69,3 +69,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "bist_collar"
+text = ["end else if (bist_check && mismatch) begin", "bist_fail <= 1'b1;"]
+reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"
