@@ -108,6 +108,7 @@ package lsu_ref_pkg;
     int status [4];
     int returns;
     int empty_returns;
+    bit [3:0] return_finals[$];
     longint first_return_cycle;
     longint last_return_cycle;
     int extra_cycles;
@@ -476,7 +477,6 @@ package lsu_ref_pkg;
       lsu_request request;
       int finals;
       bit replay_return;
-      int replay_unit;
       returns_seen++;
       if (!outstanding.exists(tag)) begin
         fail($sformatf("return with tag %0d, which is not outstanding (status %b)", tag, status));
@@ -503,6 +503,16 @@ package lsu_ref_pkg;
           if (request.idle_seen[i])
             replay_return = 1;
         end
+      end
+
+      // Record which lanes this return settles
+      begin
+        bit [3:0] settled;
+        settled = '0;
+        for (int i = 0; i < 4; i++)
+          if (request.lane_en[i] && !request.final_seen[i] && status[2*i +: 2] != ST_IDLE)
+            settled[i] = 1;
+        request.return_finals.push_back(settled);
       end
 
       // Returns without a final status
@@ -540,7 +550,6 @@ package lsu_ref_pkg;
       end
 
       // Final statuses
-      replay_unit = -1;
       for (int i = 0; i < 4; i++) begin
         int st;
         bit [127:0] lane_data;
@@ -548,11 +557,6 @@ package lsu_ref_pkg;
         lane_data = data[128*i +: 128];
         if (!request.lane_en[i] || request.final_seen[i] || st == ST_IDLE)
           continue;
-        if (replay_return) begin
-          if (replay_unit < 0)
-            replay_unit = request.unit[i];
-          expect_true(request.unit[i] == replay_unit, $sformatf("%s: a later return carries more than one parked lane", request.describe()));
-        end
         check_final(request, i, st, lane_data);
       end
 
@@ -671,6 +675,34 @@ package lsu_ref_pkg;
         expect_true(request.returns == 1, $sformatf("%s returned %0d times without a parked lane", request.describe(), request.returns));
       else
         expect_true(request.returns <= 1 + units, $sformatf("%s returned %0d times with %0d lanes that could park", request.describe(), request.returns, units));
+      // Split the returns into one main return and one for each parked unit
+      // A replay return may come before the main one, so this is judged only once the request is complete.
+      if (request.returns > 1) begin
+        bit split_found;
+        split_found = 0;
+        foreach (request.return_finals[main]) begin
+          bit split_ok;
+          split_ok = 1;
+          foreach (request.return_finals[other]) begin
+            int other_unit;
+            if (other == main)
+              continue;
+            other_unit = -1;
+            if (request.return_finals[other] == 0)
+              split_ok = 0;
+            for (int i = 0; i < 4; i++)
+              if (request.return_finals[other][i]) begin
+                if (other_unit < 0)
+                  other_unit = request.unit[i];
+                else if (request.unit[i] != other_unit)
+                  split_ok = 0;
+              end
+          end
+          if (split_ok)
+            split_found = 1;
+        end
+        expect_true(split_found, $sformatf("%s: a later return carries more than one parked lane", request.describe()));
+      end
       if (request.op == OP_LOAD && !parked && !request.mbist_overlap)
         timed_loads.push_back(request);
       request.finished = 1;
