@@ -88,7 +88,7 @@ reason = "scan_mode is held at 0 in functional runs; the reset bypass serves sca
 
 [[coverage.exclude]]
 module = "bist_collar"
-text = ["end else if (bist_check && mismatch) begin", "bist_fail <= 1'b1;"]
+text = ["end else if (bist_check && mismatch) begin"]
 reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"
 
 [[coverage.exclude]]

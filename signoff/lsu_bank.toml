@@ -73,5 +73,5 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # Coverage exclusions
 [[coverage.exclude]]
 module = "bist_collar"
-text = ["end else if (bist_check && mismatch) begin", "bist_fail <= 1'b1;"]
+text = ["end else if (bist_check && mismatch) begin"]
 reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"

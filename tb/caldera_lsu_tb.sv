@@ -187,6 +187,7 @@ module caldera_lsu_tb;
   bit [2:0] ready_seen;
   int core_low = 1;
   int core_age = 0;
+  bit core_reset_acted = 0;
   int core_resets = 0;
   bit tile_rsp_held = 1'b0;
   bit [255:0] tile_rsp_last;
@@ -405,7 +406,10 @@ module caldera_lsu_tb;
       model.expect_true(!tile_cmd_ready, $sformatf("tile_cmd_ready is 1 while %0d reads are counted", model.tile_reads.size()));
     end
 
-    live = core_low <= RESET_EDGES;
+    // Judge no output before the first reset has acted, since a netlist starts from random state
+    if (core_low > RESET_EDGES)
+      core_reset_acted = 1;
+    live = core_reset_acted && core_low <= RESET_EDGES;
     if (live) begin
       if (trace && ret_valid)
         note($sformatf("return tag %0d status %b", ret_tag, ret_status));
