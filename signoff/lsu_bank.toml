@@ -75,3 +75,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 module = "bist_collar"
 text = ["end else if (bist_check && mismatch) begin"]
 reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the bank has no test-mode logic of its own, since its reset arrives synchronized from the spine, whose reset synchronizer reads scan_mode; the port keeps the partition's scan port group complete"
