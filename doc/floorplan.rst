@@ -72,8 +72,8 @@ and ``A_macros`` is 8 x 702.24 = 5,618 um2. The result is rounded up to a whole
 site of 0.054 um, and W never falls below 2 x 16.72 + 30 + 20 = 83.44 um, which
 keeps a strip of at least 20 um. The floorplan script measures ``A_cells`` on
 every run, so the outline follows the netlist. With the present netlist
-(2,909 um2 of cells) the core is 84.888 x 186.030 um and the strip is
-21.45 um wide. The aspect ratio is about 1:2.2.
+(2,974 um2 of cells) the core is 85.536 x 186.030 um and the strip is
+22.10 um wide. The aspect ratio is about 1:2.2.
 
 Bank pin plan
 ~~~~~~~~~~~~~
@@ -126,9 +126,30 @@ stage inverts. The 16 chains are stitched after a first global placement. The
 flops are sorted by height into 16 strips of equal count, and each chain leaves
 the west edge along the lower half of its strip and returns along the upper
 half, so that it enters and leaves on the spine edge. With the present netlist
-the 4,346 flops give chains of 271 or 272, under the limit of 300. Repair may
+the 4,568 flops give chains of 285 or 286, under the limit of 300. Repair may
 later share buffers and inverters of the logic with a chain, which the check
 follows.
+
+Bank clock tree
+~~~~~~~~~~~~~~~
+
+One tree is built from ``clk`` for the registers and clock gates, with
+buffers of ``BUFx4``, ``BUFx8`` and ``BUFx12f`` (RVT), no inverters and a skew
+limit of 25 ps. Clock wires are estimated on M5, because the kit's default
+clock resistance is nearly three times that layer's. The macros' clock pins
+are taken off the net while the tree is built, since the tree builder would
+otherwise give them a tree of their own and clock them far earlier than the
+registers. Each macro then gets a ``BUFx4`` of its own beside its clock pin,
+fed from the input net of the leaf buffer of its nearest register, so that
+it is clocked with the registers and its wire stays off their leaf.
+
+Setup and hold are repaired after the tree at the slow and the fast corner
+together, with 10 ps of setup and 5 ps of hold in hand, because sign-off reads
+the port paths a few picoseconds worse than the flow, and flat timing reads
+hold inside the bank worse than the bank alone. A larger hold margin padded
+the input paths with hold buffers until their setup failed. The port budgets
+count from the mean arrival of the built tree, so the constraints are read
+again before the repair.
 
 Top floorplan
 -------------
@@ -156,8 +177,8 @@ North port band     89        24.03      request, return, raster (west end)
    The placed top with the four banks as abstracts.
 
 The height is 420.39 um. Across, the die holds a bank, the spine of 741 sites
-(40.014 um) and a bank, so with the present bank it is 2 x 84.888 + 40.014 =
-209.790 um wide.
+(40.014 um) and a bank, so with the present bank it is 2 x 85.536 + 40.014 =
+211.086 um wide.
 
 ======== ============ ============ ===================================
 Bank     Quadrant     Orientation  Lane pins face
@@ -192,9 +213,11 @@ global route of the top.
 Spine scan chains
 ~~~~~~~~~~~~~~~~~
 
-The spine's flip-flops are replaced and stitched like the bank's, on
-``scan_in[95:64]`` and ``scan_out[95:64]``, with the strips running north from
-the south edge. Each clock gets its own chains, in proportion to its flops and
+The spine's flip-flops are replaced and stitched like the bank's, on every
+scan port above the banks' 64, which is ``scan_in[103:64]`` and
+``scan_out[103:64]`` for the present RTL, with the strips running north from
+the south edge. The 10,273 flops on ``clk`` give 39 chains of 263 or 264, and
+the 107 on ``ring_clk`` one chain. Each clock gets its own chains, in proportion to its flops and
 at least one, so that no chain crosses from ``clk`` to ``ring_clk``. A chain
 never ends on the first stage of a synchronizer (``meta_q`` of ``sync_cell``).
 The banks' chains reach their banks straight from ``scan_in[63:0]``.
@@ -251,9 +274,34 @@ Feed points  the M9 straps of the pad's own net under the pad
 ============ ============================================================
 
 This gives 36 sites of each net, each 50.9 um from its nearest neighbour of
-the same net. Every pad covers at least one M9 strap of its own net. The drop
+the same net. Every pad covers at least one M9 strap of its own net. The
+top's supply pins are exactly those pieces of the M9 straps under the pads
+(60 for each net), so a drop analysis from the pins feeds the grid where the
+bumps are. The drop
 from the bumps to the bank pins must stay within 2.0% of the supply, so that
 with the bank's own 1.0% the total stays within 3%.
+
+Top clock trees
+~~~~~~~~~~~~~~~
+
+The top builds one tree for ``clk`` and one for ``ring_clk`` with the same
+buffers, skew limit and wire estimate as the bank. The tree builder counts
+each bank's clock pin with the insertion delay of the bank's timing view, but
+it takes the latest clock path of the view, which left the spine's registers
+about 60 ps behind the banks' registers on average. After the tree, each
+bank's clock pin is therefore delayed by ``BUFx4`` cells, one at a time,
+while that brings the bank's registers nearer the spine's mean arrival in the
+corner where they are furthest from it. The bank's own mean latency is taken
+as the mean of the earliest and latest clock tree path of its slow and fast
+views (257 and 137 ps for the present bank). Each bank needs one or two cells,
+which leave its registers within 17 ps of the spine's mean in both corners.
+
+The spine's registers are about 540 ps behind the clock port at the slow
+corner, and the 5% derates leave hold checks between far branches 20 to 40 ps
+short at the fast corner.
+The top is repaired with a hold margin of 2 ps after the tree and none on the
+global routes, where hold is repaired first, because the setup repair takes
+itself back where it costs hold slack.
 
 Layers
 ------
@@ -265,47 +313,109 @@ lsu_bank    M2 to M6         M4 to M6         M1, M2, M5, M6 (pins M6)
 caldera_lsu M2 to M7         M4 to M7         M1, M2, M5 to M9 (pins M9)
 =========== ================ ================ ==========================
 
+Routing
+-------
+
+Global routing keeps a share of each layer's tracks in reserve for the
+detailed router. In the bank only M6 crosses the west macro column east to
+west, and the gaps between its macros carry the strip's wires to the logic
+channel, so the bank keeps 15% of M2 to M5 and nothing of M6. The top keeps
+15% of every layer, because with 25% the spine beside the north banks ran out
+of tracks in one of its runs.
+
+The global route stage repairs setup and hold on the global routes, routes
+the changed nets again and then judges the result before any detailed
+routing. The final global route may not leave overflow, which the router
+itself refuses, and the worst setup slack must be at least -50 ps (5% of the
+period). Otherwise the stage stops and leaves its state in
+``global_route_rejected.odb``. Gcell edges that use part of the reserve are
+counted in the log but do not stop the stage.
+
+At the top's first global route no gcell edge overflowed, and one edge in the
+spine beside the north banks (x = 118 um, y = 270 um) used one track of the
+reserve. No edge in the north or the south band reached its reserve. With 25%
+kept, about 250 edges in the same part of the spine (y = 258 to 396 um) used
+part of the reserve, nearly all north to south, where the request and return
+buses run between the north band and the crossbar. The 40 um spine and the
+24.03 um north band are therefore kept.
+
+.. figure:: images/caldera_lsu_congestion.png
+   :width: 50%
+
+   Congestion of the top's first global route. The banks show as full, because
+   their abstract blocks M1 to M6 over the whole bank.
+
+The detailed route is followed by antenna repair and row fill with the
+``FILLER`` and ``FILLERxp5`` cells of all three threshold flavours, because
+each flavour has its own implant layer. The core of the top ends one row
+inside the north and south die edges, so that its straps and their via
+stacks stop short of the port pins there.
+
+After routing, an ECO stage times the extracted wires of both corners. Where
+setup has less than 10 ps or hold fails, it repairs with every placed cell
+locked, takes the wires off every net whose pins changed or moved, and routes
+them again. It keeps its result only if setup, hold and the router's markers
+are no worse than before, and otherwise hands on the routed database.
+
 Building the layout
 -------------------
 
 The layout flow is a make include, ``flow/flow.mk``. Each stage of a block
-has its own script in ``flow/<block>/``, and ``flow/common/`` holds the shared
-procedures. ``tools/pnr.mk`` sets the command line of the place-and-route
-tool. Run a stage of a block as follows::
+has its own script in ``flow/<block>/`` or a shared one in ``flow/common/``,
+which also holds the shared procedures. ``tools/pnr.mk`` sets the command
+line of the place-and-route tool. Build both levels to GDS and the hand-off
+views as follows::
 
-    make -f flow/flow.mk place-lsu_bank BUILD=/path/to/build
-    make -f flow/flow.mk abstract-lsu_bank place-caldera_lsu BUILD=/path/to/build
+    make -f flow/flow.mk gds-lsu_bank views-lsu_bank BUILD=/path/to/build
+    make -f flow/flow.mk gds-caldera_lsu handoff BUILD=/path/to/build
 
-The stages are ``floorplan``, ``pdn``, ``place``, ``clock``, ``route`` and
-``eco``. The netlist is read from ``$(BUILD)/<block>/synth/<block>.v``, and
-``lsu_bank_NETLIST`` or ``caldera_lsu_NETLIST`` point elsewhere. The top uses
-the LEF abstract and the slow-corner Liberty of the placed bank, which
-``abstract-lsu_bank`` writes.
+The stages of the bank are ``floorplan``, ``pdn``, ``place``, ``clock``,
+``global_route``, ``route`` and ``eco``, and those of the top end at
+``route``. The netlist is read from ``$(BUILD)/<block>/synth/<block>.v``, and
+``lsu_bank_NETLIST`` or ``caldera_lsu_NETLIST`` point elsewhere. The top is
+built from the views of the routed bank, so it starts after the bank's GDS
+and views.
 
 Every stage writes ``$(BUILD)/<block>/pnr/<stage>.odb``, a DEF and a Verilog
 netlist of the same state, a report in ``reports/`` and a log in ``logs/``.
-Beside each database a ``.sum`` file holds the SHA-256 sums of the stage's
-inputs: the previous database or the netlist, the stage's script, the block's
-settings, the shared procedures, the scan scripts and the block's constraints.
-The sum file keeps its date while the content is unchanged, so a later make
-call redoes only the stages whose inputs really changed. Touching a file does
-not rerun anything. Every run uses four threads.
+Stages from the detailed route on also write the extracted SPEF. Beside each
+database a ``.sum`` file holds the SHA-256 sums of the stage's inputs: the
+previous database or the netlist, the stage's script, the block's settings,
+the shared procedures, the scan scripts and the block's constraints. The sum
+file keeps its date while the content is unchanged, so a later make call
+redoes only the stages whose inputs really changed. Touching a file does not
+rerun anything. Every run uses four threads.
 
 The flow reads the functional SDC and then frees ``scan_en``, so that the scan
-enable gets a buffer tree and shift paths get hold repair. Timing is reported
-at the slow corner, with the macros' single view derated by 10% in the SDC.
+enable gets a buffer tree and shift paths get hold repair. From the clock tree
+on, every stage times the slow and the fast corner together, with the macros'
+single view derated by 10% in the SDC.
 
-After placement you can run the following checks and pictures:
+========================== ======================================================
+Target                     Result
+========================== ======================================================
+``<stage>-<block>``        ``$(BUILD)/<block>/pnr/<stage>.odb`` and the stages
+                           before it
+``gds-<block>``            ``$(BUILD)/<block>/final/<block>.{odb,def,v,gds}``
+``views-<block>``          ``$(BUILD)/<block>/views/``: the LEF abstract, the
+                           SDC, and Liberty and SPEF for each of SS, TT and FF
+``handoff``                GDS, LEF, Liberty, netlist, SPEF and SDC of both
+                           levels in ``$(BUILD)/handoff/``
+``check-<block>``          holds the placed DEF to the floorplan and scan targets
+                           (``scripts/check_floorplan.tcl``), exit 1 on a fault
+``picture-<block>``        ``doc/images/<block>_placed.png``
+``routed-picture-<block>`` ``doc/images/<block>_routed.png``
+``congestion-<block>``     ``doc/images/<block>_congestion.png``, from the
+                           clock stage
+========================== ======================================================
 
-======================== ======================================================
-Target                   Result
-======================== ======================================================
-``check-<block>``        holds the placed DEF to the floorplan and scan targets
-                         (``scripts/check_floorplan.tcl``), exit 1 on a fault
-``picture-<block>``      ``doc/images/<block>_placed.png``
-``congestion-lsu_bank``  ``doc/images/lsu_bank_congestion.png``, after the
-                         route stage
-======================== ======================================================
+The final files are those of the last stage. The GDS is merged by KLayout
+from the final DEF, the kit's cell layouts and, at the top, the bank's own
+GDS, whose vias are renamed so that they cannot meet the top's vias of the
+same name. ``fakeram_256x64`` has no layout and stays an empty cell. Each
+corner's Liberty view is written in a session of its own, from the SDC
+without a driving cell, so that neither the other corners' delays nor the
+driving cell of the clock port reach its arcs.
 
 The check reads the flow's settings of the block and tests utilization, the
 macro columns or quadrants and orientations, the plain channels and keep-outs,
@@ -317,8 +427,16 @@ adjustment, because its heat map needs routes in its own session.
 Known limits
 ------------
 
-With the present top netlist the spine has 10,183 scan flip-flops (10,076 on
-``clk`` and 107 on ``ring_clk``). The 32 spine chains on ``scan_in[95:64]``
-then hold 325 flops each, above the limit of 300, and the floorplan check
-fails on them. The spine needs at least 35 chains (34 on ``clk`` and one on
-``ring_clk``) before the top can pass.
+The bank's order and release inputs run from the port through its buffer and
+two or three hold buffers to their pin registers. The fast corner asks for
+the hold buffers, which cost about twice their fast delay at the slow corner,
+and the derates on the 300 ps tree take about 30 ps of the 250 ps share. With
+a slow ``BUFx2`` on the ports sign-off read them up to 6 ps short, so the
+ports get ``BUFx4_ASAP7_75t_L``, which later repairs leave as it is. Sign-off
+then reads 17 ps of setup and 7 ps of hold on the bank, and these paths keep
+the least setup slack.
+
+The top takes about 14,000 hold buffers, nearly all at the fast corner, for
+the spine's scan chains and input ports under its 540 ps tree, and ends at
+80% utilization. Its flat timing with the banks' parasitics, its IR drop from
+the bumps and the decks have not been run on this layout.

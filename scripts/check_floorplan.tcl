@@ -47,7 +47,7 @@ switch $block_name {
         set channel_max 10.0
         set layer_limit M7
         set supply_pin_layers M9
-        set chain_bits {64 32}
+        set chain_bits {64 rest}
         set chain_limit 300
     }
     default {
@@ -362,9 +362,19 @@ proc trace_chain {in_port out_port} {
     }
     return [list [llength $flops] ok]
 }
+# Give the spine every scan port above the banks' chains
+set scan_ports 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr scan_ports
+    }
+}
 set total 0
 set lengths {}
 foreach {first count} $chain_bits {
+    if {$count eq "rest"} {
+        set count [expr {$scan_ports - $first}]
+    }
     for {set bit $first} {$bit < $first + $count} {incr bit} {
         lassign [trace_chain "scan_in\[$bit\]" "scan_out\[$bit\]"] length state
         lappend lengths $length

@@ -18,9 +18,10 @@ set south_band [expr {$south_band_rows * $row_height}]
 set bank_gap [expr {$bank_gap_rows * $row_height}]
 set north_band [expr {$north_band_rows * $row_height}]
 set die_height [expr {$south_band + 2 * $bank_height + $bank_gap + $north_band}]
+# Keep the core one row inside the north and south edges, so that the straps and their via stacks end short of the pins
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 make_kit_tracks
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, banks [format %.3f $bank_width] x [format %.3f $bank_height] um"
 

@@ -33,8 +33,8 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
 
-# Keep the M9 supply pins alone
-keep_supply_pins $supply_pin_layer
+# Keep as supply pins only the M9 straps under the bump pads
+keep_bump_pins $supply_pin_layer $bump_origin $bump_pitch $bump_columns $bump_rows $bump_pad {VDD VSS}
 
 check_power_grid -net VDD
 check_power_grid -net VSS

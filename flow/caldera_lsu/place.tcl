@@ -8,8 +8,9 @@ set_max_fanout $max_fanout [current_design]
 # Place for wire length, to give the chains their order
 global_placement -density $place_density
 
-# Stitch the spine's chains from the south edge, one clock a chain
+# Stitch the spine's chains from the south edge on every scan port above the banks' own, one clock a chain
 source [file join $flow_root scripts scan_stitch.tcl]
+set spine_chains [expr {[llength [get_ports scan_in*]] - $spine_chain_first}]
 set chain_plan [scan_share_chains {clk ring_clk} $spine_chain_first $spine_chains]
 set chain_lengths [scan_stitch scan_in scan_out bottom $chain_plan $sync_first_stage]
 puts "scan: chain lengths [dict values $chain_lengths]"
@@ -17,8 +18,9 @@ puts "scan: chain lengths [dict values $chain_lengths]"
 # Place again for timing, with the chains in
 global_placement -timing_driven -density $place_density
 
-# Repair slew, load and fanout, the scan enable tree among them
+# Put a buffer on every port, then repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 improve_placement

@@ -1,7 +1,8 @@
 # caldera_lsu settings
 
+# Views of the routed bank, one Liberty file a corner
 set block_lefs [list $::env(BANK_LEF)]
-set block_libs [list $::env(BANK_LIB)]
+set block_libs [list [file join $::env(BANK_VIEWS) lsu_bank_@.lib]]
 
 # Floorplan, in rows of 0.27 um and sites of 0.054 um
 set spine_sites 741
@@ -33,11 +34,17 @@ set v6_cut_pitch {0.078 0.078}
 set v8_cut_pitch {0.114 0.114}
 set supply_pin_layer M9
 
+# Bump sites in um, VDD where column and row add up to an even number
+set bump_origin {15 12}
+set bump_pitch 36
+set bump_columns 6
+set bump_rows 12
+set bump_pad 16
+
 # Placement and scan
 set place_density 0.65
 set max_fanout 24
 set spine_chain_first 64
-set spine_chains 32
 set sync_first_stage {*meta_q*}
 
 # The resets carry set_max_delay instead of an input delay, which check_setup still lists with their first stages
@@ -46,10 +53,34 @@ set bounded_inputs {rst_n ring_rst_n *_reset_sync.u_sync.meta_q*/D}
 # Registers stay off SLVT, as in synthesis
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_SL}
 
+# Corners of every stage from the clock tree on
+set flow_corners {slow fast}
+
+# Clock tree, in ps
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set bank_delay_buffer BUFx4_ASAP7_75t_R
+set setup_margin 0
+# A hold margin of 2 ps, since 10 ps padded about 7,000 ends under the spine's deep tree and broke setup later
+set hold_margin 2
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25
+
+# Keep 15% of every layer, since the spine beside the north banks overflowed with 25% kept
+set layer_adjustments {M2-M7 0.15}
+
+# Repair hold first on the global routes, since the setup repair takes itself back where it costs hold slack,
+# and pad no ends there, where thousands lay within 2 ps and the padding broke setup
+set route_repairs {hold setup hold}
+set route_hold_margin 0
+
+# Setup slack that the global route must reach before detailed routing, in ps
+set route_slack_floor -50
+
+# Row fill in every threshold flavour, since each has its own implant
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Pictures, in microns a pixel
 set picture_resolution 0.25

@@ -28,24 +28,34 @@ proc read_kit_lefs {{block_lefs {}}} {
     }
 }
 
-proc read_kit_libs {corner {block_libs {}}} {
+# Read one corner's Liberty, into that corner of the session when one is named
+#   block_libs: views of hardened blocks, with @ standing for the corner's tag (SS, TT or FF)
+proc read_kit_libs {corner {block_libs {}} {session_corner ""}} {
     global kit_dir kit_flavours kit_corner_tag kit_lib_groups kit_macro
     set tag [dict get $kit_corner_tag $corner]
+    set files {}
     foreach flavour $kit_flavours {
         dict for {group date} $kit_lib_groups {
             set base [file join $kit_dir lib NLDM asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_${date}.lib]
             if {[file exists $base.gz]} {
-                read_liberty $base.gz
+                lappend files $base.gz
             } else {
-                read_liberty $base
+                lappend files $base
             }
         }
     }
 
     # The macro has one typical view, derated in the SDC
-    read_liberty [file join $kit_dir lib NLDM $kit_macro.lib]
+    lappend files [file join $kit_dir lib NLDM $kit_macro.lib]
     foreach lib $block_libs {
-        read_liberty $lib
+        lappend files [string map [list @ $tag] $lib]
+    }
+    foreach file $files {
+        if {$session_corner eq ""} {
+            read_liberty $file
+        } else {
+            read_liberty -corner $session_corner $file
+        }
     }
 }
 

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set long_side [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
 
-# Draw the placement without the supply rails, which would hide the cells at this scale
-if {$::env(FLOW_PICTURE) eq "placed"} {
+# Draw the placed or routed block without the supply nets, which would hide the cells at this scale
+if {$::env(FLOW_PICTURE) in {placed routed}} {
     save_image -resolution $picture_resolution \
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         $::env(FLOW_IMAGE)
@@ -20,9 +20,18 @@ if {$::env(FLOW_PICTURE) eq "placed"} {
 }
 
 # Route globally with the flow's layers, since the heat map needs this tool's own routes
+# Take the clock nets' non-default rules off first, because this router gives them up one net at a time and
+# took over half an hour so on the top.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 make_kit_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
 global_route -allow_congestion
 
 # Draw the congestion map in the window, where heat maps are filled

@@ -10,17 +10,24 @@ proc stage_file {stage extension} {
     return [file join $flow_out $stage.$extension]
 }
 
-# Read the kit, one stage's database and the flow's constraints, with propagated clocks once the tree exists
-proc load_stage {stage {corner slow}} {
+# Read the kit at each corner, one stage's database and the flow's constraints, with propagated clocks once the tree exists
+proc load_stage {stage {corners slow}} {
     global block_lefs block_libs
-    read_kit_libs $corner $block_libs
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            read_kit_libs $corner $block_libs $corner
+        }
+    } else {
+        read_kit_libs $corners $block_libs
+    }
     read_db [stage_file $stage odb]
-    if {$stage in {clock route eco}} {
+    if {$stage ni {floorplan pdn place}} {
         set ::clock_tree_built 1
     }
     read_flow_sdc
     set_kit_layers_rc
-    puts "loaded $stage"
+    puts "loaded $stage at [join $corners { and }]"
 }
 
 # Join the supply pins of new cells once the grid exists, then write the database, and a DEF for pictures and sign-off
@@ -113,4 +120,102 @@ proc count_flavours {} {
     }
     return [format "RVT %d, LVT %d, SLVT %d (%.1f%%)" [dict get $counts R] [dict get $counts L] \
         [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]
+}
+
+# Reserve a share of each layer group's tracks in global routing
+#   adjustments: {layers share ...}
+proc adjust_routing_layers {adjustments} {
+    foreach {layers share} $adjustments {
+        set_global_routing_layer_adjustment $layers $share
+    }
+}
+
+# Sum the overflow of a congestion report, in tracks over the adjusted capacity of each layer
+proc congestion_overflow {file} {
+    set overflow 0
+    set edges 0
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {congestion:(\d+)} $line -> excess]} {
+            incr overflow $excess
+            incr edges
+        }
+    }
+    close $channel
+    return [list $overflow $edges]
+}
+
+# Route globally once more, where the router refuses to leave overflow, and stop while setup misses by more than the floor
+# Write a refused state beside the stage, so that its congestion can still be drawn.
+# The report also lists gcell edges over the reserved share of tracks that still have free tracks; these are only counted.
+proc judge_global_route {congestion_file slack_floor} {
+    set refused [catch {global_route -congestion_report_file $congestion_file} message]
+    estimate_parasitics -global_routing
+    lassign [congestion_overflow $congestion_file] excess edges
+    set slack [worst_slack -max]
+    puts [format "global route: %s, %d tracks over the reserve on %d gcell edges, worst slack %.1f ps, hold %.1f ps" \
+        [expr {$refused ? "overflow" : "no overflow"}] $excess $edges $slack [worst_slack -min]]
+    if {$refused || $slack < $slack_floor} {
+        write_db [stage_file global_route_rejected odb]
+        error [format "global route: not ready for detailed routing (%s, worst slack %.1f ps, floor %.1f ps)" \
+            [expr {$refused ? $message : "no overflow"}] $slack $slack_floor]
+    }
+}
+
+# Give a later stage the files of an earlier one unchanged
+proc keep_stage {from to} {
+    foreach extension {odb def v} {
+        file copy -force [stage_file $from $extension] [stage_file $to $extension]
+    }
+    puts "kept $from as $to"
+}
+
+# Return {net {instance master pin x y ...}} for every signal net
+proc net_pin_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] \
+                [$inst getOrient]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Lock every placed cell and return them
+proc lock_placed_cells {block} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+# Count the markers of a router report
+proc count_drc_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Extract the routed wires and hand them to the timer through a SPEF file of the stage
+proc extract_routed {stage} {
+    global kit_dir
+    set spef [stage_file $stage spef]
+    extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
+    write_spef $spef
+    read_spef $spef
 }

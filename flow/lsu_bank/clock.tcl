@@ -1,14 +1,18 @@
 # lsu_bank clock tree
 
-load_stage place
+load_stage place $flow_corners
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Estimate clock wires on M5, since the kit's default clock resistance is nearly three times that layer's
 set_wire_rc -clock -layer M5
 
-# Build the tree from the clock port
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# Build the register tree with the macros off it, then clock each macro beside its nearest leaf
+set macro_clocks [detach_macro_clocks $kit_macro clk]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    {*}$::env(PNR_CTS_ARGS)
+attach_macro_clocks $macro_clocks $macro_clock_buffer
+detailed_placement
 report_clock_skew
 
 # Read the constraints again, so that port budgets count from the mean arrival of the built tree
@@ -16,7 +20,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 
-# Repair setup, then hold, then legalize the new cells
+# Repair setup, then hold at both corners, then legalize the new cells
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

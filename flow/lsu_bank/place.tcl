@@ -16,8 +16,10 @@ puts "scan: chain lengths [dict values $chain_lengths]"
 # Place again for timing, with the chains in
 global_placement -timing_driven -density $place_density
 
-# Repair slew, load and fanout, the scan enable tree among them
+# Put a fast buffer on every port, which later repairs leave as it is, then repair slew, load and fanout,
+# the scan enable tree among them
 estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
 repair_design
 detailed_placement
 improve_placement

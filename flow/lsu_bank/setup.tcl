@@ -23,20 +23,44 @@ set supply_pin_layer M6
 # Placement
 set place_density 0.55
 set max_fanout 24
+set port_buffer BUFx4_ASAP7_75t_L
 
 # Registers stay off SLVT, as in synthesis
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_SL}
 
-# Clock tree
+# Corners of every stage from the clock tree on
+set flow_corners {slow fast}
+
+# Clock tree, in ps
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set setup_margin 0
-set hold_margin 10
+set macro_clock_buffer BUFx4_ASAP7_75t_R
+
+# Keep 10 ps of setup in hand, since sign-off read the port paths a few ps worse than the flow
+set setup_margin 10
+
+# A hold margin of 5 ps covers what flat timing reads worse, where 10 ps padded the port paths until setup failed
+set hold_margin 5
 
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
-set layer_adjustment 0.25
+
+# Keep more of M6, the only layer across the west macro column, and of the layers in the gaps between its macros
+set layer_adjustments {M2-M5 0.15 M6 0}
+
+# Repairs on the global routes, setup again after hold, whose buffers land on the port paths
+set route_repairs {setup hold setup}
+set route_hold_margin 5
+
+# Setup slack that the ECO keeps in hand
+set eco_setup_margin 10
+
+# Setup slack that the global route must reach before detailed routing, in ps
+set route_slack_floor -50
+
+# Row fill in every threshold flavour, since each has its own implant
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Pictures, in microns a pixel
 set picture_resolution 0.26

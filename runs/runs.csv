@@ -1,0 +1,18 @@
+run,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2
+P1,lsu_bank,route,-0.0622,-0.2403,,0,0,8999
+P1,caldera_lsu,place,-0.0615,-0.2542,,,,69550
+P2 nearest leaf,lsu_bank,clock,-0.0386,-0.1139,,,,9424
+P2 own buffer,lsu_bank,clock,-0.0387,-0.1142,,,,9173
+P3 adjust 0.25,lsu_bank,global_route,-0.0541,-0.1617,0.0107,144,,9260
+P3 adjust 0.15 M6 0,lsu_bank,global_route,-0.0507,-0.1507,0.0107,0,,9259
+P4 extraction read,lsu_bank,eco,-0.0359,-0.1058,0.0076,0,0,9262
+P5 registered enables,lsu_bank,eco,0.0162,0.0000,0.0082,0,0,9251
+P5 port buffers,lsu_bank,eco,0.0018,0.0000,0.0086,0,0,9301
+P5 hold margin 5,lsu_bank,eco,-0.0033,-0.0075,0.0080,0,0,9259
+P6 latest path,caldera_lsu,global_route,-0.1436,,0.0069,177,,70431
+P6 delay cells,caldera_lsu,global_route,-0.0494,-0.0494,0.0028,0,,71289
+P6 hold first,caldera_lsu,global_route,0.0195,0.0000,0.0035,0,,71391
+P7 core inset,caldera_lsu,route,0.0279,0.0000,0.0075,0,0,71391
+P5 fast port buffers,lsu_bank,eco,0.0135,0.0000,0.0066,0,0,9176
+P7 reserve 0.25 fast port banks,caldera_lsu,global_route,0.0261,0.0000,0.0065,overflow,,
+P7 reserve 0.15,caldera_lsu,route,0.0333,0.0000,0.0082,0,0,71208
