@@ -55,7 +55,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PRECIOUS: $(BUILD)/%/synth/inputs.sha256 $(BUILD)/%/synth/netlist.done $(BUILD)/%/eqcheck/inputs.sha256 $(BUILD)/%/eqcheck/passed
+.PRECIOUS: $(BUILD)/%/synth/inputs.sha256 $(BUILD)/%/synth/netlist.done $(BUILD)/%/eqcheck/inputs.sha256 $(BUILD)/%/eqcheck/passed $(BUILD)/%/eqcheck_placed/passed
 
 # Synthesis
 $(BUILD)/%/synth/inputs.sha256: FORCE
@@ -94,4 +94,22 @@ $(BUILD)/%/eqcheck/passed: $(BUILD)/%/eqcheck/inputs.sha256
 	@touch $@
 
 eqcheck-%: $(BUILD)/%/eqcheck/passed
+	@true
+
+# Equivalence of the placed netlist with the RTL, with scan held off
+# The placed netlist has scan flip-flops and buffers that synthesis did not write, so its own folder keeps the proof apart from the synthesized one.
+$(BUILD)/%/eqcheck_placed/passed: $(BUILD)/%/eqcheck/passed $(BUILD)/%/pnr/place.odb
+	@rm -f $@
+	@mkdir -p $(@D)
+	@$(PYTHON) tools/eqcheck_job.py --top $* --netlist $(BUILD)/$*/pnr/place.v \
+		--reference $(BUILD)/$*/eqcheck/ref/ref.v --hints $(BUILD)/$*/synth/hints --job $(@D)/job.yaml \
+		$(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --clock ,$(CLOCKS_$*)) \
+		--hold scan_en=0 --hold scan_mode=0 --remove-port scan_out --budget $(EQCHECK_BUDGET) --threads $(THREADS)
+	@echo "proving the placed $* against its RTL"
+	@cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; \
+		if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved"; exit 1; fi
+	@touch $@
+
+eqcheck-placed-%: $(BUILD)/%/eqcheck_placed/passed
 	@true
