@@ -37,7 +37,26 @@ CI_OUT = $(BUILD)/ci
 ci:
 	$(SIGNOFF) run signoff/lsu_bank.toml --only lock,design,bench --out $(CI_OUT)/lsu_bank
 	$(SIGNOFF) run signoff/caldera_lsu.toml --only lock,design,bench --out $(CI_OUT)/caldera_lsu
-	$(MAKE) place-lsu_bank check-lsu_bank
+	$(MAKE) place-lsu_bank check-lsu_bank eqcheck-placed-lsu_bank
 	$(SIGNOFF) run signoff/lsu_bank.toml --early $(BUILD)/lsu_bank/pnr/place.def --out $(CI_OUT)/lsu_bank.early
 	$(MAKE) synth-caldera_lsu
 	$(SIGNOFF) run signoff/caldera_lsu.toml --early $(BUILD)/caldera_lsu/synth/caldera_lsu.v --out $(CI_OUT)/caldera_lsu.early
+
+# Every level from a clean checkout, then sign-off and the project's own checks
+# A failing level does not stop the next one, so that one run shows every miss; the target still fails at the end.
+PROJECT_CHECKS = check-lsu_bank check-caldera_lsu check-xprop check-mbist-gates check-slvt check-flat-timing \
+                 check-scan-shift-lsu_bank check-scan-shift-caldera_lsu check-macro-margin-lsu_bank
+
+check-scan-shift-%:
+	$(MAKE) check-scan-shift BLOCK=$*
+
+check-macro-margin-%:
+	$(MAKE) check-macro-margin BLOCK=$*
+
+signoff:
+	$(MAKE) synth handoff
+	status=0; \
+	$(SIGNOFF) run signoff/lsu_bank.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/caldera_lsu.toml -j $(THREADS) || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
