@@ -12,12 +12,19 @@ CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 POPPY_SIM = $(POPPY) sim $(POPPY_FLAGS) --timescale 1ns/1ps -nospecify
 
-.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt
+.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing
+
+# Latest netlist of a level: the final one where the layout flow wrote it, else the synthesized one
+final_netlist = $(wildcard $(BUILD)/$(1)/final/$(1).v)
+latest_netlist = $(if $(call final_netlist,$(1)),$(call final_netlist,$(1)),$(BUILD)/$(1)/synth/$(1).v)
+# A final netlist is no prerequisite, because the layout flow's rules would then rebuild the layout
+netlist_ready = $(if $(call final_netlist,$(1)),,$(BUILD)/$(1)/synth/netlist.done)
 
 # Netlists of the top for simulation: the top's own cells and the bank that it instantiates
-TOP_NETLIST ?= $(BUILD)/caldera_lsu/synth/caldera_lsu.v
-BANK_NETLIST ?= $(BUILD)/lsu_bank/synth/lsu_bank.v
+TOP_NETLIST ?= $(call latest_netlist,caldera_lsu)
+BANK_NETLIST ?= $(call latest_netlist,lsu_bank)
 TOP_NETLIST_FILES = $(TOP_NETLIST) $(BANK_NETLIST)
+NETLISTS_READY = $(call netlist_ready,caldera_lsu) $(call netlist_ready,lsu_bank)
 BENCH_MODELS = tests/benches/fakeram_256x64.sv
 
 # Cell models of every flavour, from the kit's RVT models
@@ -44,9 +51,15 @@ define require_top
 	@if [ "$(BLOCK)" != caldera_lsu ]; then echo "$@ runs on caldera_lsu only, not $(BLOCK)"; exit 1; fi
 endef
 
+define require_files
+	@for file in $(1); do if [ ! -f $$file ]; then echo "$@: $$file is missing"; exit 1; fi; done
+endef
+
 # Control outputs after reset, on the RTL and on the netlists
-check-xprop: $(CHECK_BUILD)/cells.v $(BUILD)/caldera_lsu/synth/netlist.done $(BUILD)/lsu_bank/synth/netlist.done
+check-xprop: $(CHECK_BUILD)/cells.v $(NETLISTS_READY)
 	$(require_top)
+	$(call require_files,$(TOP_NETLIST_FILES))
+	@echo "netlists: $(TOP_NETLIST_FILES)"
 	$(call simulate,$(CHECKS)/xprop/rtl,xprop_tb,$(TOP_RTL) $< $(BENCH_MODELS) tests/benches/xprop_tb.sv,,XPROP)
 	$(call simulate,$(CHECKS)/xprop/netlist,xprop_tb,$(TOP_NETLIST_FILES) $< $(BENCH_MODELS) tests/benches/xprop_tb.sv,,XPROP)
 
@@ -54,15 +67,18 @@ check-xprop: $(CHECK_BUILD)/cells.v $(BUILD)/caldera_lsu/synth/netlist.done $(BU
 FAULT_INSTANCE ?= u_bank2/u_ram5/u_macro
 FAULT_MACRO ?= 21
 
-check-mbist-gates: $(CHECK_BUILD)/cells.v $(BUILD)/caldera_lsu/synth/netlist.done $(BUILD)/lsu_bank/synth/netlist.done
+check-mbist-gates: $(CHECK_BUILD)/cells.v $(NETLISTS_READY)
 	$(require_top)
+	$(call require_files,$(TOP_NETLIST_FILES))
+	@echo "netlists: $(TOP_NETLIST_FILES)"
 	$(call simulate,$(CHECKS)/mbist/clean,mbist_tb,$(TOP_NETLIST_FILES) $< $(BENCH_MODELS) tests/benches/mbist_tb.sv,,MBIST)
 	$(call simulate,$(CHECKS)/mbist/fault,mbist_tb,$(TOP_NETLIST_FILES) $< $(BENCH_MODELS) tests/benches/mbist_tb.sv,\
 		+stuck_macro=$(FAULT_INSTANCE) +expect_fail=$(FAULT_MACRO),MBIST)
 
-# Shift through every chain of the stitched netlist
-SCAN_NETLISTS_lsu_bank = $(BUILD)/lsu_bank/pnr/place.v
-SCAN_NETLISTS_caldera_lsu = $(BUILD)/caldera_lsu/pnr/place.v $(BUILD)/lsu_bank/pnr/place.v
+# Shift through every chain of the stitched netlist, the final one where it exists
+stitched_netlist = $(if $(call final_netlist,$(1)),$(call final_netlist,$(1)),$(BUILD)/$(1)/pnr/place.v)
+SCAN_NETLISTS_lsu_bank = $(call stitched_netlist,lsu_bank)
+SCAN_NETLISTS_caldera_lsu = $(call stitched_netlist,caldera_lsu) $(call stitched_netlist,lsu_bank)
 SCAN_REPORT_FIRST_lsu_bank = 0
 SCAN_REPORT_FIRST_caldera_lsu = 64
 SCAN_NETLISTS ?= $(SCAN_NETLISTS_$(BLOCK))
@@ -71,6 +87,7 @@ SCAN_CLOCKS ?= $(if $(CLOCKS_$(BLOCK)),$(CLOCKS_$(BLOCK)),clk)
 SCAN_RESETS ?= $(if $(SYNTH_RESETS_$(BLOCK)),$(SYNTH_RESETS_$(BLOCK)),rst_n)
 
 check-scan-shift: $(CHECK_BUILD)/cells_edge.v
+	$(call require_files,$(SCAN_NETLISTS))
 	@mkdir -p $(CHECKS)/scan
 	@echo "tracing the chains of $(BLOCK) in $(SCAN_NETLISTS)"
 	@$(PYTHON) scripts/check_scan_chains.py $(SCAN_NETLISTS) --top $(BLOCK) \
@@ -83,22 +100,59 @@ check-scan-shift: $(CHECK_BUILD)/cells_edge.v
 		tests/benches/scan_shift_tb.sv,+chain_table=$(abspath $(CHECKS)/scan/chains.hex),SCAN)
 
 # Latest layout of the block, or its synthesized netlist when none exists
-LAYOUT_STAGES = eco route clock place
-LAYOUT_STAGE ?= $(firstword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(BLOCK)/pnr/$(stage).def),$(stage))))
-LAYOUT_DEF = $(if $(LAYOUT_STAGE),$(BUILD)/$(BLOCK)/pnr/$(LAYOUT_STAGE).def)
-BANK_VIEWS = BANK_LEF=$(abspath $(BUILD)/lsu_bank/pnr/lsu_bank.lef) BANK_LIB=$(abspath $(BUILD)/lsu_bank/pnr/lsu_bank_slow.lib)
+LAYOUT_STAGES = final eco route clock place
+stage_def = $(if $(filter final,$(1)),$(BUILD)/$(BLOCK)/final/$(BLOCK).def,$(BUILD)/$(BLOCK)/pnr/$(1).def)
+LAYOUT_STAGE ?= $(firstword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(call stage_def,$(stage))),$(stage))))
+LAYOUT_DEF = $(if $(LAYOUT_STAGE),$(call stage_def,$(LAYOUT_STAGE)))
+BANK_VIEWS = BANK_VIEWS=$(abspath $(BUILD)/lsu_bank/views)
+
+# The final layout is timed with its own slow-corner extraction
+MARGIN_SPEF ?= $(if $(filter final,$(LAYOUT_STAGE)),$(wildcard $(BUILD)/$(BLOCK)/views/$(BLOCK)_SS.spef))
 
 check-macro-margin:
 	@mkdir -p $(CHECKS)/margin
 	@echo "macro margin of $(BLOCK) on $(if $(LAYOUT_DEF),$(LAYOUT_DEF),its synthesized netlist)"
 	@FLOW_ROOT=$(CURDIR) CHECK_BLOCK=$(BLOCK) $(BANK_VIEWS) \
 		$(if $(LAYOUT_DEF),CHECK_DEF=$(abspath $(LAYOUT_DEF)),CHECK_NETLIST=$(abspath $(BUILD)/$(BLOCK)/synth/$(BLOCK).v)) \
-		$(if $(filter eco route clock,$(LAYOUT_STAGE)),CHECK_PROPAGATED=1) $(if $(MARGIN_SPEF),CHECK_SPEF=$(abspath $(MARGIN_SPEF))) \
+		$(if $(filter final eco route clock,$(LAYOUT_STAGE)),CHECK_PROPAGATED=1) $(if $(MARGIN_SPEF),CHECK_SPEF=$(abspath $(MARGIN_SPEF))) \
 		$(OPENROAD) -no_splash -exit scripts/check_macro_margin.tcl > $(CHECKS)/margin/margin.log 2>&1; \
 		status=$$?; grep -E '^(macro margin|MACRO MARGIN|Error)' $(CHECKS)/margin/margin.log; \
 		if [ $$status -ne 0 ] || ! grep -q '^MACRO MARGIN PASS' $(CHECKS)/margin/margin.log; then \
 			echo "see $(CHECKS)/margin/margin.log"; exit 1; fi
 
 check-slvt:
-	@if [ -z "$(LAYOUT_DEF)" ]; then echo "no placed layout of $(BLOCK) under $(BUILD)/$(BLOCK)/pnr"; exit 1; fi
+	@if [ -z "$(LAYOUT_DEF)" ]; then echo "no placed layout of $(BLOCK) under $(BUILD)/$(BLOCK)"; exit 1; fi
 	$(PYTHON) scripts/check_slvt.py $(LAYOUT_DEF)
+
+# Flat timing of the top, each bank read from its own final netlist and SPEF, one corner a session
+FLAT_MODES ?= func shift mbist
+FLAT_CORNERS ?= SS FF
+FLAT_STA ?= $(LAYPNR) $(LAYPNR_FLAGS)
+FLAT_CHECKS = $(CHECK_BUILD)/caldera_lsu/flat
+FLAT_INPUTS = $(BUILD)/caldera_lsu/final/caldera_lsu.v $(BUILD)/lsu_bank/final/lsu_bank.v \
+	$(foreach tag,$(FLAT_CORNERS),$(BUILD)/caldera_lsu/views/caldera_lsu_$(tag).spef $(BUILD)/lsu_bank/views/lsu_bank_$(tag).spef)
+
+check-flat-timing:
+	$(call require_files,$(FLAT_INPUTS))
+	@mkdir -p $(FLAT_CHECKS)
+	@status=0; for mode in $(FLAT_MODES); do for tag in $(FLAT_CORNERS); do \
+		case $$tag in SS) corner=slow;; TT) corner=typical;; FF) corner=fast;; esac; \
+		echo "flat timing: $$mode mode at $$tag"; \
+		FLOW_ROOT=$(CURDIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(abspath $(FLAT_CHECKS))/$${mode}_$$tag.rpt \
+		CHECK_TOP_NETLIST=$(abspath $(BUILD)/caldera_lsu/final/caldera_lsu.v) \
+		CHECK_BANK_NETLIST=$(abspath $(BUILD)/lsu_bank/final/lsu_bank.v) \
+		CHECK_TOP_SPEF=$(abspath $(BUILD)/caldera_lsu/views/caldera_lsu_$$tag.spef) \
+		CHECK_BANK_SPEF=$(abspath $(BUILD)/lsu_bank/views/lsu_bank_$$tag.spef) \
+		$(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_CHECKS)/$${mode}_$$tag.log 2>&1 || status=1; \
+		grep -E '^flat timing: (worst|error|no )|drivers have' $(FLAT_CHECKS)/$${mode}_$$tag.log; \
+		if ! grep -q '^FLAT TIMING PASS' $(FLAT_CHECKS)/$${mode}_$$tag.log; then status=1; fi; \
+	done; done; \
+	printf '%-6s %-6s %10s %10s  %s\n' mode corner "setup ps" "hold ps" result; \
+	for mode in $(FLAT_MODES); do for tag in $(FLAT_CORNERS); do \
+		log=$(FLAT_CHECKS)/$${mode}_$$tag.log; \
+		set -- $$(sed -n "s/^flat timing: $$mode $$tag setup \([^ ]*\) hold \([^ ]*\)$$/\1 \2/p" $$log) - -; \
+		result=$$(grep -q '^FLAT TIMING PASS' $$log && echo pass || echo "fail, see $$log"); \
+		printf '%-6s %-6s %10s %10s  %s\n' $$mode $$tag $$1 $$2 "$$result"; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; \
+	echo "FLAT TIMING PASS"
