@@ -6,8 +6,8 @@ set block_name $::env(CHECK_BLOCK)
 set block_lefs {}
 set block_libs {}
 if {$block_name eq "caldera_lsu"} {
-    set block_lefs [list $::env(BANK_LEF)]
-    set block_libs [list $::env(BANK_LIB)]
+    set block_lefs [list [file join $::env(BANK_VIEWS) lsu_bank.lef]]
+    set block_libs [list [file join $::env(BANK_VIEWS) lsu_bank_@.lib]]
 }
 set margin_ps 40.0
 if {[info exists ::env(CHECK_MARGIN_PS)]} {
@@ -57,37 +57,48 @@ if {[llength $macros] == 0} {
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
 puts "macro margin: [llength $macros] instances of $kit_macro, [llength $macro_inputs] input pins"
 
-# Find the worst setup path into the macros and the worst out of them
-proc worst_path {direction pins_or_cells} {
-    set paths [find_timing_paths $direction $pins_or_cells -path_delay max -group_path_count 1 -endpoint_path_count 1]
+# Find the worst setup path into or out of one macro
+proc worst_path {direction objects} {
+    set paths [find_timing_paths $direction $objects -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         return {}
     }
-    set worst [lindex $paths 0]
-    foreach path $paths {
-        if {[get_property $path slack] < [get_property $worst slack]} {
-            set worst $path
-        }
-    }
-    return $worst
+    return [lindex $paths 0]
 }
 
+# Judge every macro on both sides
 set failed 0
-foreach {direction objects label} [list -to $macro_inputs "into the macros" -from $macros "out of the macros"] {
-    set path [worst_path $direction $objects]
-    if {$path eq {}} {
-        puts "macro margin: no constrained path $label"
-        set failed 1
-        continue
+set worst_in {}
+set worst_out {}
+foreach macro $macros {
+    set name [get_full_name $macro]
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    foreach {direction objects side} [list -to $inputs in -from $macro out] {
+        set path [worst_path $direction $objects]
+        if {$path eq {}} {
+            puts "macro margin: no constrained path $side of $name"
+            set failed 1
+            continue
+        }
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts [format "macro margin: %s %s %.1f ps, from %s to %s" $name $side $slack $start $end]
+        set worst_var worst_$side
+        if {[set $worst_var] eq {} || $slack < [set $worst_var]} {
+            set $worst_var $slack
+        }
+        if {$slack < $margin_ps} {
+            puts [format "macro margin: %.1f ps is below the margin of %.1f ps" $slack $margin_ps]
+            report_checks $direction $objects -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+            set failed 1
+        }
     }
-    set slack [get_property $path slack]
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    puts [format "macro margin: worst setup slack %s %.1f ps, from %s to %s" $label $slack $start $end]
-    if {$slack < $margin_ps} {
-        puts [format "macro margin: %.1f ps is below the margin of %.1f ps" $slack $margin_ps]
-        report_checks $direction $objects -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
-        set failed 1
+}
+foreach side {in out} {
+    set worst [set worst_$side]
+    if {$worst ne {}} {
+        puts [format "macro margin: worst setup slack %s of the macros %.1f ps" $side $worst]
     }
 }
 

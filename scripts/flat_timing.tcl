@@ -1,0 +1,155 @@
+# Flat timing of caldera_lsu
+
+set flow_root $::env(FLOW_ROOT)
+source [file join $flow_root flow common kit.tcl]
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set tag [dict get $kit_corner_tag $corner]
+set report_file $::env(CHECK_REPORT)
+set path_count 5
+if {[info exists ::env(CHECK_PATH_COUNT)]} {
+    set path_count $::env(CHECK_PATH_COUNT)
+}
+
+# Count the drivers that the parasitics leave unannotated, by the level whose SPEF owns them
+proc unannotated_by_level {banks} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set counts [dict create top 0 unloaded 0]
+    foreach bank $banks {
+        dict set counts $bank 0
+    }
+    set listing 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
+            set listing 1
+            continue
+        }
+        if {!$listing || $line eq ""} {
+            continue
+        }
+        # Skip an output that drives no load, since the layout has no wire for it
+        set net [get_nets -quiet -of_objects [get_pins $line]]
+        set loads {}
+        if {$net ni {{} NULL}} {
+            set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
+        if {[llength $loads] == 0} {
+            dict incr counts unloaded
+            continue
+        }
+        set level top
+        foreach bank $banks {
+            if {[string match "$bank/*" $line]} {
+                set level $bank
+            }
+        }
+        dict incr counts $level
+    }
+    return [list $counts $text]
+}
+
+# Return the worst path of one kind, or an empty list when nothing is constrained
+proc worst_path {delay} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        return {}
+    }
+    return [lindex $paths 0]
+}
+
+if {[catch {
+    # Read both levels' cells and netlists at one corner
+    puts "flat timing: $mode mode at $tag"
+    if {[info commands suppress_message] ne ""} {
+        suppress_message STA 1212
+    } elseif {[info commands suppress_msg] ne ""} {
+        suppress_msg 1212
+    }
+    read_kit_libs $corner
+    puts "flat timing: reading $::env(CHECK_TOP_NETLIST) and $::env(CHECK_BANK_NETLIST)"
+    read_verilog $::env(CHECK_BANK_NETLIST)
+    read_verilog $::env(CHECK_TOP_NETLIST)
+    link_design caldera_lsu
+
+    # Find the bank instances, which the bank SPEF annotates one at a time
+    set banks [lsort [lmap cell [get_cells -filter "ref_name == lsu_bank" *] {get_full_name $cell}]]
+    if {[llength $banks] == 0} {
+        error "no lsu_bank instance in caldera_lsu"
+    }
+    puts "flat timing: banks linked from their netlist: [join $banks {, }]"
+
+    # Annotate the top, then every bank from its own layout
+    read_spef $::env(CHECK_TOP_SPEF)
+    foreach bank $banks {
+        read_spef -path $bank $::env(CHECK_BANK_SPEF)
+    }
+    lassign [unannotated_by_level $banks] counts annotation
+    set missing 0
+    puts "flat timing: [dict get $counts unloaded] outputs without a load left out"
+    dict unset counts unloaded
+    dict for {level count} $counts {
+        puts "flat timing: $level, $count drivers without parasitics"
+        incr missing $count
+    }
+    if {$missing} {
+        puts $annotation
+        error "$missing drivers have no parasitics"
+    }
+
+    # Constrain the mode as sign-off does, with the clock tree built
+    set ::clock_tree_built 1
+    set sdc_file [file join $flow_root constraints caldera_lsu $mode.sdc]
+    if {[info exists ::env(CHECK_SDC)]} {
+        set sdc_file $::env(CHECK_SDC)
+    }
+    puts "flat timing: constraints from $sdc_file"
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+
+    # Judge the worst setup and hold path
+    set failed 0
+    set figures {}
+    foreach {delay check} {max setup min hold} {
+        set path [worst_path $delay]
+        if {$path eq {}} {
+            puts "flat timing: no constrained $check path"
+            set failed 1
+            lappend figures $check none
+            continue
+        }
+        set slack [get_property $path slack]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts [format "flat timing: worst %s slack %.1f ps, from %s to %s" $check $slack $start $end]
+        lappend figures $check [format %.1f $slack]
+        if {$slack < 0} {
+            set failed 1
+        }
+    }
+
+    # Write the worst paths of each kind
+    set report [open $report_file w]
+    foreach {delay check} {max setup min hold} {
+        with_output_to_variable text {
+            report_checks -path_delay $delay -group_path_count $path_count -sort_by_slack -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 1
+        }
+        puts $report "$check paths, $mode mode at $tag\n$text"
+    }
+    close $report
+    puts "flat timing: worst paths written to $report_file"
+} message]} {
+    puts "flat timing: error: $message"
+    puts "FLAT TIMING FAIL"
+    exit 1
+}
+
+puts "flat timing: $mode $tag [join $figures { }]"
+if {$failed} {
+    puts "FLAT TIMING FAIL"
+    exit 1
+}
+puts "FLAT TIMING PASS"
+exit 0
