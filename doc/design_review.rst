@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R9. About 470 wires on each side of the spine must run along a 12 um north band that has about 440 tracks.
      - high
      - North band 24 um and south band 16 um, sized at the first global route.
-     - Top-level global route with no overflow in the bands, congestion picture.
+     - Top-level global route of run P7: no overflow, and nothing in either band reached its reserve. Congestion picture in the floorplan document.
    * - R10. The size ceiling is twice the estimate, so it fires only at three times the planned size.
      - medium
      - None. The ceiling is wide on purpose, and the outline follows the measured area at 54% utilization.
@@ -54,15 +54,15 @@ The plan was reviewed against the requirements before design work, by working co
    * - S1. Four one-lane stores of different tags park in the four banks and are released together, which owes four returns in one cycle. Eight such quads owe 32 returns in 8 cycles.
      - high
      - Covered by the fix of R3. A bank replays a lane only with a result slot credit, so the banks wait while the return port drains their queues.
-     - Bench ``conflicts``, case (a).
+     - Bench ``conflicts``, review case a (passes).
    * - S2. Non-uniform PIXEL loads rotating over the banks keep each bank busy for four cycles and owe four returns a cycle.
      - high
      - Covered by the fix of R3. The busy bank runs out of input credits and stops every beat, and the PIXEL load's entries merge into one return.
-     - Bench ``conflicts``, case (b).
+     - Bench ``conflicts``, review case b (passes).
    * - S3. Ready gated by the asynchronous reset falls between clock edges, inside the setup window of a neighbour that is not in reset, and a transfer that the neighbour counts is dropped.
      - high
      - Reset assertion is synchronized too. The ready registers clear at a clock edge, with no asynchronous gate on any ready output.
-     - Bench ``reset_core``, case (c).
+     - Every bench run samples the ready outputs just after each edge and just before the next. Bench ``reset_core`` (passes).
    * - S4. The top-level IR check has no power figure for the four banks, so it sees only the spine's cells.
      - medium
      - Open until the first top-level IR run shows the load that the banks carry there.
