@@ -26,7 +26,12 @@ flip-flop, the port buffer and the wire to the pin, about 110 ps. The bank
 gets 200 ps.
 
 The spine's share is the port delay in the bank's constraints: 720 ps on
-inputs and 770 ps on outputs. Its need for each group is estimated below
+inputs and 770 ps on outputs, except where the routed bank needed more. The
+lane and order outputs give the bank 220 ps and the order inputs 270 ps,
+because the routed bank missed its 200 ps on ``lane_out_data`` and its 250 ps
+on ``order_release_addr`` by a few picoseconds, while the spine's estimate on
+these groups leaves it more than 400 ps to spare. Flat timing of both levels
+checks the split. Its need for each group is estimated below
 from the pipeline (Caldera-LSU implementation plan, Pipeline) and from the
 floorplan distances, with a repeated wire on M4 to M6 taken at 35 ps per
 100 um and a logic level at 25 ps at the slow corner. These are first
@@ -38,13 +43,13 @@ Group                 Dir   Spine work before or after the bank pin          Spi
 ===================== ===== ================================================ ======== ======== ======
 ``lane_in_*``         in    edge 0 to 1: serializer, crossbar, about 230 um  430 ps   720 ps   250 ps
                             from the north band to the lane pins
-``lane_in_credit``    out   230 um to the serializer, credit count           235 ps   770 ps   200 ps
-``lane_out_*``        out   edge 4 to 5: 50 um to the result queue, slot     150 ps   770 ps   200 ps
+``lane_in_credit``    out   230 um to the serializer, credit count           235 ps   750 ps   220 ps
+``lane_out_*``        out   edge 4 to 5: 50 um to the result queue, slot     150 ps   750 ps   220 ps
                             write select
 ``lane_out_credit``   in    queue take, 50 um                                145 ps   720 ps   250 ps
-``order_*``           in    issue split, 400 um from the raster port at the  215 ps   720 ps   250 ps
+``order_*``           in    issue split, 400 um from the raster port at the  215 ps   700 ps   270 ps
                             west end of the north band
-``order_*``           out   400 um back, ticket gathering in issue order     320 ps   770 ps   200 ps
+``order_*``           out   400 um back, ticket gathering in issue order     320 ps   750 ps   220 ps
 ``bist_*``            in    March signals from ``mbist_ctrl``, fan-out to    165 ps   720 ps   250 ps
                             four banks, 190 um
 ``bist_*``            out   190 um, fail flags and the drain status of the   145 ps   770 ps   200 ps

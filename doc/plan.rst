@@ -250,7 +250,8 @@ bist_check                1     compare the read of this access
 bist_expect               1     expected background of that read
 bist_clear                1     clear the fail flags
 bist_fail (out)           8     sticky fail flag of each macro, bit ``m``
-scan_en, scan_mode        1     test controls
+scan_en                   1     scan shift enable, also the clock gates'
+                                test enable
 scan_in, scan_out         K     bank scan chains, ``K = SCAN_CHAINS``
 clk, rst_n                1     clock, and reset already synchronized in the
                                 spine (active low, registered at the pin)

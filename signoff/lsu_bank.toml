@@ -27,17 +27,17 @@ load_ff = 5
 [[timing.port]]
 name = "lane_in_*"
 input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.77]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "lane_out_*"
 input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.77]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "order_*"
-input_ns = [0.0, 0.72]
-output_ns = [0.0, 0.77]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "bist_*"
@@ -65,7 +65,7 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
@@ -76,7 +76,3 @@ module = "bist_collar"
 text = ["end else if (bist_check && mismatch) begin"]
 reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the bank has no test-mode logic of its own, since its reset arrives synchronized from the spine, whose reset synchronizer reads scan_mode; the port keeps the partition's scan port group complete"

@@ -5,6 +5,5 @@ source [file join [file dirname [info script]] clock.tcl]
 
 # Hold scan off in functional mode
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] ports.tcl]

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] clock.tcl]
 
 # Hold scan off during the march
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
 
 # Give the collars the macros
 # The register holds 1 while the march runs, and its flip-flop has only the inverted output.

@@ -21,17 +21,17 @@ set_input_delay {*}$outside -min 0 $lane_inputs
 
 # Results and lane credits to the spine
 set lane_outputs [get_ports -filter "direction == output" lane_*]
-set_output_delay {*}$outside -max 770 $lane_outputs
+set_output_delay {*}$outside -max 750 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
 # Issue and release events
 set order_inputs [get_ports -filter "direction == input" order_*]
-set_input_delay {*}$outside -max 720 $order_inputs
+set_input_delay {*}$outside -max 700 $order_inputs
 set_input_delay {*}$outside -min 0 $order_inputs
 
 # Tickets, issue credits and the error flag
 set order_outputs [get_ports -filter "direction == output" order_*]
-set_output_delay {*}$outside -max 770 $order_outputs
+set_output_delay {*}$outside -max 750 $order_outputs
 set_output_delay {*}$outside -min 0 $order_outputs
 
 # March controls from the MBIST controller

@@ -5,6 +5,5 @@ source [file join [file dirname [info script]] clock.tcl]
 
 # Hold scan on for shifting
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] ports.tcl]

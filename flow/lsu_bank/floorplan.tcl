@@ -83,7 +83,7 @@ place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$core_height 
 lassign $lane_pin_span lane_low lane_high
 lassign $other_pin_span other_low other_high
 set lane_ports [get_ports {lane_in_* lane_out_*}]
-set other_ports [get_ports {order_* bist_* rst_n scan_en scan_mode}]
+set other_ports [get_ports {order_* bist_* rst_n scan_en}]
 set_io_pin_constraint -pin_names $lane_ports -region left:$lane_low-$lane_high
 set_io_pin_constraint -pin_names $other_ports -region left:$other_low-$other_high
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -64,7 +64,6 @@ module lsu_bank #(
   input  logic                   scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   // Scan chains are stitched after placement, so these inputs have no load yet.
-  input  logic                   scan_mode,
   input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
