@@ -21,6 +21,27 @@ global_placement -timing_driven -density $place_density
 # Put a buffer on every port, then repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 buffer_ports
+
+# Buffer the inputs that buffer_ports left alone
+# buffer_ports skips an input held by case analysis in the flow's constraints (scan_mode), and sign-off wants a buffer at every port that meets logic.
+foreach port [get_ports -filter "direction == input"] {
+    set port_name [get_full_name $port]
+    if {$port_name in {clk ring_clk}} {
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+        continue
+    }
+    set safe_name [string map {[ _ ] _} $port_name]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $port]] \
+        -buffer_name port_${safe_name} -net_name port_${safe_name}
+    puts "place: buffered input $port_name"
+}
+
 repair_design
 detailed_placement
 improve_placement

@@ -7,6 +7,7 @@ adjust_routing_layers $layer_adjustments
 
 # Route globally and time on the routes
 set congestion_file [file join $flow_out reports congestion.rpt]
+file delete -force $congestion_file
 global_route -congestion_report_file $congestion_file -allow_congestion
 estimate_parasitics -global_routing
 report_stage global_route_start

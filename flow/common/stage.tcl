@@ -131,9 +131,13 @@ proc adjust_routing_layers {adjustments} {
 }
 
 # Sum the overflow of a congestion report, in tracks over the adjusted capacity of each layer
+# The router writes the report only when some edge is over its reserve, so a missing report after a route counts as none.
 proc congestion_overflow {file} {
     set overflow 0
     set edges 0
+    if {![file exists $file]} {
+        return [list 0 0]
+    }
     set channel [open $file]
     foreach line [split [read $channel] \n] {
         if {[regexp {congestion:(\d+)} $line -> excess]} {
@@ -149,6 +153,7 @@ proc congestion_overflow {file} {
 # Write a refused state beside the stage, so that its congestion can still be drawn.
 # The report also lists gcell edges over the reserved share of tracks that still have free tracks; these are only counted.
 proc judge_global_route {congestion_file slack_floor} {
+    file delete -force $congestion_file
     set refused [catch {global_route -congestion_report_file $congestion_file} message]
     estimate_parasitics -global_routing
     lassign [congestion_overflow $congestion_file] excess edges
