@@ -100,3 +100,38 @@ reason = "the ring master waits for each response, so the acknowledge of the pre
 module = "reg_ring"
 text = ["default: begin"]
 reason = "node_state_q has five encoded states, and codes 5 to 7 are never loaded"
+
+# Crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.meta_q"]
+reason = "the core reset pin is asynchronous and enters only its two-flip-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.meta_q"]
+reason = "the ring reset pin is asynchronous and enters only its two-flip-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+reason = "the core's synchronized reset is read by the ring node as a status level, to answer core registers with zero while the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.request_q", "u_reg_ring.ack_q"]
+reason = "four-phase request and acknowledge of a ring access to a core register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.access_addr_q", "u_reg_ring.access_wdata_q", "u_reg_ring.access_write_q", "u_reg_ring.read_data_q"]
+reason = "access fields are loaded at least one ring_clk period before the request rises and read data one clk period before the acknowledge rises, and both are held while the handshake is high, so each bit has settled through its own synchronizer before it is used"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["u_reg_ring.*"]
+to = ["scan_out*"]
+reason = "the last flip-flop of the ring_clk scan chain, whichever ring node register the stitching puts there, drives its scan output, which carries data only in shift mode, where both clocks run together at 100 MHz"
