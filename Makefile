@@ -35,8 +35,8 @@ SIGNOFF ?= signoff
 CI_OUT = $(BUILD)/ci
 
 ci:
-	$(SIGNOFF) run signoff/lsu_bank.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/lsu_bank
-	$(SIGNOFF) run signoff/caldera_lsu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/caldera_lsu
+	$(SIGNOFF) run signoff/lsu_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/lsu_bank
+	$(SIGNOFF) run signoff/caldera_lsu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/caldera_lsu
 	$(MAKE) place-lsu_bank check-lsu_bank eqcheck-placed-lsu_bank
 	$(SIGNOFF) run signoff/lsu_bank.toml --early $(BUILD)/lsu_bank/pnr/place.def --out $(CI_OUT)/lsu_bank.early
 	$(MAKE) synth-caldera_lsu

@@ -65,5 +65,5 @@ The plan was reviewed against the requirements before design work, by working co
      - Every bench run samples the ready outputs just after each edge and just before the next. Bench ``reset_core`` (passes).
    * - S4. The top-level IR check has no power figure for the four banks, so it sees only the spine's cells.
      - medium
-     - Open until the first top-level IR run shows the load that the banks carry there.
-     - Top-level IR run.
+     - None needed. The sign-off command counts each hardened bank at the top with the power of its own run (55.9 mW, which includes its eight macros at 3.5 mW each), as the top run notes.
+     - Top-level IR of run P9, which passes at that load.

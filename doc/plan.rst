@@ -295,4 +295,31 @@ mbist    ``clk`` 1.0 ns, ``ring_clk``   ``scan_en`` 0, ``scan_mode`` 0,
 
 Clock gating uses ``clock_gate`` with its test enable on ``scan_en``. Full scan
 uses SDFH flip-flops in chains of at most 300, and each bank's chains enter
-and leave on its spine edge.
+and leave on its spine edge. The top has ``K = 104`` chains: ``[16*b +: 16]``
+are bank ``b``'s own 16 chains and ``[103:64]`` are the spine's 40 (39 on
+``clk`` and one on ``ring_clk``). With 4,568 flip-flops in a bank and 10,380 in
+the spine, the longest chain holds 286.
+
+Measured sizes
+--------------
+
+The sizes below come from the final layouts of commit ``cbfcdd4`` (sign-off
+runs of run P9). The floorplan, the pin plan, the power grid and the bump
+sites are in the Caldera-LSU floorplan document, which derives the outlines.
+
+================================ ============== ================
+Item                             ``lsu_bank``   ``caldera_lsu``
+================================ ============== ================
+Cells at synthesis               15,570         22,673
+Cells placed (no fill or taps)   21,040         44,762
+Standard-cell area (um2)         3,518          7,080
+Macro area (um2)                 5,618 (8)      4 banks
+Outline (um)                     85.59 x 186.03 211.2 x 420.4
+Die area (um2)                   15,922         88,784
+Utilization at the floorplan     54%            80%
+================================ ============== ================
+
+The bank's width follows from its measured cell area at 54% starting
+utilization, and the die from the bank, a 40 um spine, a 24 um north band and
+a 16 um south band. The four banks and the spine hold 128,922 placed cells.
+

@@ -16,3 +16,5 @@ P7 core inset,caldera_lsu,route,0.0279,0.0000,0.0075,0,0,71391
 P5 fast port buffers,lsu_bank,eco,0.0135,0.0000,0.0066,0,0,9176
 P7 reserve 0.25 fast port banks,caldera_lsu,global_route,0.0261,0.0000,0.0065,overflow,,
 P7 reserve 0.15,caldera_lsu,route,0.0333,0.0000,0.0082,0,0,71208
+P9,lsu_bank,signoff,0.0245,0.0000,0.0033,0,0,3518
+P9,caldera_lsu,signoff,0.0103,0.0000,0.0080,0,0,7080
