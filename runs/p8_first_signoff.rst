@@ -38,7 +38,7 @@ Figure                         P7 bank        P8 bank        P8 top
 ============================== ============== ============== ==============
 Flow setup after routing (ps)  +13.5          +22.2          +15.8
 Flow hold after routing (ps)   +6.6           +3.3           +5.3
-Sign-off setup / hold (ps)     +17.2 / +7.0   see P9
+Sign-off setup / hold (ps)     +17.2 / +7.0   +24.5 / +3.3   +10.3 / +8.0
 Unbuffered ports at the top    1                             0
-Slew misses at the top         9                             see P9
+Slew misses at the top         9                             0
 ============================== ============== ============== ==============
