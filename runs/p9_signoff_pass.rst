@@ -8,8 +8,15 @@ sign-off run each, with ``--record``, the bank first. Both runs passed::
     SIGNOFF PASS lsu_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF PASS caldera_lsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The figures are in ``runs/signoff.csv``. The top counts each bank with the
-55.9 mW of the bank's own run, which includes its eight macros at 3.5 mW
+The figures are in ``runs/signoff.csv``. With that file committed, ``make
+signoff`` was then run from a clean checkout of the same commit into an empty
+build folder. It rebuilt both levels from synthesis, and gave the same
+verdicts with the record check passing too::
+
+    SIGNOFF PASS lsu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS caldera_lsu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top counts each bank with the 55.9 mW of the bank's own run, which includes its eight macros at 3.5 mW
 each, so its IR figure covers the load of MBIST, in which every macro is
 accessed every cycle.
 
@@ -24,7 +31,7 @@ Clock latency / skew (ps)               270 / 42       530 / 18
 DRC markers beyond a stock block's      0              0
 Router violations                       0              0
 Placed cells                            21,040         44,762
-Coverage, lines / branches              100% / 100%   100% / 100%
+Coverage, lines / branches              100% / 100%    100% / 100%
 Mutants, all / control                  26 / 19        28 / 15
 ======================================= ============== ===============
 
