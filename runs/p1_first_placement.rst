@@ -7,16 +7,16 @@ were placed at the slow corner in func mode, with scan flip-flops swapped in
 and the RTL's clock gates present. The bank was taken on through the clock
 tree and detailed routing to see what the later stages do to it.
 
-========================= =========== ============ ================
-Figure                    lsu_bank    caldera_lsu  Where
-========================= =========== ============ ================
-Outline (um)              84.9 x 186  209.8 x 420  floorplan
-Utilization               55.3%       78.9%        placement
-WNS / TNS after placement +21.3 / 0   -61.5 / -254 placement, SS
-WNS / TNS after the tree  -56.4 / -219             clock stage, SS
-SLVT share                9.9%        7.1%         placement
-Router violations         0                        bank, detailed route
-========================= =========== ============ ================
+============================ ============= ============== ====================
+Figure                       lsu_bank      caldera_lsu    Where
+============================ ============= ============== ====================
+Outline (um)                 84.9 x 186    209.8 x 420    floorplan
+Utilization                  55.3%         78.9%          placement
+WNS / TNS after placement    +21.3 / 0     -61.5 / -254   placement, SS
+WNS / TNS after the tree     -56.4 / -219                 clock stage, SS
+SLVT share                   9.9%          7.1%           placement
+Router violations            0                            bank, detailed route
+============================ ============= ============== ====================
 
 The bank's worst placed path ran from the registered release address through
 the head and count tables to the replay select, with 21 ps to spare. After the
