@@ -35,6 +35,10 @@ SYNTH_RESETS_caldera_lsu = rst_n ring_rst_n
 CLOCKS_lsu_bank = clk
 CLOCKS_caldera_lsu = clk ring_clk
 
+# Test inputs held off in the proof of the placed netlist, each a port of that level (scan_mode, the reset synchronizers' bypass, is a port of the top alone)
+SCAN_HOLDS_lsu_bank = scan_en=0
+SCAN_HOLDS_caldera_lsu = scan_en=0 scan_mode=0
+
 SYNTH_ENV = SYNTH_TOP=$* \
             SYNTH_OUT=$(abspath $(BUILD)/$*/synth) \
             SYNTH_FILES="$(SYNTH_FILES_$*)" \
@@ -104,7 +108,7 @@ $(BUILD)/%/eqcheck_placed/passed: $(BUILD)/%/eqcheck/passed $(BUILD)/%/pnr/place
 	@$(PYTHON) tools/eqcheck_job.py --top $* --netlist $(BUILD)/$*/pnr/place.v \
 		--reference $(BUILD)/$*/eqcheck/ref/ref.v --hints $(BUILD)/$*/synth/hints --job $(@D)/job.yaml \
 		$(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --clock ,$(CLOCKS_$*)) \
-		--hold scan_en=0 --hold scan_mode=0 --remove-port scan_out --budget $(EQCHECK_BUDGET) --threads $(THREADS)
+		$(addprefix --hold ,$(SCAN_HOLDS_$*)) --remove-port scan_out --budget $(EQCHECK_BUDGET) --threads $(THREADS)
 	@echo "proving the placed $* against its RTL"
 	@cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -5 run.log; \
