@@ -289,8 +289,13 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[lsearch $layer_order [[$shape getTechLayer] getName]] > [lsearch $layer_order $layer_limit]} {
+
+    # Walk the wire's paths and vias, since a routed wire gives its shapes to Tcl only through a decoder
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [lsearch $layer_order [$layer getName]] > [lsearch $layer_order $layer_limit]} {
             incr high_wires
             break
         }
