@@ -127,11 +127,15 @@ congestion-$(1): $(FLOW_BUILD)/$(1)/pnr/clock.odb
 	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_congestion.png
 endef
 
-# Hold the placed block to the floorplan and scan targets
+# Hold the placed block, and then the routed one, to the floorplan and scan targets
 define check_rules
-.PHONY: check-$(1)
+.PHONY: check-$(1) check-routed-$(1)
 check-$(1): $(FLOW_BUILD)/$(1)/pnr/place.odb
 	cd $(FLOW_BUILD)/$(1)/pnr && FLOW_ROOT=$(FLOW_ROOT) CHECK_BLOCK=$(1) CHECK_DEF=$(FLOW_BUILD)/$(1)/pnr/place.def \
+	BANK_LEF=$(BANK_LEF) BANK_VIEWS=$(BANK_VIEW_DIR) $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+check-routed-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
+	cd $(FLOW_BUILD)/$(1)/pnr && FLOW_ROOT=$(FLOW_ROOT) CHECK_BLOCK=$(1) CHECK_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
 	BANK_LEF=$(BANK_LEF) BANK_VIEWS=$(BANK_VIEW_DIR) $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 endef
 
