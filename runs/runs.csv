@@ -18,3 +18,5 @@ P7 reserve 0.25 fast port banks,caldera_lsu,global_route,0.0261,0.0000,0.0065,ov
 P7 reserve 0.15,caldera_lsu,route,0.0333,0.0000,0.0082,0,0,71208
 P9,lsu_bank,signoff,0.0245,0.0000,0.0033,0,0,3518
 P9,caldera_lsu,signoff,0.0103,0.0000,0.0080,0,0,7080
+P10 present flow,caldera_lsu,route,0.0158,0.0000,0.0053,0,0,70894
+P10 missed ends only,caldera_lsu,eco,0.0067,0.0000,0.0013,0,0,70362
