@@ -263,10 +263,10 @@ Sign-off of the bank alone read 7.0 ps of hold at FF, so the flat figure is
 0.4 ps worse. OpenSTA gave the same hold and 25.9 ps of setup in ``func`` at
 SS.
 
-The floorplan check passes on the placement, which is what its rule reads.
-Run on the final DEFs, it stops in the wire-layer step with ``Invalid
-method`` after all earlier steps pass, because the database wire object has
-no ``getShapes`` method. It has not been run on a routed layout.
+The floorplan check runs on the placement (``check-<block>``) and on the
+final DEF (``check-routed-<block>``), and ``make signoff`` runs both. It reads
+each routed wire through a wire decoder, layer by layer. A copy of the final
+bank DEF with one signal wire moved from M6 to M7 fails its wire-layer item.
 
 Each check was also seen to fail on a bad input:
 

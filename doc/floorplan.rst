@@ -403,6 +403,7 @@ Target                     Result
                            levels in ``$(BUILD)/handoff/``
 ``check-<block>``          holds the placed DEF to the floorplan and scan targets
                            (``scripts/check_floorplan.tcl``), exit 1 on a fault
+``check-routed-<block>``   the same check on the final DEF
 ``picture-<block>``        ``doc/images/<block>_placed.png``
 ``routed-picture-<block>`` ``doc/images/<block>_routed.png``
 ``congestion-<block>``     ``doc/images/<block>_congestion.png``, from the
