@@ -88,3 +88,8 @@ max = 8
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 2999
+
+# outline at RTL freeze: four banks at 54% starting utilization around the spine (88,784 um2 measured)
+[[goal]]
+figure = "die_area_um2"
+max = 88800

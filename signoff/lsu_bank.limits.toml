@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 54% starting utilization, about 1:2 (15,922 um2 measured)
+[[goal]]
+figure = "die_area_um2"
+max = 15930
