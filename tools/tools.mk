@@ -97,7 +97,7 @@ $(BUILD)/%/eqcheck/passed: $(BUILD)/%/eqcheck/inputs.sha256
 		if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved"; exit 1; fi
 	@touch $@
 
-eqcheck-%: $(BUILD)/%/eqcheck/passed
+equivalence-%: $(BUILD)/%/eqcheck/passed
 	@true
 
 # Equivalence of the placed netlist with the RTL, with scan held off
@@ -115,5 +115,5 @@ $(BUILD)/%/eqcheck_placed/passed: $(BUILD)/%/eqcheck/passed $(BUILD)/%/pnr/place
 		if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved"; exit 1; fi
 	@touch $@
 
-eqcheck-placed-%: $(BUILD)/%/eqcheck_placed/passed
+equivalence-placed-%: $(BUILD)/%/eqcheck_placed/passed
 	@true
