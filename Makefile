@@ -37,7 +37,7 @@ CI_OUT = $(BUILD)/ci
 ci:
 	$(SIGNOFF) run signoff/lsu_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/lsu_bank
 	$(SIGNOFF) run signoff/caldera_lsu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/caldera_lsu
-	$(MAKE) place-lsu_bank check-lsu_bank eqcheck-placed-lsu_bank
+	$(MAKE) place-lsu_bank check-lsu_bank equivalence-placed-lsu_bank
 	$(SIGNOFF) run signoff/lsu_bank.toml --early $(BUILD)/lsu_bank/pnr/place.def --out $(CI_OUT)/lsu_bank.early
 	$(MAKE) synth-caldera_lsu
 	$(SIGNOFF) run signoff/caldera_lsu.toml --early $(BUILD)/caldera_lsu/synth/caldera_lsu.v --out $(CI_OUT)/caldera_lsu.early
