@@ -144,15 +144,7 @@ $(call stage_chain,caldera_lsu,$(caldera_lsu_STAGES),$(caldera_lsu_NETLIST) $(ca
 $(foreach block,lsu_bank caldera_lsu,$(eval $(call final_rules,$(block)))$(eval $(call picture_rules,$(block)))$(eval $(call check_rules,$(block))))
 
 # Hand-off views of both levels
-HANDOFF := $(FLOW_BUILD)/handoff
-handoff_files = $(FLOW_BUILD)/$(1)/final/$(1).gds $(FLOW_BUILD)/$(1)/final/$(1).v \
-	$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).sdc \
-	$(foreach tag,$(VIEW_TAGS),$(FLOW_BUILD)/$(1)/views/$(1)_$(tag).lib $(FLOW_BUILD)/$(1)/views/$(1)_$(tag).spef)
+include $(FLOW_ROOT)/flow/handoff.mk
 
-.PHONY: handoff FORCE
-handoff: views-lsu_bank views-caldera_lsu gds-lsu_bank gds-caldera_lsu
-	@mkdir -p $(HANDOFF)
-	cp $(call handoff_files,lsu_bank) $(call handoff_files,caldera_lsu) $(HANDOFF)/
-	@ls $(HANDOFF)
-
+.PHONY: FORCE
 FORCE:
