@@ -437,3 +437,146 @@ While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input is
 ignored. A reset of the ring alone loses the access in flight, which the
 master must repeat, and leaves the core serving requests. The core registers
 keep their values.
+
+Meeting requests
+----------------
+
+Requests, tile commands, raster events, ring accesses and resets can meet on
+one pixel, one bank or one register. The table gives the outcome of each
+meeting, or says that the order is free and what you can still rely on. The
+last column names the testbench run that covers the meeting, by its ``+test``
+argument (Caldera-LSU testbench), or the model by its section in Caldera-LSU
+model checking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Meeting
+     - Outcome
+     - Covered by
+   * - Two lanes of one request on one pixel
+     - Performed in lane order, lane 0 first. A lane that returns retry or
+       error is skipped, and the lanes after it are still performed.
+     - ``conflicts`` and ``random`` compare the data of PIXEL stores and
+       loads. ``order`` checks two lanes of a parked PIXEL store on one
+       sample, and a three-lane PIXEL store against a full replay queue whose
+       lane 0 returns retry while lanes 1 and 2 are done.
+   * - Two lanes of one request in one bank on different pixels
+     - Sent in separate beats, one a cycle (Bank cycles and throughput).
+     - ``conflicts`` compares ROW and COLUMN data and the acceptance spacing
+       of each shape.
+   * - A STORE lane that expands a uniform pixel and a later lane of its
+       request on that pixel
+     - The expansion completes first, and the later lane is performed on the
+       expanded pixel.
+     - ``conflicts`` sends STORE_PIXEL, then a PIXEL STORE to samples 2, 2
+       and 0, and compares all four samples.
+   * - Two requests of one fragment on one pixel
+     - Performed in acceptance order, parked or not.
+     - ``order`` sends a QUAD store and a QUAD load back to back, at the head
+       and parked, and the load must return the stored data.
+   * - Requests of different fragments on one pixel
+     - Performed in ticket order.
+     - ``order`` and ``random``. Message model (ownership, data and order).
+   * - A parked lane and a newer lane of its fragment
+     - The parked lane first.
+     - ``order`` sends three-lane PIXEL stores to one sample with a release
+       in each cycle of their beats. Pipeline model.
+   * - A release and a lane of the fragment that it makes the oldest
+     - A release transferred before the edge at which the request is
+       accepted is always seen, and the lane is performed. Otherwise the
+       order is free. The lane is performed, or it parks and the release
+       wakes it, and it is never stranded.
+     - ``order`` (R2) sends a release in each cycle from 3 before to 6 after
+       the request, and every lane must end done. Pipeline model (no lane
+       stays parked at ``head``).
+   * - The same, with the replay queue of the lane's bank full
+     - As above, except that a lane that sees the release too late returns
+       retry and does not park. It returns once, and it is done when
+       reissued.
+     - ``order`` fills bank 1's queue and sweeps the release from 2 before to
+       4 after a one-lane store and to 5 after a three-lane PIXEL store.
+       Message model (retry with the queue full).
+   * - A release and an issue to one pixel
+     - Both take effect, in either order. The issue's ticket is ``head +
+       count`` from before both, which the release does not change, and
+       ``count`` ends where it began. With seven in flight the issue waits
+       for the release.
+     - ``order`` sweeps the release from 3 before to 4 after the issue with
+       two and with seven in flight, compares the ticket, and probes
+       ``head`` and ``count`` with loads and a parked store. Message model.
+   * - Releases of one pixel in consecutive cycles
+     - Each frees the oldest in turn.
+     - ``order`` releases one quad five times back to back and compares the
+       tickets after them.
+   * - Returns owed by several banks and replays in one cycle
+     - Sent one a cycle, and none is lost. The returns of one request come in
+       any order.
+     - ``conflicts`` (review cases a and b) checks every return and lane.
+   * - A request lane and a tile beat on one pixel
+     - Order free. The result is that of one order or the other, each
+       performed whole. The shader and L2 must not share a pixel in flight.
+     - ``tile`` accepts a store and a tile write, a tile read and a store, a
+       load and a tile write, and a STORE_PIXEL and a tile write at one
+       edge. Either result passes, and the rest of the beat and the pixel is
+       compared.
+   * - Tile beats on one pixel
+     - Performed in command order.
+     - ``tile`` (R6) and a write, read, write and read of one beat back to
+       back.
+   * - A request and a tile command waiting for the banks
+     - The banks alternate between them.
+     - ``tile`` offers 120 QUAD loads and 120 tile commands together. At
+       most two may be accepted in a row at one port while the other waits.
+   * - A tile command while eight reads are counted
+     - Waits, write or read.
+     - ``tile`` offers four writes behind eight counted reads.
+   * - MBIST start and transfers on offer
+     - Transfers before the ports close are performed or refused. The rest
+       wait until the ports open.
+     - ``mbist`` starts while STORE_PIXEL requests, lanes that must park and
+       tile commands are offered every cycle.
+   * - MBIST start and a release that wakes a parked lane
+     - Order free. The lane returns done if it is performed before MBIST
+       refuses it, and retry otherwise. It returns once, and the March
+       starts.
+     - ``mbist`` releases eight parked lanes one a cycle, from 6 edges
+       before to 1 after the edge at which ``req_ready`` falls. Pipeline
+       model (no lane parked while MBIST drains).
+   * - Releases and other ring accesses while MBIST runs
+     - Served as outside MBIST. MBIST_CTRL reads running, and a release at
+       count 0 sets ORDER_ERROR.
+     - ``mbist`` checks the heads after the March, and sets, reads and
+       clears ORDER_ERROR during it.
+   * - A write of MBIST_CTRL bit 0 while MBIST runs
+     - Ignored.
+     - ``mbist`` writes it while MBIST drains and again during the March.
+       Done must be seen before a restarted March could have ended.
+   * - Core reset and a ring access to a core register
+     - The ring answers. A read returns the register or zero, and core
+       registers read zero after the reset.
+     - ``reset_core`` starts a reset in each of 40 cycles of an access.
+   * - Ring reset and a ring access
+     - The access is lost without a response, and the master repeats it.
+       Core registers keep their values.
+     - ``reset_ring`` starts a reset in each of 14 half cycles of
+       ``ring_clk`` during an access. ``reset_both``.
+   * - Core reset during MBIST
+     - MBIST stops. Core registers read zero, the ports open as after any
+       core reset, and the macros serve requests again.
+     - ``reset_core`` resets the core 600 cycles into the March, then reads
+       MBIST_CTRL and MBIST_CYCLES and compares stores and loads of eight
+       quads.
+   * - Ring reset during MBIST
+     - MBIST runs on and ends as usual.
+     - ``reset_ring`` resets the ring 600 cycles into the March, then reads
+       done and MBIST_CYCLES.
+   * - Core reset and transfers on offer
+     - Transfers in the first edges after ``rst_n`` falls, while ready is
+       still 1, are discarded. Releases during the reset are ignored.
+     - ``reset_core`` and ``reset_both`` reset with handshakes pending on
+       all three ports and send a release during the reset.
+   * - ``scan_en`` or ``scan_mode`` changing during traffic
+     - Not defined. Hold both at 0 in functional operation.
+     - Not run. Every run holds both at 0.

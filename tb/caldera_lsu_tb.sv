@@ -192,6 +192,7 @@ module caldera_lsu_tb;
   bit tile_rsp_held = 1'b0;
   bit [255:0] tile_rsp_last;
   bit [255:0] last_tile_response;
+  bit [255:0] tile_response_log[$];
   int tile_responses = 0;
   longint req_accepts = 0;
   longint tile_accepts = 0;
@@ -215,6 +216,7 @@ module caldera_lsu_tb;
   int ring_low = 1;
   int ring_age = 0;
   bit ring_busy = 1'b0;
+  longint mbist_close_delay;
 
   function automatic void note(string message);
     $display("[%0d] %s: %s", cycle, test_name, message);
@@ -448,6 +450,7 @@ module caldera_lsu_tb;
       if (tile_rsp_valid && tile_rsp_ready) begin
         model.on_tile_response(tile_rsp_data);
         last_tile_response = tile_rsp_data;
+        tile_response_log.push_back(tile_rsp_data);
         tile_responses++;
       end
       else if (tile_rsp_valid && rst_n) begin
@@ -1373,6 +1376,8 @@ module caldera_lsu_tb;
     lsu_request plain_load;
     longint uniform_latency;
     bit [127:0] value;
+    lsu_request behind_load;
+    bit [127:0] expanded [4];
 
     note("setup: one fragment on every quad, two on quads 128 to 223");
     issue_quads(0, 256, 4'b1111);
@@ -1431,6 +1436,22 @@ module caldera_lsu_tb;
     model.expect_true(plain_load.first_return_cycle - plain_load.accept_cycle >= uniform_latency + 3,
                       "PIXEL load of a non-uniform pixel returned before four reads could have been made");
     model.expect_true(plain_load.returns == 1, "non-uniform PIXEL load returned more than once");
+
+    note("store lanes behind the expansion of their own pixel");
+    request = make_request(OP_STORE_PIXEL, SHAPE_PIXEL, 26, 20, 4'b0001);
+    run_request(request);
+    value = request.data[0];
+    request = make_request(OP_STORE, SHAPE_PIXEL, 26, 20, 4'b0111);
+    request.sample[0] = 2;
+    request.sample[1] = 2;
+    request.sample[2] = 0;
+    run_request(request);
+    behind_load = pixel_load(26, 20);
+    run_request(behind_load);
+    expanded = '{request.data[2], value, request.data[1], value};
+    for (int s = 0; s < 4; s++)
+      model.expect_true(behind_load.result[s] == expanded[s],
+                        $sformatf("store behind its expansion: sample %0d read %h, expected %h", s, behind_load.result[s], expanded[s]));
 
     note("expansions back to back");
     for (int q = 96; q < 128; q++)
@@ -1736,6 +1757,9 @@ module caldera_lsu_tb;
     run_request(request);
     wait_quiet(100, "ticket wrap");
 
+    issue_release_meeting();
+    full_queue_meeting();
+    same_fragment_meeting();
     tickets_everywhere();
   endtask
 
@@ -1843,6 +1867,223 @@ module caldera_lsu_tb;
     wait_quiet(200, "replay queue loads");
   endtask
 
+  // Sweep a release of a quad over the cycles around an issue to it, with two and with seven fragments in flight.
+  task automatic issue_release_meeting();
+    issue_record record;
+    issue_record meeting;
+    release_item item;
+    lsu_request probe;
+    lsu_request newest;
+    bit [2:0] expected [4];
+    int in_flight;
+    int quad;
+
+    note("issue and release of one quad, the release swept around the issue");
+    for (int depth = 0; depth < 2; depth++)
+      for (int offset = -3; offset <= 4; offset++) begin
+        in_flight = depth == 0 ? 2 : 7;
+        quad = 176 + 8 * depth + offset + 3;
+        for (int k = 0; k < in_flight; k++)
+          record = queue_issue(quad, 4'b1111);
+        wait_ticket(record);
+        wait_quiet(100, "issue and release setup");
+        for (int i = 0; i < 4; i++)
+          expected[i] = model.head[quad_pixel(quad, i)] + 3'(in_flight);
+        @(posedge clk);
+        meeting = queue_issue(quad, 4'b1111, cycle + 4);
+        item = queue_release(quad, 4'b1111, cycle + 4 + offset);
+        wait_ticket(meeting, 100);
+        wait_quiet(100, "issue and release");
+        note($sformatf("issue and release: %0d in flight, release %0d cycles after the issue, tickets %o",
+                       in_flight, item.at_edge - meeting.accept_cycle, meeting.tickets));
+        for (int i = 0; i < 4; i++)
+          model.expect_true(meeting.tickets[3*i +: 3] == expected[i],
+                            $sformatf("issue and release: quad %0d pixel %0d got ticket %0d, expected %0d", quad, i, meeting.tickets[3*i +: 3], expected[i]));
+
+        // Probe head and count with the oldest ticket, the ticket after the newest and the newest
+        probe = quad_request(OP_LOAD, quad, 4'b1111);
+        run_request(probe);
+        for (int i = 0; i < 4; i++)
+          model.expect_true(probe.status[i] == ST_DONE, $sformatf("issue and release: load of the oldest on quad %0d lane %0d ended %s", quad, i, status_name(probe.status[i])));
+        probe = quad_request(OP_LOAD, quad, 4'b1111);
+        for (int i = 0; i < 4; i++)
+          probe.ticket[i] = expected[i] + 1;
+        run_request(probe);
+        for (int i = 0; i < 4; i++)
+          model.expect_true(probe.status[i] == ST_ERROR, $sformatf("issue and release: load of ticket %0d on quad %0d lane %0d ended %s", probe.ticket[i], quad, i, status_name(probe.status[i])));
+        newest = quad_request(OP_STORE, quad, 4'b1111);
+        for (int i = 0; i < 4; i++)
+          newest.ticket[i] = expected[i];
+        send(newest);
+        wait_cycles(30);
+        model.expect_true(newest.returns == 1 && !newest.finished, $sformatf("issue and release: store of the new fragment on quad %0d did not park", quad));
+        for (int k = 0; k < in_flight - 1; k++)
+          void'(queue_release(quad, 4'b1111));
+        wait_request(newest, 100);
+        for (int i = 0; i < 4; i++)
+          model.expect_true(newest.status[i] == ST_DONE, $sformatf("issue and release: store of the new fragment on quad %0d lane %0d ended %s", quad, i, status_name(newest.status[i])));
+        void'(queue_release(quad, 4'b1111));
+        wait_quiet(100, "issue and release probes");
+      end
+  endtask
+
+  // Fill bank 1's replay queue, then sweep the release of a lane's older fragment over the cycles around the lane.
+  task automatic full_queue_meeting();
+    issue_record record;
+    release_item item;
+    lsu_request fillers[$];
+    lsu_request store;
+    lsu_request reissue;
+    lsu_request load;
+    bit [3:0] retried;
+    int quad;
+    int pixel;
+    bit split_seen;
+    bit retry_seen;
+    bit done_seen;
+
+    note("replay queue of bank 1 full, the release of the older fragment swept around a lane");
+    split_seen = 0;
+    retry_seen = 0;
+    done_seen = 0;
+    for (int q = 200; q < 225; q++) begin
+      void'(queue_issue(q, 4'b0010));
+      record = queue_issue(q, 4'b0010);
+    end
+    wait_ticket(record);
+    for (int q = 200; q < 200 + REPLAY_DEPTH; q++) begin
+      store = quad_request(OP_STORE, q, 4'b0010);
+      store.ticket[1] = model.head[store.pixel[1]] + 1;
+      fillers.push_back(store);
+      send(store);
+    end
+    wait_cycles(40);
+    foreach (fillers[k])
+      model.expect_true(fillers[k].returns == 1 && !fillers[k].finished, $sformatf("full queue: %s did not park", fillers[k].describe()));
+
+    for (int offset = -2; offset <= 4; offset++) begin
+      quad = 212 + offset;
+      @(posedge clk);
+      store = quad_request(OP_STORE, quad, 4'b0010);
+      store.ticket[1] = model.head[store.pixel[1]] + 1;
+      store.not_before = int'(cycle) + 4;
+      send(store);
+      item = queue_release(quad, 4'b0010, cycle + 4 + offset);
+      wait_request(store, 100);
+      note($sformatf("full queue: release %0d cycles after the lane, lane %s", item.at_edge - store.accept_cycle, status_name(store.status[1])));
+      model.expect_true(store.returns == 1 && (store.status[1] == ST_DONE || store.status[1] == ST_RETRY),
+                        $sformatf("full queue: lane with the release %0d cycles after it returned %0d times and ended %s",
+                                  item.at_edge - store.accept_cycle, store.returns, status_name(store.status[1])));
+      if (store.status[1] == ST_RETRY) begin
+        retry_seen = 1;
+        reissue = quad_request(OP_STORE, quad, 4'b0010);
+        reissue.sample[1] = store.sample[1];
+        reissue.data[1] = store.data[1];
+        run_request(reissue);
+        model.expect_true(reissue.status[1] == ST_DONE, $sformatf("full queue: reissued lane ended %s", status_name(reissue.status[1])));
+      end
+      else
+        done_seen = 1;
+      load = quad_request(OP_LOAD, quad, 4'b0010);
+      load.sample[1] = store.sample[1];
+      run_request(load);
+      model.expect_true(load.result[1] == store.data[1], "full queue: the sample does not hold the stored data");
+    end
+
+    note("three-lane PIXEL stores against the full queue, the release swept over their beats");
+    for (int offset = -2; offset <= 5; offset++) begin
+      quad = 219 + offset;
+      pixel = quad_pixel(quad, 1);
+      @(posedge clk);
+      store = make_request(OP_STORE, SHAPE_PIXEL, pixel % 32, pixel / 32, 4'b0111);
+      for (int i = 0; i < 4; i++) begin
+        store.sample[i] = 2'(i);
+        store.ticket[i] = model.head[pixel] + 1;
+      end
+      store.not_before = int'(cycle) + 4;
+      send(store);
+      item = queue_release(quad, 4'b0010, cycle + 4 + offset);
+      wait_request(store, 100);
+      note($sformatf("full queue: release %0d cycles after the PIXEL store, lanes %s %s %s", item.at_edge - store.accept_cycle,
+                     status_name(store.status[0]), status_name(store.status[1]), status_name(store.status[2])));
+      model.expect_true(store.returns == 1, $sformatf("full queue: PIXEL store returned %0d times", store.returns));
+      retried = 0;
+      for (int i = 0; i < 3; i++) begin
+        model.expect_true(store.status[i] == ST_DONE || store.status[i] == ST_RETRY,
+                          $sformatf("full queue: PIXEL store lane %0d ended %s", i, status_name(store.status[i])));
+        if (store.status[i] == ST_RETRY)
+          retried[i] = 1;
+        for (int j = i + 1; j < 3; j++)
+          if (store.status[i] == ST_RETRY && store.status[j] == ST_DONE)
+            split_seen = 1;
+      end
+
+      // Send the retried lanes again, now for the oldest fragment
+      if (retried != 0) begin
+        reissue = make_request(OP_STORE, SHAPE_PIXEL, pixel % 32, pixel / 32, retried);
+        reissue.sample = store.sample;
+        reissue.data = store.data;
+        run_request(reissue);
+        for (int i = 0; i < 3; i++)
+          if (retried[i])
+            model.expect_true(reissue.status[i] == ST_DONE, $sformatf("full queue: reissued lane %0d ended %s", i, status_name(reissue.status[i])));
+      end
+      load = pixel_load(pixel % 32, pixel / 32);
+      run_request(load);
+      for (int i = 0; i < 3; i++)
+        model.expect_true(load.result[i] == store.data[i], $sformatf("full queue: sample %0d does not hold lane %0d's data", i, i));
+    end
+    model.expect_true(retry_seen && done_seen, "full queue: the release sweep did not give both done and retry");
+    model.expect_true(split_seen, "full queue: no release fell between a retried lane and a later lane of its PIXEL store");
+
+    // Wake the lanes that filled the queue, then release every fragment left
+    for (int q = 200; q < 200 + REPLAY_DEPTH; q++)
+      void'(queue_release(q, 4'b0010));
+    wait_quiet(300, "full queue wake-up");
+    foreach (fillers[k])
+      model.expect_true(fillers[k].status[1] == ST_DONE, $sformatf("full queue: %s ended %s", fillers[k].describe(), status_name(fillers[k].status[1])));
+    for (int q = 200; q < 225; q++)
+      void'(queue_release(q, 4'b0010));
+    wait_quiet(100, "full queue releases");
+  endtask
+
+  // Send a store and a load of one fragment to one quad back to back, first at the head and then parked.
+  task automatic same_fragment_meeting();
+    issue_record record;
+    lsu_request store;
+    lsu_request load;
+    note("a store and a load of one fragment on one quad in flight together");
+    void'(queue_issue(226, 4'b1111));
+    record = queue_issue(226, 4'b1111);
+    wait_ticket(record);
+    for (int parked = 0; parked < 2; parked++) begin
+      store = quad_request(OP_STORE, 226, 4'b1111);
+      load = quad_request(OP_LOAD, 226, 4'b1111);
+      load.sample = store.sample;
+      if (parked)
+        for (int i = 0; i < 4; i++) begin
+          store.ticket[i] = store.ticket[i] + 1;
+          load.ticket[i] = store.ticket[i];
+        end
+      send(store);
+      send(load);
+      if (parked) begin
+        wait_cycles(30);
+        model.expect_true(store.returns == 1 && !store.finished && load.returns == 1 && !load.finished,
+                          "same fragment: store and load of the younger fragment did not park");
+        void'(queue_release(226, 4'b1111));
+      end
+      wait_request(store, 100);
+      wait_request(load, 100);
+      for (int i = 0; i < 4; i++)
+        model.expect_true(load.status[i] == ST_DONE && load.result[i] == store.data[i],
+                          $sformatf("same fragment%s: load lane %0d ended %s without the data stored ahead of it",
+                                    parked ? ", parked" : "", i, status_name(load.status[i])));
+    end
+    void'(queue_release(226, 4'b1111));
+    wait_quiet(100, "same fragment");
+  endtask
+
   // Issue to every quad with room, release one quad, and issue again, so that every pixel's ticket is compared.
   task automatic tickets_everywhere();
     issue_record record;
@@ -1879,6 +2120,8 @@ module caldera_lsu_tb;
     int both_valid;
     longint requests_before;
     longint tiles_before;
+    lsu_request shared_requests[$];
+    tile_item shared_tiles[$];
 
     note("tile writes and reads with back-pressure and command gaps");
     tile_ready_percent = 40;
@@ -1951,11 +2194,14 @@ module caldera_lsu_tb;
     tiles_before = tile_accepts;
     both_valid = 0;
     for (int k = 0; k < 120; k++) begin
-      send(quad_request(OP_LOAD, 32 + k % 32, 4'b1111));
-      void'(queue_tile(k % 2, tile_index(2 * (k % 16), 24 + (k / 16) % 8, k % 4), {rng.word(), rng.word()}));
+      request = quad_request(OP_LOAD, 32 + k % 32, 4'b1111);
+      shared_requests.push_back(request);
+      send(request);
+      shared_tiles.push_back(queue_tile(k % 2, tile_index(2 * (k % 16), 24 + (k / 16) % 8, k % 4), {rng.word(), rng.word()}));
     end
     wait_quiet(800, "shared banks");
     note($sformatf("shared banks: %0d requests and %0d tile commands accepted", req_accepts - requests_before, tile_accepts - tiles_before));
+    shared_turns(shared_requests, shared_tiles);
 
     note("request store and tile write on one sample at once");
     request = make_request(OP_STORE, SHAPE_PIXEL, 14, 6, 4'b0001);
@@ -1974,6 +2220,146 @@ module caldera_lsu_tb;
     request = make_request(OP_LOAD, SHAPE_PIXEL, 14, 6, 4'b0001);
     request.sample[0] = 0;
     run_request(request);
+
+    tile_meetings();
+  endtask
+
+  // Count the longest run of acceptances of one port while the other port still had commands on offer.
+  task automatic shared_turns(lsu_request requests[$], tile_item tiles[$]);
+    longint first_edge;
+    longint last_edge;
+    bit request_at [longint];
+    bit tile_at [longint];
+    int request_run;
+    int tile_run;
+    int request_longest;
+    int tile_longest;
+    first_edge = requests[0].accept_cycle < tiles[0].at_edge ? requests[0].accept_cycle : tiles[0].at_edge;
+    last_edge = requests[requests.size() - 1].accept_cycle;
+    if (tiles[tiles.size() - 1].at_edge < last_edge)
+      last_edge = tiles[tiles.size() - 1].at_edge;
+    foreach (requests[k])
+      request_at[requests[k].accept_cycle] = 1;
+    foreach (tiles[k])
+      tile_at[tiles[k].at_edge] = 1;
+    request_run = 0;
+    tile_run = 0;
+    request_longest = 0;
+    tile_longest = 0;
+    for (longint edge_index = first_edge; edge_index <= last_edge; edge_index++) begin
+      if (tile_at.exists(edge_index))
+        request_run = 0;
+      else if (request_at.exists(edge_index))
+        request_run++;
+      if (request_at.exists(edge_index))
+        tile_run = 0;
+      else if (tile_at.exists(edge_index))
+        tile_run++;
+      if (request_run > request_longest)
+        request_longest = request_run;
+      if (tile_run > tile_longest)
+        tile_longest = tile_run;
+    end
+    note($sformatf("shared banks: at most %0d requests in a row and %0d tile commands in a row over edges %0d to %0d",
+                   request_longest, tile_longest, first_edge, last_edge));
+
+    // The banks alternate, and one more command may wait in a port register.
+    model.expect_true(request_longest <= 2 && tile_longest <= 2,
+                      $sformatf("shared banks: %0d requests or %0d tile commands accepted in a row while the other port waited", request_longest, tile_longest));
+  endtask
+
+  task automatic tile_meetings();
+    lsu_request request;
+    lsu_request load;
+    tile_item item;
+    bit [255:0] old_beat;
+    bit [255:0] beat;
+    bit [255:0] second_beat;
+    bit [127:0] uniform_value;
+    bit [127:0] observed;
+    int index;
+    int last;
+    int p;
+
+    note("tile read and request store on one sample at once");
+    old_beat = {rng.word(), rng.word()};
+    index = tile_index(16, 6, 0);
+    void'(queue_tile(1, index, old_beat));
+    wait_quiet(200, "tile read setup");
+    request = make_request(OP_STORE, SHAPE_PIXEL, 16, 6, 4'b0001);
+    request.sample[0] = 0;
+    model.known[pixel_at(16, 6)][0] = 0;
+    send(request);
+    item = queue_tile(0, index, 256'h0);
+    wait_quiet(200, "tile read against a store");
+    note($sformatf("tile read accepted %0d cycles after the store", item.at_edge - request.accept_cycle));
+    model.expect_true(last_tile_response[127:0] == old_beat[127:0] || last_tile_response[127:0] == request.data[0],
+                      $sformatf("tile read against a store: read %h, neither the old value %h nor the store %h",
+                                last_tile_response[127:0], old_beat[127:0], request.data[0]));
+    model.expect_true(last_tile_response[255:128] == old_beat[255:128], "tile read against a store: the other pixel of the beat changed");
+    load = make_request(OP_LOAD, SHAPE_PIXEL, 16, 6, 4'b0001);
+    load.sample[0] = 0;
+    run_request(load);
+    model.expect_true(load.result[0] == request.data[0], "tile read against a store: the store was lost");
+
+    note("request load and tile write on one sample at once");
+    old_beat = {rng.word(), rng.word()};
+    index = tile_index(18, 6, 1);
+    void'(queue_tile(1, index, old_beat));
+    wait_quiet(200, "tile write setup");
+    load = make_request(OP_LOAD, SHAPE_PIXEL, 18, 6, 4'b0001);
+    load.sample[0] = 1;
+    load.free_order = 1;
+    beat = {rng.word(), rng.word()};
+    send(load);
+    item = queue_tile(1, index, beat);
+    wait_quiet(200, "load against a tile write");
+    note($sformatf("tile write accepted %0d cycles after the load", item.at_edge - load.accept_cycle));
+    model.expect_true(load.result[0] == old_beat[127:0] || load.result[0] == beat[127:0],
+                      $sformatf("load against a tile write: read %h, neither the old value %h nor the tile data %h",
+                                load.result[0], old_beat[127:0], beat[127:0]));
+    void'(queue_tile(0, index, 256'h0));
+    wait_quiet(200, "tile read after the meeting");
+    model.expect_true(last_tile_response == beat, "load against a tile write: the tile write was lost");
+
+    note("STORE_PIXEL and tile write on one pixel at once");
+    request = make_request(OP_STORE_PIXEL, SHAPE_PIXEL, 20, 6, 4'b0001);
+    uniform_value = request.data[0];
+    beat = {rng.word(), rng.word()};
+    index = tile_index(20, 6, 3);
+    p = pixel_at(20, 6);
+    send(request);
+    item = queue_tile(1, index, beat);
+    wait_quiet(200, "STORE_PIXEL against a tile write");
+    note($sformatf("tile write accepted %0d cycles after the STORE_PIXEL", item.at_edge - request.accept_cycle));
+    model.known[p][3] = 0;
+    for (int s = 0; s < 4; s++)
+      void'(queue_tile(0, tile_index(20, 6, s), 256'h0));
+    wait_quiet(200, "tile reads after STORE_PIXEL against a tile write");
+    last = tile_response_log.size() - 1;
+    for (int s = 0; s < 3; s++)
+      model.expect_true(tile_response_log[last - 3 + s][127:0] == uniform_value,
+                        $sformatf("STORE_PIXEL against a tile write: sample %0d read %h, expected the STORE_PIXEL value %h", s, tile_response_log[last - 3 + s][127:0], uniform_value));
+    observed = tile_response_log[last][127:0];
+    model.expect_true(observed == uniform_value || observed == beat[127:0],
+                      $sformatf("STORE_PIXEL against a tile write: sample 3 read %h, neither %h nor %h", observed, uniform_value, beat[127:0]));
+    model.expect_true(tile_response_log[last][255:128] == beat[255:128], "STORE_PIXEL against a tile write: the other pixel of the beat lost the tile data");
+    model.mem[p][3] = observed;
+    model.known[p][3] = 1;
+    model.uniform[p] = observed == uniform_value;
+
+    note("tile writes and reads of one beat back to back");
+    index = tile_index(22, 6, 2);
+    beat = {rng.word(), rng.word()};
+    second_beat = {rng.word(), rng.word()};
+    void'(queue_tile(1, index, beat));
+    void'(queue_tile(0, index, 256'h0));
+    void'(queue_tile(1, index, second_beat));
+    void'(queue_tile(0, index, 256'h0));
+    wait_quiet(200, "one beat back to back");
+    last = tile_response_log.size() - 1;
+    model.expect_true(tile_response_log[last - 1] == beat && tile_response_log[last] == second_beat,
+                      "one beat back to back: the reads did not return the writes in command order");
   endtask
 
   task automatic test_ring();
@@ -2171,6 +2557,124 @@ module caldera_lsu_tb;
       send(request);
     end
     wait_quiet(300, "traffic after MBIST");
+
+    mbist_quiet_start();
+    mbist_release_sweep();
+  endtask
+
+  // Start MBIST at the current time, which the caller aligns to ring_clk, and return the edge at which req_ready falls.
+  task automatic mbist_start_now(output longint closed_edge);
+    int waited;
+    closed_edge = 0;
+    fork
+      ring_write(REG_MBIST_CTRL, 16'h0001);
+      begin
+        waited = 0;
+        while (closed_edge == 0 && waited < 400) begin
+          @(posedge clk);
+          #(0.01);
+          waited++;
+          if (!req_ready)
+            closed_edge = cycle;
+        end
+      end
+    join
+    model.expect_true(closed_edge != 0, "req_ready did not fall after the MBIST start");
+  endtask
+
+  // Run MBIST without traffic: measure when the ports close, and access registers during the March.
+  task automatic mbist_quiet_start();
+    bit [15:0] value;
+    longint started;
+    longint finished;
+    longint closed_edge;
+    longint second_start;
+
+    note("MBIST without traffic, with register accesses and a second start during the March");
+    wait_quiet(200, "before the quiet MBIST");
+    model.mbist_begin();
+    @(posedge ring_clk);
+    #(1.0);
+    started = cycle;
+    mbist_start_now(closed_edge);
+    mbist_close_delay = closed_edge - started;
+    note($sformatf("ports closed %0d cycles after the MBIST write was queued", mbist_close_delay));
+    wait_cycles(600);
+    ring_read(REG_MBIST_CTRL, value);
+    model.expect_true(value[1:0] == 2'b01, $sformatf("MBIST_CTRL %h during the March", value));
+    void'(queue_release(250, 4'b0001));
+    wait_cycles(6);
+    ring_expect(REG_ORDER_ERROR, 16'(model.order_error), "ORDER_ERROR after a release at count 0 during the March");
+    model.expect_true(model.order_error[0], "ORDER_ERROR model during the March");
+    ring_write(REG_ORDER_ERROR, 16'h0001);
+    model.order_error[0] = 0;
+    ring_expect(REG_ORDER_ERROR, 16'(model.order_error), "ORDER_ERROR cleared during the March");
+    ring_expect(REG_ID, 16'hCA15, "ID during the March");
+    second_start = cycle;
+    ring_write(REG_MBIST_CTRL, 16'h0001);
+    mbist_wait_done(started, finished);
+    note($sformatf("MBIST done, seen %0d cycles after the start and %0d after the second start", finished - started, finished - second_start));
+    model.expect_true(finished < second_start + 2560, "MBIST restarted by a start written during the March");
+    ring_read(REG_MBIST_CYCLES, value);
+    model.expect_true(value >= 2560 && value <= 2999, $sformatf("MBIST_CYCLES %0d after the quiet MBIST", value));
+    model.mbist_end();
+  endtask
+
+  // Park eight lanes and release them one a cycle around the edge at which the MBIST start closes the ports.
+  task automatic mbist_release_sweep();
+    lsu_request parked[$];
+    release_item releases[$];
+    lsu_request request;
+    longint started;
+    longint finished;
+    longint closed_edge;
+    int done_count;
+    int retry_count;
+    bit [15:0] value;
+
+    note("MBIST started while releases wake parked lanes, one release a cycle around the start");
+    issue_quads(40, 8, 4'b1111);
+    issue_quads(40, 8, 4'b1111);
+    for (int k = 0; k < 8; k++) begin
+      request = quad_request(OP_STORE, 40 + k, 4'b0001 << (k % 4));
+      request.ticket[k % 4] = model.head[request.pixel[k % 4]] + 1;
+      parked.push_back(request);
+      send(request);
+    end
+    wait_cycles(30);
+    foreach (parked[k])
+      model.expect_true(parked[k].returns == 1 && !parked[k].finished, $sformatf("release sweep: %s did not park", parked[k].describe()));
+    while (!agents_idle())
+      @(posedge clk);
+    wait_cycles(10);
+
+    model.mbist_begin();
+    @(posedge ring_clk);
+    #(1.0);
+    started = cycle;
+    for (int k = 0; k < 8; k++)
+      releases.push_back(queue_release(40 + k, 4'b0001 << (k % 4), started + mbist_close_delay + k - 7));
+    mbist_start_now(closed_edge);
+    model.expect_true(closed_edge == started + mbist_close_delay,
+                      $sformatf("release sweep: ports closed %0d cycles after the write, %0d measured before", closed_edge - started, mbist_close_delay));
+    mbist_wait_done(started, finished);
+    model.mbist_end();
+    done_count = 0;
+    retry_count = 0;
+    foreach (parked[k]) begin
+      int lane;
+      lane = k % 4;
+      note($sformatf("release sweep: release at edge %0d from the one at which the ports closed, lane %s", releases[k].at_edge - closed_edge, status_name(parked[k].status[lane])));
+      model.expect_true(parked[k].finished && (parked[k].status[lane] == ST_DONE || parked[k].status[lane] == ST_RETRY),
+                        $sformatf("release sweep: lane released at edge %0d from the one at which the ports closed ended %s", releases[k].at_edge - closed_edge, status_name(parked[k].status[lane])));
+      if (parked[k].status[lane] == ST_DONE)
+        done_count++;
+      if (parked[k].status[lane] == ST_RETRY)
+        retry_count++;
+    end
+    model.expect_true(done_count > 0 && retry_count > 0, $sformatf("release sweep: %0d done and %0d retry, the sweep missed the start", done_count, retry_count));
+    ring_read(REG_MBIST_CTRL, value);
+    model.expect_true(value == 16'h0002, $sformatf("MBIST_CTRL %h after the release sweep", value));
   endtask
 
   // Background traffic for the reset runs
@@ -2464,6 +2968,75 @@ module caldera_lsu_tb;
     else
       reset_sweep(1, 1, 14, ring_period_ns * 0.5 + 0.13, what);
     wait_quiet(200, "after the sweep");
+
+    if (core && !ring)
+      core_reset_in_march();
+    if (ring && !core)
+      ring_reset_in_march();
+  endtask
+
+  // Store to eight quads and load them back, so that a macro still held by its collar shows.
+  task automatic stores_and_loads(string what);
+    lsu_request stores[$];
+    lsu_request loads[$];
+    lsu_request request;
+    for (int q = 0; q < 8; q++) begin
+      request = quad_request(OP_STORE, q, 4'b1111);
+      stores.push_back(request);
+      send(request);
+    end
+    for (int q = 0; q < 8; q++) begin
+      request = quad_request(OP_LOAD, q, 4'b1111);
+      request.sample = stores[q].sample;
+      loads.push_back(request);
+      send(request);
+    end
+    wait_quiet(300, what);
+    foreach (loads[k])
+      for (int i = 0; i < 4; i++)
+        model.expect_true(loads[k].status[i] == ST_DONE && loads[k].result[i] == stores[k].data[i],
+                          $sformatf("%s: load of quad %0d lane %0d ended %s without the stored data", what, k, i, status_name(loads[k].status[i])));
+  endtask
+
+  // Reset the core while the March runs, then check that MBIST has stopped and the macros serve requests.
+  task automatic core_reset_in_march();
+    bit [15:0] value;
+    note("core reset during the March");
+    issue_quads(0, 8, 4'b1111);
+    wait_quiet(200, "before MBIST");
+    model.mbist_begin();
+    ring_write(REG_MBIST_CTRL, 16'h0001);
+    wait_cycles(600);
+    ring_read(REG_MBIST_CTRL, value);
+    model.expect_true(value[1:0] == 2'b01, $sformatf("MBIST_CTRL %h during the March", value));
+    core_reset_pulse(RESET_MIN_NS);
+    wait_cycles(20);
+    ring_expect(REG_MBIST_CTRL, 16'h0000, "MBIST_CTRL after a core reset during the March");
+    ring_expect(REG_MBIST_CYCLES, 16'h0000, "MBIST_CYCLES after a core reset during the March");
+    issue_quads(0, 8, 4'b1111);
+    stores_and_loads("traffic after a core reset during the March");
+  endtask
+
+  // Reset the ring while the March runs, then check that MBIST ends as usual.
+  task automatic ring_reset_in_march();
+    bit [15:0] value;
+    longint started;
+    longint finished;
+    note("ring reset during the March");
+    wait_quiet(200, "before MBIST");
+    model.mbist_begin();
+    started = cycle;
+    ring_write(REG_MBIST_CTRL, 16'h0001);
+    wait_cycles(600);
+    @(posedge ring_clk);
+    #(1.3);
+    ring_reset_pulse(RESET_MIN_NS);
+    mbist_wait_done(started, finished);
+    note($sformatf("MBIST done across the ring reset, seen %0d cycles after the start", finished - started));
+    ring_read(REG_MBIST_CYCLES, value);
+    model.expect_true(value >= 2560 && value <= 2999, $sformatf("MBIST_CYCLES %0d after a ring reset during the March", value));
+    model.mbist_end();
+    stores_and_loads("traffic after a ring reset during the March");
   endtask
 
   task automatic test_random();

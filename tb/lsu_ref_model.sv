@@ -94,6 +94,8 @@ package lsu_ref_pkg;
     bit [1:0] sample [4];
     bit [2:0] ticket [4];
     bit [127:0] data [4];
+    bit [127:0] result [4];
+    bit free_order;
 
     int not_before;
     longint accept_cycle;
@@ -122,6 +124,7 @@ package lsu_ref_pkg;
         sample[i] = 0;
         ticket[i] = 0;
         data[i] = 0;
+        result[i] = 0;
         final_seen[i] = 0;
         idle_seen[i] = 0;
         status[i] = ST_IDLE;
@@ -130,6 +133,7 @@ package lsu_ref_pkg;
         park_upper[i] = 0;
       end
       not_before = 0;
+      free_order = 0;
       extra_cycles = 0;
       returns = 0;
       empty_returns = 0;
@@ -643,10 +647,12 @@ package lsu_ref_pkg;
                     $sformatf("%s lane %0d: done with ticket %0d, but head is %0d (count %0d)", request.describe(), lane, request.ticket[lane], head[p], count[p]));
 
       // Data
+      // A test that lets a load meet a tile write on its sample sets free_order and judges the data itself.
+      request.result[lane] = lane_data;
       if (st == ST_DONE && request.op == OP_LOAD) begin
         int s;
         s = request.sample[lane];
-        if (!request.mbist_overlap && known[p][s]) begin
+        if (!request.mbist_overlap && !request.free_order && known[p][s]) begin
           loads_compared++;
           expect_true(lane_data == mem[p][s], $sformatf("%s lane %0d: load of pixel (%0d,%0d) sample %0d returned %h, expected %h",
                                                         request.describe(), lane, p % 32, p / 32, s, lane_data, mem[p][s]));
