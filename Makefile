@@ -57,6 +57,9 @@ signoff:
 	$(MAKE) synth handoff
 	status=0; \
 	$(SIGNOFF) run signoff/lsu_bank.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/lsu_bank_mbist.toml --only power,ir,lvs -j $(THREADS) --out build/signoff/lsu_bank_mbist || status=1; \
 	$(SIGNOFF) run signoff/caldera_lsu.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/caldera_lsu_mbist.toml --only power,ir -j $(THREADS) -D bank_run=build/signoff/lsu_bank_mbist \
+		--out build/signoff/caldera_lsu_mbist || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status

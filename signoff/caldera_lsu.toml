@@ -1,6 +1,10 @@
 include = "signoff/caldera_lsu.limits.toml"
 design = "design.json"
 
+# Sign-off run of the bank, which gives each bank its power
+[vars]
+bank_run = "build/signoff/lsu_bank"
+
 [files]
 synth = "build/caldera_lsu/synth/caldera_lsu.v"
 def = "build/caldera_lsu/final/caldera_lsu.def"
@@ -72,6 +76,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "lsu_bank"
 lef = "build/lsu_bank/views/lsu_bank.lef"
 gds = "build/lsu_bank/final/lsu_bank.gds"
+report = "$bank_run/report.json"
 lib = { slow = "build/lsu_bank/views/lsu_bank_SS.lib", typical = "build/lsu_bank/views/lsu_bank_TT.lib", fast = "build/lsu_bank/views/lsu_bank_FF.lib" }
 
 [[inserted]]
@@ -135,3 +140,47 @@ modes = ["func", "mbist"]
 from = ["u_reg_ring.*"]
 to = ["scan_out*"]
 reason = "the last flip-flop of the ring_clk scan chain, whichever ring node register the stitching puts there, drives its scan output, which carries data only in shift mode, where both clocks run together at 100 MHz"
+
+# Bad inputs of the project checks, planted at release
+[[fault]]
+name = "reset_leaves_ticket_valid"
+build = "sed -i 's/rast_ticket_valid <= 1.b0;/rast_ticket_valid <= rast_ticket_valid;/' rtl/spine/raster_port.sv"
+command = "make check-xprop CHECK_BUILD=build/faults"
+says = "rast_ticket_valid unknown"
+needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v"]
+release = true
+
+[[fault]]
+name = "mbist_stuck_cell_unexpected"
+build = '''sed -i 's/if (.value.plusargs("stuck_macro=%s", target))/target = "u_bank2.u_ram5.u_macro"; if (1)/' tests/benches/fakeram_256x64.sv'''
+command = "make check-mbist-gates CHECK_BUILD=build/faults"
+says = "fail flags 00200000, expected 00000000"
+needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v"]
+release = true
+
+[[fault]]
+name = "mbist_wrong_flag_expected"
+build = "sed -i 's/^FAULT_MACRO ?= 21/FAULT_MACRO ?= 20/' tools/checks.mk"
+command = "make check-mbist-gates CHECK_BUILD=build/faults"
+says = "fail flags 00200000, expected 00100000"
+needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v"]
+release = true
+
+[[fault]]
+name = "slvt_heavy_layout"
+build = "cp --remove-destination tests/cases/slvt_heavy.def build/caldera_lsu/final/caldera_lsu.def"
+command = "make check-slvt"
+says = "SLVT FAIL"
+needs = ["build/caldera_lsu/final/caldera_lsu.def"]
+release = true
+
+# The tight case sources the functional SDC, so only its uncertainty is added to that file.
+[[fault]]
+name = "flat_tight_uncertainty"
+build = '''sh -c "grep '^set_clock_uncertainty' tests/cases/flat_tight.sdc | cat constraints/caldera_lsu/func.sdc - > constraints/caldera_lsu/func.sdc.new && mv constraints/caldera_lsu/func.sdc.new constraints/caldera_lsu/func.sdc"'''
+command = "make check-flat-timing CHECK_BUILD=build/faults"
+says = "FLAT TIMING FAIL"
+needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v",
+         "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",
+         "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
+release = true

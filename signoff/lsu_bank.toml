@@ -76,3 +76,28 @@ module = "bist_collar"
 text = ["end else if (bist_check && mismatch) begin"]
 reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"
 
+# Bad inputs of the project checks, planted at release
+# The final DEF is held old, because the fault copy lacks the stage databases that make would rebuild it from.
+[[fault]]
+name = "routed_wire_on_m7"
+build = "sed -i '/^NETS /,/^END NETS/{/NEW M6 (/{s//NEW M7 (/;:a;n;ba}}' build/lsu_bank/final/lsu_bank.def"
+command = '''sh -c "make -o \"`pwd`/build/lsu_bank/final/lsu_bank.def\" check-routed-lsu_bank"'''
+says = "FAIL  wire layers"
+needs = ["build/lsu_bank/final/lsu_bank.def"]
+release = true
+
+# A margin of a whole clock period, which no path can meet
+[[fault]]
+name = "macro_margin_above_slack"
+build = "sed -i 's/^set margin_ps 40.0/set margin_ps 1000.0/' scripts/check_macro_margin.tcl"
+command = "make check-macro-margin-lsu_bank CHECK_BUILD=build/faults"
+says = "MACRO MARGIN FAIL"
+needs = ["build/lsu_bank/final/lsu_bank.def", "build/lsu_bank/views/lsu_bank_SS.spef"]
+release = true
+
+[[fault]]
+name = "scan_gate_test_tied_low"
+build = "cp --remove-destination tests/cases/scan_small_tied_gate.v tests/cases/scan_small.v"
+command = "make check-scan-shift BLOCK=scan_small SCAN_NETLISTS=tests/cases/scan_small.v CHECK_BUILD=build/faults"
+says = "SCAN FAIL"
+release = true

@@ -2422,13 +2422,13 @@ module caldera_lsu_tb;
   task automatic mbist_wait_done(longint started, output longint finished);
     bit [15:0] value;
     finished = 0;
-    for (int poll = 0; poll < 60; poll++) begin
+    for (int poll = 0; poll < 600; poll++) begin
       ring_read(REG_MBIST_CTRL, value);
       if (value[1] && !value[0]) begin
         finished = cycle;
         return;
       end
-      wait_cycles(100);
+      wait_cycles(10);
     end
     model.fail("MBIST did not finish within 6000 cycles");
   endtask
@@ -2484,6 +2484,7 @@ module caldera_lsu_tb;
     model.mbist_begin();
     started = cycle;
     ring_write(REG_MBIST_CTRL, 16'h0001);
+    $display("FIGURE mbist_start_ns %0d", $time);
     generator = GEN_NONE;
     stream_store_op = OP_STORE;
     stream_park_every = 0;
@@ -2510,6 +2511,7 @@ module caldera_lsu_tb;
       model.expect_true(parked[k].finished && parked[k].status[0] + parked[k].status[1] + parked[k].status[2] + parked[k].status[3] == ST_RETRY,
                         $sformatf("R4: parked %s did not return retry", parked[k].describe()));
     mbist_wait_done(started, finished);
+    $display("FIGURE mbist_done_ns %0d", $time);
     note($sformatf("MBIST done, seen %0d cycles after the start", finished - started));
     model.expect_true(finished - started < 5800, "MBIST restarted by a write while it ran");
     model.mbist_end();
