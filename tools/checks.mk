@@ -129,7 +129,8 @@ FLAT_MODES ?= func shift mbist
 FLAT_CORNERS ?= SS FF
 FLAT_STA ?= $(LAYPNR) $(LAYPNR_FLAGS)
 FLAT_CHECKS = $(CHECK_BUILD)/caldera_lsu/flat
-FLAT_INPUTS = $(BUILD)/caldera_lsu/final/caldera_lsu.v $(BUILD)/lsu_bank/final/lsu_bank.v \
+FLAT_TOP_NETLIST ?= $(BUILD)/caldera_lsu/final/caldera_lsu.v
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(BUILD)/lsu_bank/final/lsu_bank.v \
 	$(foreach tag,$(FLAT_CORNERS),$(BUILD)/caldera_lsu/views/caldera_lsu_$(tag).spef $(BUILD)/lsu_bank/views/lsu_bank_$(tag).spef)
 
 check-flat-timing:
@@ -139,20 +140,20 @@ check-flat-timing:
 		case $$tag in SS) corner=slow;; TT) corner=typical;; FF) corner=fast;; esac; \
 		echo "flat timing: $$mode mode at $$tag"; \
 		FLOW_ROOT=$(CURDIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(abspath $(FLAT_CHECKS))/$${mode}_$$tag.rpt \
-		CHECK_TOP_NETLIST=$(abspath $(BUILD)/caldera_lsu/final/caldera_lsu.v) \
+		CHECK_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
 		CHECK_BANK_NETLIST=$(abspath $(BUILD)/lsu_bank/final/lsu_bank.v) \
 		CHECK_TOP_SPEF=$(abspath $(BUILD)/caldera_lsu/views/caldera_lsu_$$tag.spef) \
 		CHECK_BANK_SPEF=$(abspath $(BUILD)/lsu_bank/views/lsu_bank_$$tag.spef) \
 		$(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_CHECKS)/$${mode}_$$tag.log 2>&1 || status=1; \
-		grep -E '^flat timing: (worst|error|no )|drivers have' $(FLAT_CHECKS)/$${mode}_$$tag.log; \
+		grep -E '^flat timing: (worst|error|no |unconstrained )|without a clock|unconstrained endpoints|drivers have' $(FLAT_CHECKS)/$${mode}_$$tag.log; \
 		if ! grep -q '^FLAT TIMING PASS' $(FLAT_CHECKS)/$${mode}_$$tag.log; then status=1; fi; \
 	done; done; \
-	printf '%-6s %-6s %10s %10s  %s\n' mode corner "setup ps" "hold ps" result; \
+	printf '%-6s %-6s %9s %13s %10s %10s  %s\n' mode corner unclocked unconstrained "setup ps" "hold ps" result; \
 	for mode in $(FLAT_MODES); do for tag in $(FLAT_CORNERS); do \
 		log=$(FLAT_CHECKS)/$${mode}_$$tag.log; \
-		set -- $$(sed -n "s/^flat timing: $$mode $$tag setup \([^ ]*\) hold \([^ ]*\)$$/\1 \2/p" $$log) - -; \
+		set -- $$(sed -n "s/^flat timing: $$mode $$tag unclocked \([^ ]*\) unconstrained \([^ ]*\) setup \([^ ]*\) hold \([^ ]*\)$$/\1 \2 \3 \4/p" $$log) - - - -; \
 		result=$$(grep -q '^FLAT TIMING PASS' $$log && echo pass || echo "fail, see $$log"); \
-		printf '%-6s %-6s %10s %10s  %s\n' $$mode $$tag $$1 $$2 "$$result"; \
+		printf '%-6s %-6s %9s %13s %10s %10s  %s\n' $$mode $$tag $$1 $$2 $$3 $$4 "$$result"; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; \
 	echo "FLAT TIMING PASS"
