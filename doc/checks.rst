@@ -182,18 +182,40 @@ latencies. Each session:
    ``-path u_bank3``,
 4. reads the mode's SDC from ``constraints/caldera_lsu`` with the clock tree
    marked as built, and propagates every clock,
-5. reports the worst setup and hold slack and writes the five worst paths of
-   each kind to ``<mode>_<corner>.rpt``.
+5. leaves open for timing every clock gate whose ``ENA`` or ``SE`` the mode
+   holds at 1 (see Clock gates in shift mode below),
+6. counts the register clock pins without a clock and the unconstrained
+   endpoints,
+7. reports the worst setup and hold slack and writes the five worst paths of
+   each kind to ``<mode>_<corner>.rpt``, after the lists behind both counts.
 
 The SRAM has a typical view only. Once it is loaded, the SDC derates its
 cell delays by 10% on both sides.
 
 A session fails on a negative slack, on a mode with no constrained path, on
-any error, and when a driver with a load has no parasitics after all SPEFs
-are read. Such drivers are counted by the level whose SPEF should hold them.
-An output pin that drives no load has no wire in the layout. Those pins are
+any error, on a register without a clock, on an unconstrained endpoint, and
+when a driver with a load has no parasitics after all SPEFs are read. Such
+drivers are counted by the level whose SPEF should hold them. An output pin that drives no load has no wire in the layout. Those pins are
 left out and counted in the log (119 in this build, which are unused sum
 outputs of full adders and buffers whose output was left unconnected).
+
+A register clock pin counts as unclocked when no clock reaches it, or when
+only one edge of its clock does. The unconstrained endpoints are those that
+``check_setup -unconstrained_endpoints`` lists and that have no setup
+slack. The timer also lists endpoints whose data come only from a port
+without an input delay, although a ``set_max_delay`` bounds them. Those have
+a setup slack, so they are printed apart and do not fail the session. On the
+release build they are these:
+
+============================================= ========= =====================================
+Endpoint                                      Modes     Bound
+============================================= ========= =====================================
+``u_core_reset_sync.u_sync.meta_q$_DFF_P_/D`` all       ``set_max_delay`` from ``rst_n``
+``u_ring_reset_sync.u_sync.meta_q$_DFF_P_/D`` all       ``set_max_delay`` from ``ring_rst_n``
+``core_rst_n$_DFF_P_/D``                      ``shift`` ``set_max_delay`` from ``rst_n``
+============================================= ========= =====================================
+
+No endpoint is left unconstrained by design.
 
 The port budgets in the SDC refer to the mean clock arrival of the
 registers. Flat, that mean includes the bank registers, so the top's port
@@ -205,11 +227,208 @@ path reports to ``$(CHECK_BUILD)/caldera_lsu/flat/``. Set ``FLAT_MODES`` or
 SDC in their place. The layout tool runs each session in about 7 seconds
 (see ``tools/``). The script holds OpenSTA commands only, and
 ``FLAT_STA="sta -no_splash -exit"`` runs it in OpenSTA, which took 4.4
-minutes and 4.2 GB for one session.
+minutes and 4.2 GB for one session. ``FLAT_TOP_NETLIST`` times another top
+netlist in place of ``final/caldera_lsu.v``, for example a copy whose clock
+gate has lost its clock:
+
+.. code-block:: sh
+
+   python3 tests/cases/flat_cut_gate.py $F/caldera_lsu/final/caldera_lsu.v \
+     -o $C/caldera_lsu_cut_gate.v
+   make check-flat-timing BUILD=$F CHECK_BUILD=$C/cut_gate \
+     FLAT_TOP_NETLIST=$C/caldera_lsu_cut_gate.v
 
 A bank's hold slack can read 4 to 6 ps worse flat than when the bank is
 timed alone, because the top's clock tree reaches the bank pins with its own
 skew and slew. Keep that much hold margin in the bank.
+
+Clock gates in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift SDC of both levels holds ``scan_en`` at 1 by case analysis, and
+its buffer tree carries that value to ``SE`` of every clock gate (1,133
+``ICGx1_ASAP7_75t_R``, 53 at the top and 270 in each bank). The kit's
+Liberty gives ``GCLK`` no function but three arcs from ``CLK``: an
+unconditional arc with both edges, and two arcs with the falling edge only,
+under ``ENA + !ENA*SE`` and ``!ENA*!SE``. OpenSTA 3.1 turns the
+unconditional arc off once a conditional arc between the same pins holds
+true, so with ``SE`` at 1 the gate passes only the falling edge, and the
+registers behind it lose their rising clock edge without a warning.
+
+The layout tool keeps the unconditional arc when the conditional one has
+fewer edges, so it times those registers already. To get the same result in
+both timers, the session gives every gate pin that the mode holds at 1 a
+don't-care value (``set_logic_dc``) and turns off that pin's own setup and
+hold checks (``set_disable_timing -from CLK -to SE``). The timer then keeps
+all three arcs, and ``GCLK`` follows ``CLK`` as it does in silicon while
+``SE`` is 1. The rising arc is the same as under the constant, and only the
+falling edge of ``GCLK`` can gain the closed-gate arc, which no check uses,
+because every register of the design is clocked on the rising edge. The
+layout tool keeps the constant on the pin in spite of the don't-care, so
+there the setting changes nothing. Every other load of ``scan_en`` keeps the value
+1, so every scan flop still selects ``SI``, and the timed paths are the
+shift paths of sign-off. The gate pins take no checks in sign-off either,
+because they are constant there. So they are left out of the unconstrained
+count, which OpenSTA would otherwise raise by one for each gate. The SDC
+files themselves are not changed.
+
+In the shift mode at SS, the check gave these counts:
+
+=================================== ============= ============= =========
+Timer                               Without clock Unconstrained Hold (ps)
+=================================== ============= ============= =========
+OpenSTA, without the don't-care     24,968        33,928        23.4
+OpenSTA, with the don't-care        0             0             18.7
+Layout tool, with or without it     0             0             18.6
+=================================== ============= ============= =========
+
+The script judged slack alone before the counts were added, so OpenSTA
+would have passed this session with 24,968 of the 28,684 register clock pins
+untimed.
+
+Hand-off check
+--------------
+
+``make handoff`` writes what chip integration receives into
+``$(BUILD)/handoff/``, after it has held the documents that go with it to the
+built design. It runs the layout flow as far as the views need it, so on a
+build that you must not write into, work in a copy, as described below.
+
+============================ =================== =============================================
+File                         Step                Contents
+============================ =================== =============================================
+``<block>/<block>.gds``      ``gds-<block>``     layout, the top with the four banks merged
+``<block>/<block>.v``        last layout stage   final netlist
+``<block>/<block>.lef``      ``views-<block>``   abstract
+``<block>/<block>_SS.lib``   ``views-<block>``   timing view of each corner (SS, TT, FF)
+``<block>/<block>_SS.spef``  ``views-<block>``   parasitics of each corner
+``<block>/<block>_func.sdc`` ``sdc-<block>``     constraints of each mode (func, shift, mbist)
+``flat_timing/func_SS.rpt``  ``handoff-reports`` flat timing of each mode and corner
+``doc/interface.rst``        copied              with ``doc/budgets.rst``
+============================ =================== =============================================
+
+Each mode's SDC is written from ``constraints/<block>/<mode>.sdc`` in a
+slow-corner session of its own, because the timer cannot drop a mode that it
+has read. The session reads the final database and the slow SPEF, marks the
+clock tree as built and propagates the clocks, so the port budgets refer to
+the mean arrival on the extracted tree, and the driving cells stay in. The
+flow's own ``views/<block>.sdc``, which leaves ``scan_en`` free, is not
+handed over.
+
+``manifest.json`` gives the commit (``git rev-parse HEAD``), whether the
+checkout was clean and which paths differed, and for each file the make step
+and script that wrote it, its source, size and SHA-256. ``SHA256SUMS`` holds
+the same hashes for ``sha256sum -c``. Files that a sign-off configuration
+names carry its key, such as ``caldera_lsu.toml [files] gds``, and the
+hand-off fails when the ``[files] gds`` of either level is not in it.
+
+The flat timing reports exist only after the project's checks, which run
+after the hand-off in ``make signoff``. Add them afterwards with
+``make handoff-reports``. It copies the report of every mode and corner of
+``FLAT_MODES`` and ``FLAT_CORNERS``, and it fails when a session's log has no
+pass line, when a report is older than the netlists and SPEFs that it timed,
+or when a handed-off file differs from the file that sign-off hashed in
+``build/signoff/<block>/report.json`` (``SIGNOFF_REPORTS``). It also refuses
+to add to a hand-off that was written at another commit or with other
+changes in the checkout.
+
+``make check-handoff-docs`` runs ``scripts/check_handoff_docs.py`` on its
+own. Like the other checks, it has no make prerequisites and reads the final
+DEFs and netlists and the mode SDCs under ``views/``. It compares:
+
+=========================== =================================================
+Document item               Held against
+=========================== =================================================
+Macro-to-BIST map: bank,    the RTL, traced from each ``tile_ram`` of
+sample, half, fail bit      ``lsu_bank`` through its ``bist_collar`` (chip
+                            enable, write data half and fail flag), the
+                            bank's ``bist_fail`` slice in ``caldera_lsu``,
+                            ``mbist_ctrl`` and the read decode of
+                            MBIST_FAIL_LO and MBIST_FAIL_HI in ``reg_ring``
+Macro-to-BIST map: instance ``u_bank<b>`` as an ``lsu_bank`` in the top's
+                            final DEF and netlist, and ``u_ram<k>.u_macro``
+                            as a ``fakeram_256x64`` in the bank's, with every
+                            placed macro in the map
+Ring registers: address     the decode of ``reg_ring``, ``ADDR_*`` for the
+                            ring registers and, for a core register, the one
+                            address between MBIST_CTRL and ORDER_ERROR whose
+                            low bits select it
+Ring registers: access,     the write decodes (R/W where one exists), the
+bits and the ID             read expression of every bit position that the
+                            contents name, the clear of each bank's error
+                            flag, and the constant of ID
+Bank port budgets           spine budget and bank share adding up to the
+                            clock period less the setup uncertainty, then
+                            every bank port of the group and direction in
+                            ``signoff/lsu_bank.toml`` ``[[timing.port]]``
+                            (with its included limits) and in the SDC of each
+                            mode, with 0 as the minimum. Every budgeted bank
+                            port but the scan ends must belong to a row.
+Scan ports                  30% of the ``clk`` period at the bank and 20% at
+                            the top in each mode, in the sign-off
+                            configuration and the SDC of each level
+=========================== =================================================
+
+The constraints are read as the timer applied them to the final netlist's
+ports, so a port pattern that misses a port is caught too. The register
+contents are read in the phrasing of the interface specification (``bit 0
+running``, ``fail flag of macros 0 to 15, bit n``, ``bit b: bank b``). A bit
+statement that the check cannot read fails it, so new wording needs an entry
+in the script. The check ends with ``HANDOFF DOCS PASS`` or ``HANDOFF DOCS
+FAIL``. Give ``INTERFACE_DOC`` or ``BUDGETS_DOC`` to check another copy of a
+document.
+
+To build the hand-off from a signed-off build, link it into a folder of your
+own and copy the folders that the views sessions write into, since a tool
+that rewrites a linked file in place would change the original. Tell make to
+leave the final layout and the GDS alone:
+
+.. code-block:: sh
+
+   R=/var/cache/caldera/release_build
+   B=/var/cache/caldera/h_handoff/build
+   cp -al $R $B
+   for folder in lsu_bank/views caldera_lsu/views lsu_bank/synth caldera_lsu/synth \
+       lsu_bank/pnr/logs caldera_lsu/pnr/logs checks; do
+     rm -rf $B/$folder; cp -a $R/$folder $B/$folder
+   done
+   rm -rf $B/handoff
+   make handoff BUILD=$B -o $PWD/flow/common/merge_gds.py \
+     $(for block in lsu_bank caldera_lsu; do for extension in odb def v; do
+       echo -o $B/$block/final/$block.$extension; done; done)
+   make check-flat-timing handoff-reports BUILD=$B
+
+On the release build this rewrote the LEF, Liberty and SPEF of both levels
+byte for byte, wrote the six mode SDCs, and the document check passed with
+611 items. ``handoff-reports`` refused the release's flat reports as older
+than the rewritten SPEFs, and after ``check-flat-timing`` it added the six
+reports. Sign-off's hashes matched the top GDS, and the bank GDS, LEF and
+three Liberty views. The hand-off holds 32 files, 680 MB.
+
+The hand-off check was seen to fail on bad input:
+
+- ``tests/cases/handoff_interface_instance.patch``, applied to a copy of the
+  interface specification, names macro 21 ``u_bank2/u_ram9/u_macro``. The
+  check finds five mismatches: the RTL, the bank's DEF and netlist, and
+  ``u_bank2/u_ram5.u_macro`` missing from the map in both.
+- ``tests/cases/handoff_interface_address.patch`` moves MBIST_CYCLES to
+  0x0D (0x0B in the RTL).
+- ``tests/cases/handoff_budgets_order.patch`` gives the ``order_*`` inputs
+  720 ps (700 ps in the configuration and the constraints, in all three
+  modes).
+- ``make handoff`` with the wrong address stops before it writes the
+  hand-off folder.
+- ``handoff-reports`` with a copy of the top's ``report.json`` whose GDS
+  hash was changed (``SIGNOFF_REPORTS``) fails on ``caldera_lsu.gds``.
+
+For example:
+
+.. code-block:: sh
+
+   C=/var/cache/caldera/h_handoff/build/checks/handoff_cases
+   patch -o $C/interface_instance.rst doc/interface.rst \
+     tests/cases/handoff_interface_instance.patch
+   make check-handoff-docs BUILD=$B INTERFACE_DOC=$C/interface_instance.rst
 
 Results
 -------
@@ -242,26 +461,27 @@ check-lsu_bank        bank ``pnr/place.def``           pass, 36 checks
 check-caldera_lsu     top ``pnr/place.def``            pass, 66 checks
 ===================== ================================ ==========================
 
-Flat timing gave these worst slacks:
+Flat timing was run again on the release build
+(``/var/cache/caldera/release_build``) once it counted registers without a
+clock and unconstrained endpoints, and gave:
 
-====== ====== ========== =========
-Mode   Corner Setup (ps) Hold (ps)
-====== ====== ========== =========
-func   SS     24.8       21.2
-func   FF     153.8      6.6
-shift  SS     7,339.9    21.2
-shift  FF     7,617.2    6.6
-mbist  SS     24.8       21.2
-mbist  FF     153.8      6.6
-====== ====== ========== =========
+====== ====== ============= ============= ========== =========
+Mode   Corner Without clock Unconstrained Setup (ps) Hold (ps)
+====== ====== ============= ============= ========== =========
+func   SS     0             0             8.8        18.6
+func   FF     0             0             151.1      6.8
+shift  SS     0             0             7,253.7    18.6
+shift  FF     0             0             7,602.5    6.8
+mbist  SS     0             0             8.8        18.6
+mbist  FF     0             0             151.1      6.8
+====== ====== ============= ============= ========== =========
 
-The worst setup path in ``func`` and ``mbist`` runs from the input
-``rast_issue_cover[1]`` to ``u_raster_port.rast_issue_ready``. The worst
-hold path at FF lies inside ``u_bank3``, from
-``u_pipe.lane_out_data[106]`` to the scan input of ``u_flags.flags[121]``.
-Sign-off of the bank alone read 7.0 ps of hold at FF, so the flat figure is
-0.4 ps worse. OpenSTA gave the same hold and 25.9 ps of setup in ``func`` at
-SS.
+Each session found 28,684 register clock pins. The worst setup path in
+``func`` and ``mbist`` at SS runs from the input ``rast_release_quad[1]`` to
+``u_raster_port.release_quad_q[1]``. The worst hold path at FF lies inside
+``u_bank1``, from ``u_pipe.lane_out_data[40]`` to the scan input of
+``u_pipe.lane_out_data[43]``. OpenSTA passed all six sessions with the same
+counts, the same hold within 0.1 ps, and 10.2 ps of setup in ``func`` at SS.
 
 The floorplan check runs on the placement (``check-<block>``) and on the
 final DEF (``check-routed-<block>``), and ``make signoff`` runs both. It reads
@@ -280,5 +500,115 @@ Each check was also seen to fail on a bad input:
 - SLVT: ``tests/cases/slvt_heavy.def``, with 40% SLVT cells.
 - Flat timing: ``CHECK_SDC=tests/cases/flat_tight.sdc``, which adds setup
   uncertainty (``func`` at SS fails with -45.2 ps), a bank SPEF with its
-  first 20 nets removed (20 drivers without parasitics in each bank), and a
-  missing bank SPEF (a read error).
+  first 20 nets removed (20 drivers without parasitics in each bank), a
+  missing bank SPEF (a read error), and a top netlist from
+  ``tests/cases/flat_cut_gate.py``, whose clock gate
+  ``u_req_intake.u_main_gate.u_icg`` has its ``CLK`` unconnected (all six
+  sessions fail with 560 registers without a clock and 1,452 unconstrained
+  endpoints).
+
+MBIST-mode power and IR drop
+----------------------------
+
+The static IR limits hold in MBIST mode as in functional mode: 1.0% of the
+supply inside the bank and 2.0% from the bumps to the bank pins, 3% in all.
+Sign-off measures power and drop on the functional workload only, so
+``make signoff`` runs each level a second time with only its power and IR
+checks:
+
+.. code-block:: sh
+
+   signoff run signoff/lsu_bank_mbist.toml --only power,ir,lvs -j 4 \
+     --out build/signoff/lsu_bank_mbist
+   signoff run signoff/caldera_lsu_mbist.toml --only power,ir -j 4 \
+     -D bank_run=build/signoff/lsu_bank_mbist --out build/signoff/caldera_lsu_mbist
+
+Each of these configurations includes the level's own, so limits, modes and
+macros stay those of the level. Power is taken in the ``mbist`` mode from the
+activity of the bench run ``test=mbist``, counted over its first March only,
+from 274 to 2834 ns. These are the 2,560 cycles in which ``bist_ce`` of
+``u_mbist`` is high. The run prints no FIGURE line at either end of the
+March, so the window is given in ns. When the ``mbist`` run changes ahead of
+its first March, measure the window again and check that ``workload_ns``
+in the report reads 2560. Every macro counts with the 3.5 mW of the bank's
+limits on top of its Liberty power, as in functional mode.
+
+At the top, each bank counts with the power of the bank run that
+``bank_run`` names, which is the functional run unless ``-D`` gives another.
+The top accepts a bank run only if it has judged the bank's GDS, so the
+bank's MBIST run includes ``lvs`` (about a minute).
+
+On the release build the two runs gave these figures, beside those of the
+release sign-off:
+
+===== ===== ========== ============ ============
+Level Mode  Power (mW) VDD drop (%) VSS drop (%)
+===== ===== ========== ============ ============
+bank  func  55.88      0.538        0.520
+bank  mbist 53.67      0.531        0.518
+top   func  236.7      1.212        1.394
+top   mbist 216.3      1.126        1.327
+===== ===== ========== ============ ============
+
+Both levels together drop at most 1.86% in MBIST mode (1.93% in functional
+mode). The March enables all 32 macros in every cycle, as the functional
+workload does, while the spine and the bank logic are nearly idle, so MBIST
+mode is the lighter one. At the top the banks give 214.7 mW of the 216.3 mW.
+
+Bad inputs as release faults
+----------------------------
+
+Every bad input above is entered as a ``[[fault]]`` of the level's sign-off
+configuration, with ``release = true``. ``signoff run --release`` plants each
+one in a copy of the project and its build, and runs the project check there
+and on a clean copy. The fault passes only when the clean copy passes and the
+planted one fails and prints the given line. Runs without ``--release`` leave
+the faults out.
+
+=========================== =========== ========================== ==================================================
+Fault                       Level       Check                      Planted input
+=========================== =========== ========================== ==================================================
+routed_wire_on_m7           lsu_bank    check-routed-lsu_bank      the first M6 segment of a signal net in the final
+                                                                   DEF moved to M7
+macro_margin_above_slack    lsu_bank    check-macro-margin         a margin of 1,000 ps, a whole clock period
+scan_gate_test_tied_low     lsu_bank    check-scan-shift           ``scan_small_tied_gate.v`` over ``scan_small.v``
+reset_leaves_ticket_valid   caldera_lsu check-xprop                the reset of ``rast_ticket_valid`` holds its value
+mbist_stuck_cell_unexpected caldera_lsu check-mbist-gates          a stuck cell in macro 21 in the clean run
+mbist_wrong_flag_expected   caldera_lsu check-mbist-gates          macro 20 expected in the fault run
+slvt_heavy_layout           caldera_lsu check-slvt                 ``slvt_heavy.def`` over the top's final DEF
+flat_tight_uncertainty      caldera_lsu check-flat-timing          the setup uncertainty of ``flat_tight.sdc`` added
+                                                                   to the functional SDC
+=========================== =========== ========================== ==================================================
+
+The margin of 150 ps listed above no longer fails on the release build,
+whose worst macro slack is 202.2 ps, so the fault uses a whole period. The
+reset fault is the first bad input of the reset check.
+
+When you add a fault, keep to these rules:
+
+- Replace a file (``sed -i``, ``cp --remove-destination``, or a new file and
+  ``mv``), and never write into one, because the copy's files may be links
+  to the build.
+- Give the simulations and timing sessions ``CHECK_BUILD=build/faults``, so
+  that their logs do not overwrite those of ``build/checks``.
+- List under ``needs`` every built file over 1 MB that the check reads,
+  because a build of over 3 GB is copied only in part.
+- Call a check whose rule depends on the layout with ``make -o`` on that
+  file, or make starts the layout flow in the copy.
+
+A new bad input of a check gets an entry of its own. A netlist case of the
+flat timing check, for example, is planted by writing the bad netlist to a
+new file and moving it over ``build/caldera_lsu/final/caldera_lsu.v``, and
+it is judged by the same command and line as ``flat_tight_uncertainty``.
+
+``--release`` refuses ``--only``. To try the faults without a whole release
+run, run a copy of the configuration without its release lines:
+
+.. code-block:: sh
+
+   grep -v '^release = true' signoff/caldera_lsu.toml > signoff/caldera_lsu_try.toml
+   signoff run signoff/caldera_lsu_try.toml --only faults -j 4 --out build/signoff/faults_try
+   rm signoff/caldera_lsu_try.toml
+
+On the release build the three bank faults took 66 s and the five top
+faults 71 s, and each clean copy passed and each planted one failed.

@@ -59,13 +59,105 @@ proc worst_path {delay} {
     return [lindex $paths 0]
 }
 
+# Hold open every clock gate whose enable or test enable the mode ties to 1
+proc open_held_gates {} {
+    set held {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        set name [get_full_name $gate]
+        foreach port {ENA SE} {
+            if {[sta::pin_sim_logic_value [get_pins $name/$port]] eq "1"} {
+                lappend held $name $port
+            }
+        }
+    }
+
+    # Apply the settings once every value is read, since each one starts the constants again
+    set pins {}
+    set names {}
+    foreach {name port} $held {
+        lappend pins [get_pins $name/$port]
+        lappend names $name/$port
+        set_disable_timing -from CLK -to $port [get_cells $name]
+    }
+    if {[llength $pins]} {
+        set_logic_dc $pins
+    }
+    return $names
+}
+
+# List the register clock pins that no clock reaches, or that see one edge of it only
+proc unclocked_registers {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set rise [get_property $pin arrival_max_rise]
+        set fall [get_property $pin arrival_max_fall]
+        if {[llength [get_property $pin clocks]] == 0
+            || [string match -nocase *inf $rise] || [string match -nocase *inf $fall]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+# Split the endpoints that check_setup finds untimed into those without a setup check and those
+# that a set_max_delay alone bounds, leaving out the gate pins held open
+proc unconstrained_endpoints {held} {
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+    set skip [dict create]
+    foreach name $held {
+        dict set skip $name 1
+    }
+    set open {}
+    set bounded {}
+    set listing 0
+    foreach line [split $text \n] {
+        if {[regexp {unconstrained endpoint} $line]} {
+            set listing 1
+            continue
+        }
+        if {!$listing || ![regexp {^\s+(\S+)$} $line -> name]} {
+            set listing 0
+            continue
+        }
+        if {[dict exists $skip $name]} {
+            continue
+        }
+        set object [get_pins -quiet $name]
+        if {$object eq {}} {
+            set object [get_ports -quiet $name]
+        }
+        if {[llength $object] != 1} {
+            lappend open $name
+            continue
+        }
+        set slack [get_property $object slack_max]
+        if {[string match -nocase *inf $slack]} {
+            lappend open $name
+        } else {
+            lappend bounded $name
+        }
+    }
+    return [list $open $bounded]
+}
+
+# Print a list of names, at most ten of them
+proc print_some {label names} {
+    foreach name [lrange $names 0 9] {
+        puts "flat timing: $label $name"
+    }
+    if {[llength $names] > 10} {
+        puts "flat timing: $label ... [expr {[llength $names] - 10}] more in the report"
+    }
+}
+
 if {[catch {
     # Read both levels' cells and netlists at one corner
     puts "flat timing: $mode mode at $tag"
     if {[info commands suppress_message] ne ""} {
         suppress_message STA 1212
+        suppress_message STA 1521
     } elseif {[info commands suppress_msg] ne ""} {
-        suppress_msg 1212
+        suppress_msg 1212 1521
     }
     read_kit_libs $corner
     puts "flat timing: reading $::env(CHECK_TOP_NETLIST) and $::env(CHECK_BANK_NETLIST)"
@@ -108,9 +200,29 @@ if {[catch {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
 
-    # Judge the worst setup and hold path
+    # Keep the clock of a gate that the mode holds open. The ASAP7 gate passes the rising edge of
+    # CLK only by its unconditional arc, and a timer that turns that arc off once the conditional
+    # falling arc (ENA or SE) holds true loses the rising edge at GCLK. A don't-care value on the
+    # held pin keeps every arc. Its own checks are turned off, as the constant does in sign-off, and
+    # the pin is no endpoint to count, although a timer that reads the value may still list it.
+    set held [open_held_gates]
+    puts "flat timing: [llength $held] clock gate pins held at 1 by the mode, left open for timing"
+
+    # Count registers without a clock and endpoints without a check
+    set unclocked [unclocked_registers]
+    lassign [unconstrained_endpoints $held] unconstrained bounded
+    puts "flat timing: [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked] without a clock"
+    print_some "no clock at" $unclocked
+    puts "flat timing: [llength $unconstrained] unconstrained endpoints, [llength $bounded] more bounded by set_max_delay only"
+    print_some "unconstrained" $unconstrained
+    print_some "bounded by set_max_delay only" $bounded
+
+    # Judge the counts, then the worst setup and hold path
     set failed 0
-    set figures {}
+    set figures [list unclocked [llength $unclocked] unconstrained [llength $unconstrained]]
+    if {[llength $unclocked] || [llength $unconstrained]} {
+        set failed 1
+    }
     foreach {delay check} {max setup min hold} {
         set path [worst_path $delay]
         if {$path eq {}} {
@@ -131,6 +243,12 @@ if {[catch {
 
     # Write the worst paths of each kind
     set report [open $report_file w]
+    puts $report "Register clock pins without a clock, $mode mode at $tag"
+    puts $report [join [concat $unclocked {{}}] \n]
+    puts $report "Unconstrained endpoints, $mode mode at $tag"
+    puts $report [join [concat $unconstrained {{}}] \n]
+    puts $report "Endpoints bounded by set_max_delay only, $mode mode at $tag"
+    puts $report [join [concat $bounded {{}}] \n]
     foreach {delay check} {max setup min hold} {
         with_output_to_variable text {
             report_checks -path_delay $delay -group_path_count $path_count -sort_by_slack -format full_clock_expanded \

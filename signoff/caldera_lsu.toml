@@ -184,3 +184,13 @@ needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank
          "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",
          "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
 release = true
+
+[[fault]]
+name = "flat_clock_gate_cut"
+build = "sh -c 'python3 tests/cases/flat_cut_gate.py build/caldera_lsu/final/caldera_lsu.v -o build/caldera_lsu/final/caldera_lsu.cut.v && mv build/caldera_lsu/final/caldera_lsu.cut.v build/caldera_lsu/final/caldera_lsu.v'"
+command = "make check-flat-timing CHECK_BUILD=build/faults"
+says = "FLAT TIMING FAIL"
+needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v",
+         "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",
+         "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
+release = true
