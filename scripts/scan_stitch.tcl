@@ -75,7 +75,39 @@ proc scan_split_chains {flops count edge} {
     return $chains
 }
 
-# Hang a port on a net, clearing the constant or buffer that drove it before
+# Remove a tie cell, buffer or inverter that drives nothing, and then the drivers of its inputs that this leaves idle
+proc scan_remove_idle {inst} {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+        return
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" \
+            && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            return
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal]} {
+            lappend inputs $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net [lsort -unique $inputs] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                scan_remove_idle [$iterm getInst]
+            }
+        }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# Hang a port on a net, removing the constant or buffer that drove it before
 proc scan_attach_output {port net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -86,9 +118,7 @@ proc scan_attach_output {port net} {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
                 $iterm disconnect
-                if {[string match {TIE*} [[$driver getMaster] getName]]} {
-                    odb::dbInst_destroy $driver
-                }
+                scan_remove_idle $driver
             }
         }
         if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
