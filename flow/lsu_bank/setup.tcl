@@ -31,9 +31,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_
 # Corners of every stage from the clock tree on
 set flow_corners {slow fast}
 
-# Clock tree, in ps
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Clock tree, in ps, of LVT buffers, whose shorter delay leaves less to the derates on paths that part in the tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 
 # Keep 10 ps of setup in hand, since sign-off read the port paths a few ps worse than the flow
@@ -41,6 +41,9 @@ set setup_margin 10
 
 # A hold margin of 5 ps covers what flat timing reads worse, where 10 ps padded the port paths until setup failed
 set hold_margin 5
+
+# Repair only the ends that miss the hold margin, since the repair otherwise also pads every end that meets it narrowly
+set hold_options {-hold_missed_only}
 
 # Routing
 set signal_layers M2-M6
@@ -53,8 +56,9 @@ set layer_adjustments {M2-M5 0.15 M6 0}
 set route_repairs {setup hold setup}
 set route_hold_margin 5
 
-# Setup slack that the ECO keeps in hand
+# Setup and hold slack that the ECO keeps in hand, hold as after the tree
 set eco_setup_margin 10
+set eco_hold_margin 5
 
 # Setup slack that the global route must reach before detailed routing, in ps
 set route_slack_floor -50
