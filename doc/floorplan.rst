@@ -134,18 +134,34 @@ Bank clock tree
 ~~~~~~~~~~~~~~~
 
 One tree is built from ``clk`` for the registers and clock gates, with
-buffers of ``BUFx4``, ``BUFx8`` and ``BUFx12f`` (RVT), no inverters and a skew
-limit of 25 ps. Clock wires are estimated on M5, because the kit's default
-clock resistance is nearly three times that layer's. The macros' clock pins
-are taken off the net while the tree is built, since the tree builder would
-otherwise give them a tree of their own and clock them far earlier than the
-registers. Each macro then gets a ``BUFx4`` of its own beside its clock pin,
-fed from the input net of the leaf buffer of its nearest register, so that
-it is clocked with the registers and its wire stays off their leaf.
+buffers of ``BUFx4``, ``BUFx8`` and ``BUFx12f`` and a ``BUFx16f`` root, all
+LVT, no inverters and a skew limit of 25 ps. Clock wires are estimated on M5,
+because the kit's default clock resistance is nearly three times that
+layer's. The tree builder may copy a clock gate whose registers lie far apart
+and size the copies, in RVT and LVT only. The bank's 270 clock gates each
+gate 6 to 180 registers of the strip or the logic channel, and a gate whose
+registers lie on both sides of a macro column otherwise heads a tree that
+crosses it.
+
+The tree of run P9 (RVT, no copies) put the registers 277 to 349 ps behind
+the clock pin at the slow corner, through seven levels of ``BUFx12f`` at
+about 50 ps each, one of them the clock gate. The pin at mid-height on the
+spine edge is not the cause, since no register is more than 93 um above or
+below it. With LVT buffers and gate copies (run P11) the registers lie 189 to
+217 ps behind the pin, and the bank holds 190 clock buffers instead of 622.
+
+The macros' clock pins are taken off the net while the tree is built, since
+the tree builder would otherwise give them a tree of their own and clock them
+far earlier than the registers. Each macro then gets a ``BUFx4`` of its own
+beside its clock pin, fed from the input net of the leaf buffer of its
+nearest register, so that it is clocked with the registers and its wire
+stays off their leaf. The macros' clock pins load these buffers heavily, and
+they lie 250 to 273 ps behind the bank's clock pin (run P11), after the
+registers, which the macro margin check covers.
 
 Setup and hold are repaired after the tree at the slow and the fast corner
-together, with 10 ps of setup and 5 ps of hold in hand, because sign-off reads
-the port paths a few picoseconds worse than the flow, and flat timing reads
+together, with 10 ps of setup and 5 ps of hold in hand, at ends that miss the
+margin only, because sign-off reads the port paths a few picoseconds worse than the flow, and flat timing reads
 hold inside the bank worse than the bank alone. A larger hold margin padded
 the input paths with hold buffers until their setup failed. The port budgets
 count from the mean arrival of the built tree, so the constraints are read
@@ -161,8 +177,8 @@ north it holds the following.
 Band                Rows      Height     Contents
                               (um)
 =================== ========= ========== ======================================
-South port band     60        16.20      tile port, ring, scan, clocks and
-                                         resets
+South port band     60        16.20      tile port, ring, scan, ring clock
+                                         and resets
 South banks         689       186.03     ``u_bank2`` (west), ``u_bank3``
                                          (east)
 Gap                 30        8.10       plain channel, no rows
@@ -284,24 +300,58 @@ with the bank's own 1.0% the total stays within 3%.
 Top clock trees
 ~~~~~~~~~~~~~~~
 
-The top builds one tree for ``clk`` and one for ``ring_clk`` with the same
-buffers, skew limit and wire estimate as the bank. The tree builder counts
-each bank's clock pin with the insertion delay of the bank's timing view, but
-it takes the latest clock path of the view, which left the spine's registers
-about 60 ps behind the banks' registers on average. After the tree, each
-bank's clock pin is therefore delayed by ``BUFx4`` cells, one at a time,
-while that brings the bank's registers nearer the spine's mean arrival in the
-corner where they are furthest from it. The bank's own mean latency is taken
-as the mean of the earliest and latest clock tree path of its slow and fast
-views (257 and 137 ps for the present bank). Each bank needs one or two cells,
-which leave its registers within 17 ps of the spine's mean in both corners.
+The clock pin ``clk`` is on the west edge, on M4, in the middle of the 8.1 um
+channel between ``u_bank0`` and ``u_bank2``. From there the trunk reaches the
+spine's west edge in 85.6 um and the spine's centre, where the crossbar is, in
+105 um. The middle of the south edge, the other candidate, is about 200 um from
+the centre and would put the whole south half of the spine's tree ahead of the
+north half. The east edge serves equally well, and the west edge is taken
+because the raster port is at the west end of the north edge. The channel has
+no rows, so the trunk is a plain wire, and its first cell stands where the
+channel meets the spine.
 
-The spine's registers are about 540 ps behind the clock port at the slow
-corner, and the 5% derates leave hold checks between far branches 20 to 40 ps
-short at the fast corner.
-The top is repaired with a hold margin of 2 ps after the tree and none on the
-global routes, where hold is repaired first, because the setup repair takes
-itself back where it costs hold slack.
+The distribution is built by ``flow/caldera_lsu/clock.tcl`` in the following
+order.
+
+1. The banks' clock pins are taken off ``clk``.
+2. An entry buffer (``BUFx16f``) is placed where the trunk meets the spine,
+   and a tap buffer (``BUFx12f``) at the spine's centre, at the middle height
+   of its registers. Both are kept out of later repair.
+3. Every register and clock gate of the spine is hung on the tap.
+4. The tree builder builds the tree below the tap with a skew limit of 25 ps.
+   It may copy a clock gate whose registers lie far apart and size the copies
+   (RVT and LVT only), so that each copy stands among its own registers. The
+   spine has 53 clock gates in the netlist, and their registers each span
+   about 100 um of the spine, so without copies every gate's own tree is as
+   long as the spine's half.
+5. Each bank's clock pin gets a ``BUFx12f`` of its own on the trunk, halfway
+   along its wire. The trunk is the earliest point in the spine, and the bank's
+   registers lie about 180 ps (slow corner) behind its clock pin, so a bank fed
+   from the trunk meets the spine's registers within about 15 ps. ``BUFx4``
+   cells are then added in front of a bank while that brings its registers
+   nearer the spine's mean arrival in the corner where they are furthest from
+   it.
+
+Every clock cell is LVT. The shorter delay leaves less to the 5% derates on
+the part of a path that launch and capture do not share, and the port
+budgets, which count from the mean arrival, lose the derate on the whole
+insertion delay.
+
+A balanced tree of eight taps at fixed heights along the spine, each with a
+local tree, was built and measured too (run P11). Because the clock gates'
+registers span several taps, the gates had to stand above the taps, and the
+tree builder balances only within one net, so the eight tap trees came out
+between 48 and 218 ps deep. Fixed taps would need every clock gate copied
+once per tap by the script. The tree builder's own balanced tree below the
+centre tap, with its gate copies, is kept.
+
+Hold is repaired only at ends that miss the margin (``-hold_missed_only``):
+2 ps after the tree, none on the global routes, and 8 ps in the ECO stage on
+the extracted routed wires, because sign-off read scan shift paths up to
+6.6 ps worse than the flow's extraction (run P11). Without that option the repair also pads
+every end that meets the margin narrowly, which took about 9,000 of the
+11,800 hold buffers of run P9. Hold is repaired first on the global routes,
+because the setup repair takes itself back where it costs hold slack.
 
 Layers
 ------

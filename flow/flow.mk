@@ -13,7 +13,7 @@ KIT_DIR ?= /opt/orfs/flow/platforms/asap7
 lsu_bank_NETLIST ?= $(FLOW_BUILD)/lsu_bank/synth/lsu_bank.v
 caldera_lsu_NETLIST ?= $(FLOW_BUILD)/caldera_lsu/synth/caldera_lsu.v
 lsu_bank_STAGES := floorplan pdn place clock global_route route eco
-caldera_lsu_STAGES := floorplan pdn place clock global_route route
+caldera_lsu_STAGES := floorplan pdn place clock global_route route eco
 
 # Views of the routed bank, which the top is built from
 BANK_VIEW_DIR := $(FLOW_BUILD)/lsu_bank/views

@@ -44,8 +44,9 @@ foreach {name row column orientation} $bank_plan {
 tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Put the clock at the middle of the south edge
-place_pin -pin_name clk -layer [lindex $pin_layers_up 0] -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+# Put the clock on the west edge in the channel between the west banks, about 85 um from the spine's centre
+set clock_pin_y [expr {$south_band + $bank_height + $bank_gap / 2}]
+place_pin -pin_name clk -layer $pin_layers_across -location [list 0 $clock_pin_y] -force_to_die_boundary
 
 # Put request, return and raster ports on the north edge, raster at its west end, the rest south
 # Space the pins apart, so that the wide buses spread along their edges instead of crowding the spine.

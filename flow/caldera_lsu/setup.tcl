@@ -56,13 +56,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_
 # Corners of every stage from the clock tree on
 set flow_corners {slow fast}
 
-# Clock tree, in ps
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set bank_delay_buffer BUFx4_ASAP7_75t_R
+# Clock tree, in ps, of LVT buffers, whose shorter delay leaves less to the derates on paths that part in the tree
+
+# One tap at the spine's centre, since the builder balances only within one net, and eight taps at fixed heights
+# left their trees between 48 and 218 ps deep under the clock gates (run P11)
+set spine_taps 1
+set spine_node_buffer BUFx16f_ASAP7_75t_L
+set spine_tap_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set bank_feed_buffer BUFx12f_ASAP7_75t_L
+set bank_delay_buffer BUFx4_ASAP7_75t_L
+
+# Margins of the repairs after the tree
 set setup_margin 0
-# A hold margin of 2 ps, since 10 ps padded about 7,000 ends under the spine's deep tree and broke setup later
 set hold_margin 2
+# Repair only the ends that miss the hold margin, since the repair otherwise also pads every end that meets it narrowly
+set hold_options {-hold_missed_only}
 
 # Routing
 set signal_layers M2-M7
@@ -75,6 +85,10 @@ set layer_adjustments {M2-M7 0.15}
 # and pad no ends there, where thousands lay within 2 ps and the padding broke setup
 set route_repairs {hold setup hold}
 set route_hold_margin 0
+
+# Setup and hold slack that the ECO keeps in hand, hold with 8 ps since sign-off read scan paths 6.6 ps worse (run P11)
+set eco_setup_margin 10
+set eco_hold_margin 8
 
 # Setup slack that the global route must reach before detailed routing, in ps
 set route_slack_floor -50

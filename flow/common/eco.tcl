@@ -12,7 +12,7 @@ extract_routed eco_start
 report_stage eco_start
 set before [list [worst_slack -max] [worst_slack -min]]
 puts [format "eco: starting at setup %.1f ps, hold %.1f ps" {*}$before]
-if {[lindex $before 0] >= $eco_setup_margin && [lindex $before 1] >= 0} {
+if {[lindex $before 0] >= $eco_setup_margin && [lindex $before 1] >= $eco_hold_margin} {
     puts "eco: timing met with the margin, the routed database stays"
     keep_stage route eco
     return
@@ -25,8 +25,8 @@ set locked [lock_placed_cells $block]
 if {[lindex $before 0] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {[lindex $before 1] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
+if {[lindex $before 1] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 }
 detailed_placement
 foreach inst $locked {
@@ -57,13 +57,13 @@ filler_placement $filler_cells
 check_placement
 save_stage eco
 
-# Keep the routed database instead where the round made timing or routing worse
+# Keep the routed database instead where the round left a router marker or a new or deeper miss, since slack that stays met may be spent
 extract_routed eco
 report_stage eco
 set after [list [worst_slack -max] [worst_slack -min]]
 set markers [count_drc_markers $drc_file]
 puts [format "eco: ending at setup %.1f ps, hold %.1f ps, %d router markers" {*}$after $markers]
-if {$markers > 0 || [lindex $after 0] < [lindex $before 0] - 0.5 \
+if {$markers > 0 || [lindex $after 0] < min(0.0, [lindex $before 0]) - 0.5 \
     || [lindex $after 1] < min(0.0, [lindex $before 1]) - 0.5} {
     puts "eco: the round made things worse, the routed database stays"
     keep_stage route eco

@@ -17,7 +17,7 @@ foreach kind $route_repairs {
     if {$kind eq "setup"} {
         repair_timing -setup -setup_margin $setup_margin
     } else {
-        repair_timing -hold -hold_margin $route_hold_margin
+        repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
     }
 }
 detailed_placement

@@ -134,114 +134,12 @@ proc block_view_latency {liberty pin_name} {
 }
 
 # Return the mean clock arrival at the level's own registers
-proc register_mean_arrival {} {
-    set arrivals {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
-        if {![get_property [$pin instance] is_macro]} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
 # Return the nets of a clock's tree below a net, with the arrival at each net's driver
-proc clock_tree_feeds {net} {
-    set feeds {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [$inst findITerm Y]
-            set next [$output getNet]
-            if {$next eq "NULL"} {
-                continue
-            }
-            lappend nets $next
-            lassign [pin_centre $output] x y
-            lappend feeds [list $next [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y]
-        }
-    }
-    return $feeds
-}
-
 # Return the feed whose arrival is nearest the target, the nearest to a point among those within 10 ps of the best
-proc pick_clock_feed {feeds target x y} {
-    set ranked [lsort -real -index 0 [lmap feed $feeds {list [expr {abs([lindex $feed 1] - $target)}] {*}$feed}]]
-    set bound [expr {[lindex $ranked 0 0] + 10.0}]
-    set best ""
-    foreach candidate $ranked {
-        lassign $candidate gap net arrival fx fy
-        if {$gap > $bound} {
-            break
-        }
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 2]} {
-            set best [list $net $arrival $distance]
-        }
-    }
-    return $best
-}
-
 # Drive each detached block clock pin from a buffer of its own, halfway along its wire, fed from the tree net that lets the block's registers
 # meet the level's registers: the net's arrival plus the buffer's delay should equal their mean less the block's latency.
 # The buffers are first hung on a guess of their delay, which also loads the tree, then the feeds are picked again.
 #   buffer_delay: the first guess of the delay of a new buffer and its wire, in ps
-proc attach_block_clocks {detached buffer_master latency buffer_delay} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer_master]
-    set unit [$block getDbUnitsPerMicron]
-    set aim [expr {[register_mean_arrival] - $latency}]
-    set tree_feeds {}
-    foreach item $detached {
-        set net [lindex $item 2]
-        if {![dict exists $tree_feeds $net]} {
-            dict set tree_feeds $net [clock_tree_feeds $net]
-        }
-    }
-    set hung {}
-    foreach item $detached {
-        lassign $item inst pin_name net
-        set iterm [$inst findITerm $pin_name]
-        lassign [pin_centre $iterm] px py
-        set feeds [dict get $tree_feeds $net]
-        lassign [pick_clock_feed $feeds [expr {$aim - $buffer_delay}] $px $py] feed arrival
-        set name [$inst getName]_clock_buffer
-        set buffer [odb::dbInst_create $block $master $name]
-        set pin_net [odb::dbNet_create $block ${name}_out]
-        $pin_net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $pin_net
-        $iterm connect $pin_net
-        place_between $buffer $feed $px $py
-        lappend hung [list $inst $pin_name $buffer $feeds $px $py $arrival]
-    }
-    estimate_parasitics -placement
-
-    # Pick every feed again with the measured delays and mean, three times, since each move changes the tree's load
-    for {set round 1} {$round <= 3} {incr round} {
-        set aim [expr {[register_mean_arrival] - $latency}]
-        set moved {}
-        foreach item $hung {
-            lassign $item inst pin_name buffer feeds px py arrival
-            set output [get_pins [get_full_name [get_cells [$inst getName]]]/$pin_name]
-            set delay [expr {[get_property $output arrival_max_rise] - $arrival}]
-            lassign [pick_clock_feed $feeds [expr {$aim - $delay}] $px $py] feed arrival distance
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $feed
-            place_between $buffer $feed $px $py
-            lappend moved [list $inst $pin_name $buffer $feeds $px $py $arrival]
-            puts [format "clock: round %d, %s/%s from %s at %.1f ps, buffer %.1f ps, aim %.1f ps, %.1f um away" $round \
-                [$inst getName] $pin_name [$feed getName] $arrival $delay $aim [expr {$distance / double($unit)}]]
-        }
-        set hung $moved
-        estimate_parasitics -placement
-    }
-}
-
 # Put a buffer halfway between the driver of its feed and the pin that it drives, to split the long wire in two
 proc place_between {buffer feed x y} {
     lassign [pin_centre [$feed getFirstOutput]] fx fy
@@ -327,5 +225,111 @@ proc delay_block_clocks {master_name pin_name buffer_master latencies {most 6}} 
         }
         puts [format "clock: %s/%s behind %d delay buffers, registers ahead of the mean by %s" $name $pin_name $count \
             [join [lmap {corner lead} $leads {format "%.1f ps (%s)" $lead $corner}] ", "]]
+    }
+}
+
+# Return the input pins that a net drives
+proc net_input_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Create a placed buffer that drives a new clock net, and return {instance net}
+proc clock_buffer_at {name master_name x y} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x * $unit)}] [expr {int($y * $unit)}]
+    $buffer setPlacementStatus PLACED
+    return [list $buffer $net]
+}
+
+# Build a balanced binary tree of buffers on a vertical line, from taps at the given heights up to one node, and
+# return {top-node-instance tap-nets}
+# Each node stands midway between its two children, so every tap lies the same wire length below the top node.
+#   heights: heights of the taps in um, a power of two of them, in order
+proc build_spine_tree {prefix x heights node_master tap_master} {
+    set level {}
+    set taps {}
+    set index 0
+    foreach y $heights {
+        lassign [clock_buffer_at ${prefix}_tap_$index $tap_master $x $y] buffer net
+        lappend level [list $buffer $y]
+        lappend taps $net
+        incr index
+    }
+    set depth 0
+    while {[llength $level] > 1} {
+        incr depth
+        set parents {}
+        set index 0
+        foreach {left right} $level {
+            lassign $left left_buffer left_y
+            lassign $right right_buffer right_y
+            set y [expr {($left_y + $right_y) / 2.0}]
+            lassign [clock_buffer_at ${prefix}_node_${depth}_$index $node_master $x $y] buffer net
+            [$left_buffer findITerm A] connect $net
+            [$right_buffer findITerm A] connect $net
+            lappend parents [list $buffer $y]
+            incr index
+        }
+        set level $parents
+    }
+    puts [format "clock: spine tree of %d taps and %d levels at x %.1f um, top node at y %.1f um" \
+        [llength $taps] $depth $x [lindex $level 0 1]]
+    return [list [lindex $level 0 0] $taps]
+}
+
+# Move every register and clock gate pin of a net to the tap nearest in height
+proc hang_on_taps {net taps} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set heights {}
+    foreach tap $taps {
+        lassign [pin_centre [$tap getFirstOutput]] x y
+        lappend heights [expr {$y / double($unit)}]
+    }
+    set counts [lrepeat [llength $taps] 0]
+    foreach iterm [net_input_pins $net] {
+        lassign [pin_centre $iterm] x y
+        set y [expr {$y / double($unit)}]
+        set best 0
+        for {set index 1} {$index < [llength $taps]} {incr index} {
+            if {abs([lindex $heights $index] - $y) < abs([lindex $heights $best] - $y)} {
+                set best $index
+            }
+        }
+        $iterm disconnect
+        $iterm connect [lindex $taps $best]
+        lset counts $best [expr {[lindex $counts $best] + 1}]
+    }
+    puts "clock: sinks on the taps from south to north: $counts"
+}
+
+# Return the output nets of every clock gate
+# Drive each detached block clock pin from a buffer of its own on a feed net, placed halfway along the wire
+proc feed_block_clocks {detached feed buffer_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    foreach item $detached {
+        lassign $item inst pin_name net
+        set iterm [$inst findITerm $pin_name]
+        lassign [pin_centre $iterm] px py
+        set name [$inst getName]_clock_buffer
+        set buffer [odb::dbInst_create $block $master $name]
+        set pin_net [odb::dbNet_create $block ${name}_out]
+        $pin_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        place_between $buffer $feed $px $py
+        puts "clock: [$inst getName]/$pin_name fed from [$feed getName] through $name"
     }
 }
