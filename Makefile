@@ -62,4 +62,5 @@ signoff:
 	$(SIGNOFF) run signoff/caldera_lsu_mbist.toml --only power,ir -j $(THREADS) -D bank_run=build/signoff/lsu_bank_mbist \
 		--out build/signoff/caldera_lsu_mbist || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) handoff-reports || status=1; \
 	exit $$status
