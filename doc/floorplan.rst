@@ -332,6 +332,12 @@ order.
    nearer the spine's mean arrival in the corner where they are furthest from
    it.
 
+.. figure:: images/caldera_lsu_clock.png
+   :width: 50%
+
+   The routed clock nets of the top (run P11): the trunk from the west edge
+   through the channel, the spine's tree, and ``ring_clk`` from the south edge.
+
 Every clock cell is LVT. The shorter delay leaves less to the 5% derates on
 the part of a path that launch and capture do not share, and the port
 budgets, which count from the mean arrival, lose the derate on the whole
@@ -449,13 +455,17 @@ Target                     Result
 ``gds-<block>``            ``$(BUILD)/<block>/final/<block>.{odb,def,v,gds}``
 ``views-<block>``          ``$(BUILD)/<block>/views/``: the LEF abstract, the
                            SDC, and Liberty and SPEF for each of SS, TT and FF
-``handoff``                GDS, LEF, Liberty, netlist, SPEF and SDC of both
-                           levels in ``$(BUILD)/handoff/``
+``sdc-<block>``            the SDC of each mode (``func``, ``shift``, ``mbist``)
+``handoff``                every hand-off view of both levels with a manifest
+                           in ``$(BUILD)/handoff/`` (Caldera-LSU integration
+                           guide, Hand-off)
 ``check-<block>``          holds the placed DEF to the floorplan and scan targets
                            (``scripts/check_floorplan.tcl``), exit 1 on a fault
 ``check-routed-<block>``   the same check on the final DEF
 ``picture-<block>``        ``doc/images/<block>_placed.png``
 ``routed-picture-<block>`` ``doc/images/<block>_routed.png``
+``clock-picture-<block>``  ``doc/images/<block>_clock.png``, the routed clock
+                           nets alone
 ``congestion-<block>``     ``doc/images/<block>_congestion.png``, from the
                            clock stage
 ========================== ======================================================

@@ -109,7 +109,7 @@ endef
 picture_env = QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(FLOW_ROOT) FLOW_BLOCK=$(1) BANK_LEF=$(BANK_LEF) BANK_VIEWS=$(BANK_VIEW_DIR)
 
 define picture_rules
-.PHONY: picture-$(1) routed-picture-$(1) congestion-$(1)
+.PHONY: picture-$(1) routed-picture-$(1) clock-picture-$(1) congestion-$(1)
 picture-$(1): $(FLOW_BUILD)/$(1)/pnr/place.odb
 	cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=placed FLOW_DEF=$(FLOW_BUILD)/$(1)/pnr/place.def \
 	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_placed.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
@@ -119,6 +119,11 @@ routed-picture-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
 	cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=routed FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
 	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_routed.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
 	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_routed.png
+
+clock-picture-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
+	cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=clock FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
+	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_clock.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
+	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_clock.png
 
 congestion-$(1): $(FLOW_BUILD)/$(1)/pnr/clock.odb
 	cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=congestion FLOW_DEF=$(FLOW_BUILD)/$(1)/pnr/clock.def \

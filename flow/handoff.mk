@@ -5,6 +5,7 @@ HANDOFF_BLOCKS := lsu_bank caldera_lsu
 HANDOFF_MODES := func shift mbist
 INTERFACE_DOC ?= $(FLOW_ROOT)/doc/interface.rst
 BUDGETS_DOC ?= $(FLOW_ROOT)/doc/budgets.rst
+INTEGRATION_DOC ?= $(FLOW_ROOT)/doc/integration.rst
 SIGNOFF_REPORTS ?= $(foreach block,$(HANDOFF_BLOCKS),$(FLOW_BUILD)/signoff/$(block)/report.json)
 
 # Constraints of one mode, from a slow-corner session that reads the slow view's parasitics
@@ -43,7 +44,7 @@ handoff: $(foreach block,$(HANDOFF_BLOCKS),views-$(block) sdc-$(block) gds-$(blo
 	$(HANDOFF_DOCS_CHECK)
 	$(PYTHON) $(FLOW_ROOT)/scripts/handoff_collect.py --handoff $(HANDOFF) --root $(FLOW_ROOT) --build $(FLOW_BUILD) \
 		$(foreach block,$(HANDOFF_BLOCKS),$(call handoff_entries,$(block))) \
-		$(foreach doc,$(INTERFACE_DOC) $(BUDGETS_DOC),--entry doc repository - $(doc)) \
+		$(foreach doc,$(INTERFACE_DOC) $(BUDGETS_DOC) $(INTEGRATION_DOC),--entry doc repository - $(doc)) \
 		--signoff-config $(foreach block,$(HANDOFF_BLOCKS),$(FLOW_ROOT)/signoff/$(block).toml)
 
 # Check the documents against the RTL, the final layout and the constraints, without starting the layout flow

@@ -20,3 +20,7 @@ P9,lsu_bank,signoff,0.0245,0.0000,0.0033,0,0,3518
 P9,caldera_lsu,signoff,0.0103,0.0000,0.0080,0,0,7080
 P10 present flow,caldera_lsu,route,0.0158,0.0000,0.0053,0,0,70894
 P10 missed ends only,caldera_lsu,eco,0.0067,0.0000,0.0013,0,0,70362
+P11 centre tap no copies,caldera_lsu,eco,0.0270,0.0000,0.0022,0,0,70425
+P11 gate copies eco 2 ps,caldera_lsu,signoff slack,0.0493,0.0000,-0.0044,0,0,
+P11 kept,lsu_bank,signoff slack,0.0467,0.0000,0.0050,0,0,
+P11 kept,caldera_lsu,signoff slack,0.0234,0.0000,0.0025,0,0,

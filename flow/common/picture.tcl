@@ -19,6 +19,16 @@ if {$::env(FLOW_PICTURE) in {placed routed}} {
     exit
 }
 
+# Draw the routed clock nets alone over the cells
+if {$::env(FLOW_PICTURE) eq "clock"} {
+    save_image -resolution $picture_resolution \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock true} \
+        $::env(FLOW_IMAGE)
+    puts "picture: $::env(FLOW_IMAGE)"
+    exit
+}
+
 # Route globally with the flow's layers, since the heat map needs this tool's own routes
 # Take the clock nets' non-default rules off first, because this router gives them up one net at a time and
 # took over half an hour so on the top.

@@ -1,0 +1,362 @@
+Caldera-LSU integration guide
+=============================
+
+``caldera_lsu`` is a hard block that holds four hardened ``lsu_bank``
+partitions around a vertical spine. Its signal pins lie on the north and the
+south edge, and only the core clock enters from the west. You place it as one
+abstract, feed its supply from bumps at fixed sites over it, and balance your
+clock tree to the insertion delay given below. The ports and their behaviour
+are in the Caldera-LSU interface specification, and the build of the layout
+in Caldera-LSU floorplan.
+
+Every figure names the run that made it. Run P11 is the newest layout, with
+the clock pin on the west edge, and its sign-off runs judged timing and
+electrical rules only. Power and IR drop come from run P9, which passed the
+whole sign-off and whose layout differs from that of P11 in the clock trees,
+the clock pin and the hold repair (Caldera-LSU floorplan, Top clock trees).
+
+Outline and layers
+------------------
+
+=================== ================================================ =====
+Item                Value                                            Run
+=================== ================================================ =====
+Outline             211.194 x 420.390 um (88,784 um2), origin at the P11
+                    south-west corner
+Banks               four of 85.59 x 186.03 um, ``u_bank0``           P11
+                    north-west, ``u_bank1`` north-east,
+                    ``u_bank2`` south-west, ``u_bank3`` south-east
+Signal routing      M2 to M7, clock M4 to M7                         P11
+Supply              M1, M2 and M5 to M9, pins on M9                  P11
+Signal pins         1,909, on M4, M5 and M7                          P11
+=================== ================================================ =====
+
+The abstract blocks M1 to M9 over the whole outline, so you can route no wire
+of your own across the block. Its own signals stop at M7, and its supply grid
+covers the die with straps on M8 (east to west) and M9 (north to south), both
+1.6 um wide at a pitch of 10.8 um. Only your bumps may stand over the block,
+at the sites given under Supply. Route around the block, and leave room
+outside the north and the south edge to reach the pins on their layers. The
+east edge has no pins. The sign-off configuration holds the block to M7 as
+its top routing layer and M9 as its top supply layer.
+
+Pins
+----
+
+The signal pins of run P11 stand on the edges as follows. Spans are measured
+from the west corner on the north and south edges and from the south corner
+on the west edge.
+
+====== ============================================= ================= ====== =====
+Edge   Ports                                         Span (um)         Layers Pins
+====== ============================================= ================= ====== =====
+north  ``rast_*``                                    34.7 to 39.9      M5, M7 40
+north  ``ret_*``                                     44.2 to 192.2     M5, M7 531
+north  ``req_*``                                     62.9 to 146.9     M5, M7 562
+south  ``tile_*``                                    57.3 to 156.8     M5, M7 528
+south  ``scan_in``, ``scan_out``, ``scan_en``        0.7 to 210.4      M5, M7 209
+south  ``ring_*``, ``ring_clk``, ``ring_rst_n``,     99.3 to 106.7     M5, M7 38
+       ``rst_n``, ``scan_mode``
+west   ``clk``                                       206.268           M4     1
+====== ============================================= ================= ====== =====
+
+Neighbouring pins on an edge alternate between M5 and M7. Pins on one layer
+stand at least 0.288 um apart on M5 and 0.256 um on M7 (run P11).
+
+Clocks
+------
+
+Core clock
+~~~~~~~~~~
+
+``clk`` enters on M4 at the west edge, 206.268 um from the south corner, in
+the middle of the 8.088 um channel between ``u_bank2`` and ``u_bank0``
+(run P11). From the pin a plain wire runs along the channel to the spine,
+where the block's own tree begins (Caldera-LSU floorplan, Top clock trees).
+
+The table gives the arrival of the rising edge at the register clock pins,
+counted from the pin. It was timed on the final layout of run P11 with the
+extracted parasitics of each corner, the functional constraints and
+propagated clocks. Early arrivals carry the constraints' derate of 0.95 and
+late arrivals that of 1.05. The banks' registers are their clock pin's late
+arrival plus the mean of the bank view's early and late clock tree paths
+(189.6 ps at SS, 114.5 ps at FF). The first two rows use the driver that the
+constraints put on every input (``BUFx4_ASAP7_75t_R``, which gives the pin a
+slew of 68.9 ps at SS and 31.1 ps at FF), and the last two an ideal edge.
+
+====== ======== ============ =========== =========== ============= ===========
+Corner Driver   Spine, early Spine, late Spine, late Bank pins,    Bank
+                min (ps)     mean (ps)   max (ps)    late (ps)     registers,
+                                                                   mean (ps)
+====== ======== ============ =========== =========== ============= ===========
+SS     BUFx4    275.5        333.3       342.3       142.5 to      332.2 to
+                                                     147.6         337.2
+FF     BUFx4    158.7        194.0       201.2       84.1 to 87.9  198.7 to
+                                                                   202.4
+SS     ideal    240.5        293.8       302.7       103.0 to      292.6 to
+                                                     108.1         297.7
+FF     ideal    145.4        179.1       186.3       69.2 to 73.0  183.7 to
+                                                                   187.5
+====== ======== ============ =========== =========== ============= ===========
+
+Every port budget counts from the mean late arrival at the block's registers
+(Bank port budgets, Split of the cycle). Treat the clock pin as one sink whose
+insertion delay is that mean, 333.3 ps at SS and 194.0 ps at FF with the
+constraints' driver, so that your registers on the far side of each port are
+clocked with the block's. With a driver of your own, time the block's Liberty
+view, which carries the tree in its arcs. The banks' registers lie within
+4 ps of the spine's mean at SS and 9 ps at FF, so no port needs a clock of
+its own.
+
+The block's delay does not scale between the corners as your tree does, so
+balance at one corner and time the other. Every port has a minimum
+delay of 0. An input therefore holds as long as your launching register is
+clocked no earlier than the block's mean arrival less your shortest path to
+the pin. An output holds as long as your capturing register is clocked no
+later than that mean plus your shortest path from the pin.
+
+The Liberty view of each corner gives clock tree paths from ``clk`` of 244.0
+to 347.5 ps at SS and 153.0 to 215.0 ps at FF at zero input slew (run P11).
+They span the bank registers through the bank view's own early and late
+extremes, so a tool that balances by them sees a wider window than the table
+above.
+
+Ring clock
+~~~~~~~~~~
+
+``ring_clk`` (200 MHz) enters on M7 at the south edge, 99.28 um from the west
+corner (run P11). It is asynchronous to ``clk`` and clocks only the 107
+registers of the ring node, so you need not balance it against ``clk``. The
+ring ports count from the mean arrival at those registers, so balance your
+ring neighbours to it.
+
+====== ======== ============ =========== =========== =====
+Corner Driver   Early min    Late mean   Late max    Run
+                (ps)         (ps)        (ps)
+====== ======== ============ =========== =========== =====
+SS     BUFx4    102.7        120.1       120.7       P11
+FF     BUFx4    57.8         67.2        67.9        P11
+SS     ideal    68.7         81.6        82.2        P11
+FF     ideal    44.1         51.8        52.5        P11
+====== ======== ============ =========== =========== =====
+
+Resets
+------
+
+Both resets are active low and may be asserted and released asynchronously.
+Inside, each passes a two-flip-flop synchronizer on its own clock, so both
+clocks must run while a reset is low. The minimum lengths and the full
+behaviour are in the Caldera-LSU interface specification, Resets.
+
+============== ========================= ============================================
+Reset          Minimum low               Effect when asserted alone
+============== ========================= ============================================
+``rst_n``      40 cycles of ``clk`` and  clears every request, command, ticket, flag
+               8 of ``ring_clk``         and parked lane, and stops a running MBIST.
+                                         The ring keeps forwarding and answering,
+                                         and core registers read zero. Ready outputs
+                                         rise within 8 cycles after release.
+``ring_rst_n`` 8 cycles of ``ring_clk``  holds ``ring_out_valid`` at 0 and ignores
+               and 40 of ``clk``         ring input. The access in flight is lost
+                                         and must be repeated. The core keeps
+                                         serving, its registers keep their values,
+                                         and MBIST runs on.
+============== ========================= ============================================
+
+When you reset the core, your rasterizer and shader must drop their fragments
+in flight and L2 its commands. With ``scan_mode`` at 1 both reset pins bypass
+their synchronizers and reach the registers directly. Shifting was checked
+with both resets high, so hold them high while you shift.
+
+Modes
+-----
+
+============ =========== ============= =========== ============ ===========================
+Mode         ``scan_en`` ``scan_mode`` ``clk``     ``ring_clk`` Entered by
+============ =========== ============= =========== ============ ===========================
+``func``     0           0             1.0 GHz     200 MHz      release of the resets
+``shift``    1           1             100 MHz     100 MHz      the two pins, resets high
+``mbist``    0           0             1.0 GHz     200 MHz      a write over the ring
+============ =========== ============= =========== ============ ===========================
+
+``scan_en`` and ``scan_mode`` are static in every mode and carry no timing.
+Change them only while the block is idle, because their effect during traffic
+is not defined.
+
+Running MBIST
+~~~~~~~~~~~~~
+
+MBIST runs March C- on all 32 SRAM macros at once and is driven from the
+register ring. An access is a header flit followed by a data flit in the next
+``ring_clk`` cycle. The header holds the kind in bits 15:14 (0 read, 1 write),
+the number of nodes still to pass in bits 13:8 and the address in bits 7:0.
+To start MBIST in a node with ``hops`` 0, for example, send 0x4008 and then
+0x0001. Keep one access outstanding and wait for its response (a header of
+0x8000 plus the address, then the data), which leaves within 64 ``ring_clk``
+cycles. The register map is in the Caldera-LSU interface
+specification, Register ring.
+
+1. Keep the core out of reset, and keep L2 taking tile responses, since MBIST
+   begins only when the block has drained.
+2. Write 0x0001 to MBIST_CTRL (0x08). The request, tile command and raster
+   issue ports close within four cycles, parked lanes return retry, and the
+   March starts once the block is empty. Releases are still accepted.
+3. Read MBIST_CTRL until bit 1 (done) is set. The March takes 2,560 cycles of
+   ``clk``.
+4. Bit 2 of MBIST_CTRL tells whether a macro failed. MBIST_FAIL_LO (0x09) and
+   MBIST_FAIL_HI (0x0A) hold one fail flag a macro, and the Macro-to-BIST map
+   of the interface specification names the instance of each bit.
+5. MBIST_CYCLES (0x0B) must read at most 2,999. It read 2,564 in the netlist
+   simulation of run P9.
+
+Afterwards the ports open again, the tile contents are undefined and every
+uniform flag is clear.
+
+Scan
+----
+
+The block has 104 scan chains of SDFH flip-flops, stitched after placement.
+No chain crosses between ``clk`` and ``ring_clk``.
+
+=========================== =================== ======= ============ =====
+Bits of ``scan_in`` and     Domain              Chains  Flip-flops   Run
+``scan_out``                                            a chain
+=========================== =================== ======= ============ =====
+``[16*b +: 16]``            ``clk``, bank ``b`` 16 a    285 or 286   P11
+                                                bank
+``[102:64]``                ``clk``, spine      39      263 or 264   P11
+``[103]``                   ``ring_clk``, spine 1       107          P11
+=========================== =================== ======= ============ =====
+
+The lengths are those of the stitching in run P11. The scan check of run P9
+traced the same 104 chains (longest 286) and shifted a stream through each.
+Every flip-flop drives its chain from ``QN``, so a chain inverts once for each
+flip-flop and each inverter on it. Take order and parity from the final
+netlist. Shift with both clocks at 100 MHz. The scan ports are timed at 20% of
+the ``clk`` period, 2,000 ps at 10 ns, which also covers a chain end that runs
+on to a bank pin (Bank port budgets, Scan ports).
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M9, 60 pieces of each, which are exactly the
+M9 straps under the bump pads (run P11). The grid is fed only there, so your
+VDD and VSS bumps must stand on the block's sites:
+
+============ ============================================================
+Item         Value
+============ ============================================================
+Columns      x = 15 + 36 i um, i = 0 to 5
+Rows         y = 12 + 36 j um, j = 0 to 11
+Net          VDD where i + j is even, VSS where it is odd
+Pad          16 um square, centred on the site
+Sites        36 of each net
+============ ============================================================
+
+The static drop may take 1.0% of the supply inside a bank and 2.0% from the
+bumps to the bank pins, 3% in all. Your package and bump drop come on top.
+Power is taken at SS (0.63 V, 100 C), with every macro at 3.5 mW on top of
+its Liberty power. The top's figures include its four banks.
+
+===== ======== ========== ======== ======== ==================================
+Level Mode     Power (mW) VDD drop VSS drop Run
+                          (%)      (%)
+===== ======== ========== ======== ======== ==================================
+bank  func     55.9       0.538    0.520    P9 sign-off
+top   func     236.7      1.212    1.394    P9 sign-off
+bank  mbist    53.7       0.531    0.518    MBIST-mode runs at the P9 layout
+top   mbist    216.3      1.126    1.327    MBIST-mode runs at the P9 layout
+===== ======== ========== ======== ======== ==================================
+
+Both levels together drop at most 1.93% in functional mode and 1.86% in MBIST
+mode (Caldera-LSU project checks, MBIST-mode power and IR drop).
+
+Port budgets
+------------
+
+Each port group gives your side a share of the cycle, counted from the
+block's mean clock arrival. On an input it is the time by which your data
+must reach the pin, and on an output the time that you need from the pin to
+your register. The block takes the setup uncertainty of 30 ps and the hold
+uncertainty of 8 ps on its side, and it is timed with a
+``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. The
+shares are the same in all three modes.
+
+================================= ====== ============ ================= =======
+Ports                             Dir    Clock        Your share (ps)   Minimum
+================================= ====== ============ ================= =======
+``req_*``                         in     ``clk``      450               0
+``req_ready``                     out    ``clk``      450               0
+``ret_*``                         out    ``clk``      500               0
+``rast_*``                        in/out ``clk``      650               0
+``tile_*``                        in/out ``clk``      400               0
+``ring_in_*``, ``ring_out_*``     in/out ``ring_clk`` 2,000 of 5,000    0
+``scan_in``, ``scan_out``         in/out ``clk``      20% of the period 0
+``rst_n``, ``ring_rst_n``         in     none         asynchronous      none
+================================= ====== ============ ================= =======
+
+The shares above are those of the block's own constraints, which you receive
+as the mode SDC files. Paths between the spine and the banks split the cycle
+as described in Bank port budgets, Split of the cycle, and take nothing from
+your share.
+
+Sign-off timing of run P11 gave these worst slacks over all modes:
+
+=========== =========== ========== ============================================
+Level       Setup (ps)  Hold (ps)  Worst setup path
+=========== =========== ========== ============================================
+caldera_lsu +23.4 (SS)  +2.5 (FF)  ``rast_issue_valid`` into the raster port
+lsu_bank    +46.7 (SS)  +5.0 (FF)
+=========== =========== ========== ============================================
+
+The raster inputs keep the least margin, so keep your raster paths within
+their 650 ps.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of both levels to ``build/handoff`` after
+it has checked the interface specification and the bank port budgets against
+the built design (Caldera-LSU project checks, Hand-off check).
+
+==================================== ========================================
+File                                 Contents
+==================================== ========================================
+``<level>/<level>.gds``              layout, the top with the four banks
+                                     merged
+``<level>/<level>.lef``              abstract
+``<level>/<level>.v``                final netlist
+``<level>/<level>_<corner>.lib``     timing view at SS, TT and FF
+``<level>/<level>_<corner>.spef``    parasitics at SS, TT and FF
+``<level>/<level>_<mode>.sdc``       constraints of ``func``, ``shift`` and
+                                     ``mbist`` on the extracted tree
+``doc/``                             the interface specification and the
+                                     bank port budgets
+``flat_timing/<mode>_<corner>.rpt``  flat timing of both levels, added by
+                                     ``make handoff-reports`` after the
+                                     checks
+``manifest.json``                    commit, clean state, and for each file
+                                     the step, script, source, size and
+                                     SHA-256
+``SHA256SUMS``                       the same hashes, for ``sha256sum -c``
+==================================== ========================================
+
+``<level>`` is ``caldera_lsu`` or ``lsu_bank``. For placement and timing at
+the chip you need only ``caldera_lsu``. The bank's views serve flat analysis.
+
+Known limitations
+-----------------
+
+- The layout of run P11 was judged by the sign-off command for timing and
+  electrical rules only. Power, IR drop, DRC and LVS were last judged on the
+  layout of run P9.
+- ``fakeram_256x64`` has a typical view only, derated by 10%, and no layout.
+  It stays an empty cell in the GDS, so you must merge the real macro's
+  layout and views. Figures that involve the SRAM are estimates.
+- Scan was checked for connection, length and shift through the clock gates.
+  Capture, fault coverage and lockup needs between clocks were not checked.
+- Power in shift mode was not measured.
+- The MBIST check shows March C- at full speed on the netlists, but not its
+  coverage of coupling faults.
+- 119 cell outputs drive no load, counted with the flow of run P9. Among them
+  are 40 idle buffers in the spine and 16 in each bank.
