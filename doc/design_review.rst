@@ -67,3 +67,189 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - None needed. The sign-off command counts each hardened bank at the top with the power of its own run (55.9 mW, which includes its eight macros at 3.5 mW each), as the top run notes.
      - Top-level IR of run P9, which passes at that load.
+
+Clock distribution review
+-------------------------
+
+The clock plan of both levels (Caldera-LSU floorplan, Bank clock tree and Top
+clock trees) was reviewed on the final layout of run P11. Both levels were
+timed flat, each bank from its own netlist and parasitics, with the
+functional, shift and MBIST constraints, the sign-off's extraction and one
+corner a session. The layout tool's timer and OpenSTA, which the sign-off
+command uses, were both run. Arrivals below are those of the rising edge
+from the ``clk`` pin, late unless the row says early, with the 5% derates
+and the ``BUFx4_ASAP7_75t_R`` driver of the constraints.
+
+======================================== ================ ================
+Point                                    SS (ps)          FF (ps)
+======================================== ================ ================
+End of the trunk (``clkbuf_0_clk/A``)    37.1             20.7
+Entry buffer output, last common point   95.5             51.1
+Tap output                               136.5            74.4
+Bank feed buffer outputs                 135.7 to 138.9   78.3 to 81.3
+Spine registers, mean                    334.3            196.0
+Spine registers, early min to late max   273.6 to 347.0   158.4 to 204.5
+Bank registers, mean of each bank        325.7 to 332.6   199.0 to 203.7
+Ring registers, mean                     121.2            68.1
+Spine mean as sign-off read it           284.1            165.0
+Bank means as sign-off read them         298.3 to 305.9   180.5 to 185.9
+======================================== ================ ================
+
+The last two rows differ because of finding C1. With the two trunk nets
+renamed in a copy of the netlist and the parasitics, OpenSTA gives the other
+rows to within 2 ps of the layout tool. The worst flat slacks with the trunk
+read in full are 27.3 ps of setup at SS (``rast_issue_valid``) and 5.0 ps of
+hold at FF (a scan path inside ``u_bank2``). The other bank-link and port
+figures in the table below come from the same runs. Gate-level simulations,
+equivalence proofs and the whole sign-off were not run in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 34 16
+
+   * - Finding
+     - Severity
+     - What the plan must do
+     - Measured or read
+   * - C1. ``clock_buffer_at`` gives the entry buffer and the tap buffer
+       nets of the same name as the instances (``spine_clock_entry``,
+       ``spine_clock_tap_0``). OpenSTA reads the internal nodes of these nets
+       in the SPEF as pins of the instances and drops them, with 1,001
+       ``STA-1652`` warnings in every top-level sign-off session (the
+       warning limit). Sign-off therefore timed the trunk and the tap net
+       with pin loads only (11.3 and 6.7 fF against 29.8 and 27.4 fF in the
+       SPEF). Its clock arrivals are 50 ps early at SS and 31 ps at FF, its
+       banks look 14 to 22 ps late against the spine, and its top slacks of
+       run P11 (23.4 ps setup, 2.5 ps hold) do not describe the layout. The
+       hold path that it reports (``u_return.write_ptr_q[0][1]`` to
+       ``[0][2]/SI``) has 10.5 ps in both timers once the nets are read. The
+       6.6 ps by which sign-off read scan paths worse than the flow in run
+       P11, which set the ECO hold margin to 8 ps, is most likely the same
+       error, since both timers agree once the nets are read. The hand-off
+       SPEF carries the same clash.
+     - high, blocks sign-off
+     - Name every net that the flow creates apart from its driver (as
+       ``feed_block_clocks`` already does with ``_out``). Make the flow, the
+       views and the flat timing check fail on any ``STA-1652`` or
+       unannotated net. Rebuild, run the whole sign-off again, and set the
+       ECO hold margin from a correct comparison.
+     - Measured, both timers, SS and FF.
+   * - C2. Bank link. The bank registers are 1.7 to 8.6 ps ahead of the
+       spine's mean at SS and 3.0 to 7.7 ps behind it at FF, within the plan's
+       15 ps. Launch and capture share the path only up to the entry buffer
+       output, so the CRPR credit is 11.8 ps at SS and 6.1 ps at FF. The
+       worst bank-link hold at FF is 21.3 ps out of the banks, into the
+       result queues, and 65.2 ps into the banks. Every bank-link setup
+       slack at SS is above 120 ps. The flow decided the delay buffers on
+       placement estimates, which put the banks 4.9 to 12.0 ps behind at
+       SS, and it can only add delay. It added none.
+     - low
+     - Handled. Record the bank offsets from flat timing of the routed
+       layout, since the view-based figures of run P11 (-1 to +4 ps at SS)
+       differ from it by up to 8 ps.
+     - Measured.
+   * - C3. Raster port. The pins are at the west end of the north edge,
+       about 200 um from the clock pin, but their registers hang on the centre
+       tap and sit at the spine's mean (333.5 against 333.3 ps at SS). The
+       budgets count from a reference register at the mean. Its early arrival
+       launches the input and the capture is late, with no CRPR credit,
+       which costs 52.7 ps at SS and 26 ps at FF on hold, and as much on
+       setup. Hold is 14.9 ps at FF and 43.3 ps at SS, and setup 27.3 ps at
+       SS. The setup-critical ``rast_issue_valid`` path carries two hold
+       buffers (56 ps at SS).
+     - medium
+     - Handled for the block. The 14.9 ps at FF is all that is left for the
+       chip's skew to the rasterizer (see C9). Every picosecond taken off
+       the insertion delay (C7) gives back a tenth of one on both checks.
+     - Measured.
+   * - C4. Shift mode, ring chain. ``scan_in[103]`` feeds and
+       ``scan_out[103]`` is fed by ``ring_clk`` flip-flops, but every scan
+       port is timed against ``clk``. The crossing constraints cut hold
+       between the clocks, so neither end of the ring chain has a hold check
+       in any mode, and its setup is bounded by the crossing's maximum delay
+       only. The spine chains' ends hold by 45.6 ps at FF.
+     - medium
+     - Time ``scan_in[103]`` and ``scan_out[103]`` against ``ring_clk`` in
+       the top's port budgets and run the shift mode again.
+     - Measured, no hold path in either timer.
+   * - C5. Shift mode, chains across clock gate copies. The chains are
+       stitched before the tree, so neighbours in a chain often hang on
+       different branches below the tap. The worst hold at FF is 6.0 ps in
+       the spine and 5.0 ps in a bank, and 851 spine and 1,232 bank scan ends
+       lie under 10 ps, against 132 other ends. No chain crosses between the
+       clocks or between a bank and the spine, since the bank chains run from
+       the top pins to the bank pins, so no lockup latch is needed. At
+       100 MHz every shift path has more than 7 ns of setup.
+     - medium
+     - Handled by hold repair, with little margin. Reorder each chain after
+       the tree by leaf buffer, or keep the ECO margin once C1 is fixed.
+     - Measured.
+   * - C6. Clock gate copies. The top holds 298 gates (245 copies of 53) of
+       14 masters, 89 of them ``DC`` variants, and each bank 302 (270 in
+       the netlist). Every top copy's ``ENA`` and ``SE`` trace through
+       buffers to its original's driver, and ``SE`` is 1 on all 298 in shift.
+       The bank copies were not traced. The equivalence proof of the placed
+       netlist reads the netlist before the tree, so the copies and all later
+       repair are outside it. The netlist simulations were last run on run
+       P9. The kit's RVT models cover every master used. The x-propagation
+       and MBIST checks use flip-flop models that update at once, and the
+       copies put gates at new depths of the tree.
+     - high, blocks sign-off
+     - Prove the final netlist of both levels equal to the RTL, and run the
+       x-propagation, MBIST and scan shift checks on the run P11 netlists.
+       Move them to edge-modelled flip-flops where they race. Update the gate
+       count in the project checks (Clock gates in shift mode).
+     - Copies traced (top). Proof and simulations read, not run.
+   * - C7. Trunk and clock pin. The pin is on M4 in the 8.1 um channel. A
+       plain wire of 86.7 um reaches the tree builder's own root buffer
+       (``clkbuf_0_clk``, ``BUFx12f``), which drives the entry buffer 0.9 um
+       away. The port's net was not kept out of the build, and the builder
+       put its root buffer on it. The pin's slew with the constraints'
+       driver is 68.9 ps at SS and 31.1 ps at FF, and 71.0 and 40.2 ps at
+       the end of the trunk, whose wire adds about 9.5 ps. The tree builder
+       reports at most 40.3 ps at a register.
+     - low
+     - Keep ``clk`` out of the tree build as well, or drop the entry
+       buffer, which should take about 25 ps off the insertion delay at SS
+       (the stage takes 28.1 ps now). Change the floorplan document, which
+       names the entry buffer as the first cell
+       and still lists ``clk`` at the middle of the south edge on M5 or M7
+       (Top pin plan).
+     - Measured and read.
+   * - C8. Ring clock. The tree has 8 buffers for 107 registers, with its
+       root 45 um from the pin on the south edge. The registers lie at
+       121.2 ps at SS and 68.1 ps at FF with under 2 ps of skew. The crossings
+       are bounded by one core period with latency ignored, which suits
+       asynchronous clocks. Hold at ``ring_in_*`` is 9.9 ps at FF.
+     - low
+     - Handled, apart from C4.
+     - Measured.
+   * - C9. Corner scaling and the chip. The spine scales by 1.71 from FF to
+       SS, the banks by 1.64 and the ring by 1.78. The banks' offset
+       therefore moves by about 10 ps between corners, and no fixed delay
+       cancels it. A chip tree balanced to the block at SS that scales by
+       1.6 misses the block's mean by about 13 ps at FF, nearly all of the
+       raster port's hold. The Liberty view gives only the extremes of the
+       tree (244 to 347.5 ps at SS), and an OpenSTA-based tool would read
+       the hand-off SPEF about 50 ps early at SS because of C1.
+     - medium
+     - Give the integrator the mean of each corner from the corrected
+       parasitics, and a skew allowance at FF for each port group (raster
+       about 14 ps, request about 16 ps, tile about 26 ps in this layout).
+     - Measured. Request and tile figures with the flow's extraction.
+   * - C10. Derates on the uncommon part. A bank-link path parts at the entry
+       buffer, about 240 ps before its registers at SS. The derates take
+       about 23 ps at SS and 13 ps at FF from such a hold check. A spine path
+       parts at the tap output or below it. The port budgets get no CRPR
+       credit at all (C3). The shorter LVT tree (334 ps against 555 ps in
+       run P9) cuts this by two fifths.
+     - low
+     - Handled.
+     - Measured on single paths.
+   * - C11. Records. The run record of P11 gives 223 top copies, against 245
+       in the layout. The flow's clock skew report counts the bank pins as
+       sinks and prints 227 ps of setup skew.
+     - low
+     - Correct the record, and report the bank registers' offset instead of
+       the skew to the bank pins.
+     - Read.

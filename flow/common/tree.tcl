@@ -240,11 +240,12 @@ proc net_input_pins {net} {
 }
 
 # Create a placed buffer that drives a new clock net, and return {instance net}
+# The net must not take the buffer's name, or a timer that reads the SPEF takes the net's nodes for the buffer's pins.
 proc clock_buffer_at {name master_name x y} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {int($x * $unit)}] [expr {int($y * $unit)}]
