@@ -253,3 +253,32 @@ equivalence proofs and the whole sign-off were not run in this review.
      - Correct the record, and report the bank registers' offset instead of
        the skew to the bank pins.
      - Read.
+
+Disposition of the clock review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===== ===========================================================================
+Item  Disposition
+===== ===========================================================================
+C1    Fixed. The flow names the entry and tap nets apart from their buffers
+      (``_out``), and the whole sign-off of the rebuilt layout is the release
+      run. A flow check that fails on ``STA-1652`` was not added.
+C2    Handled, as found.
+C3    Handled for the block. The 14.9 ps of hold at FF is stated in the
+      Caldera-LSU integration guide as the chip's allowance.
+C4    Open. The ring chain's scan ports are still timed against ``clk``, so
+      its ends have no hold check. Listed in the README.
+C5    Open with the 8 ps ECO hold margin kept. Chains are not reordered
+      after the tree.
+C6    The sign-off command's equivalence, RTL and gate-level simulation
+      checks passed on the final bank netlist with its copies, and the
+      project's x-propagation and MBIST checks passed on the run P11
+      netlists of both levels. The release run repeats them.
+C7    Floorplan document corrected. The back-to-back root and entry buffers
+      stay, and the 25 ps they cost at SS is listed.
+C8    Handled.
+C9    The per-corner means are given in the Caldera-LSU integration guide.
+C10   Handled.
+C11   Run record corrected. The clock stage's skew report still counts the
+      bank pins.
+===== ===========================================================================

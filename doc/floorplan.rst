@@ -249,10 +249,12 @@ Ports                                     Edge    Span (from the west corner)
                                                   east corner
 ``tile_*``, ``ring_*``, ``scan_*``        south   whole edge
 ``rst_n``, ``ring_clk``, ``ring_rst_n``   south   whole edge
-``clk``                                   south   middle
+``clk``                                   west    in the channel between
+                                                  ``u_bank0`` and ``u_bank2``
 ========================================= ======= =============================
 
-The pins use M5 and M7 and stand at least 0.25 um apart, so that the wide
+The north and south pins use M5 and M7 and stand at least 0.25 um apart, and
+``clk`` is on M4, so that the wide
 buses spread along their edges instead of crowding the spine.
 
 Top power grid
@@ -308,7 +310,9 @@ the centre and would put the whole south half of the spine's tree ahead of the
 north half. The east edge serves equally well, and the west edge is taken
 because the raster port is at the west end of the north edge. The channel has
 no rows, so the trunk is a plain wire, and its first cell stands where the
-channel meets the spine.
+channel meets the spine. The tree builder puts a root buffer of its own just
+after the entry buffer, so two buffers stand back to back there (about 25 ps
+at SS that a later flow may save).
 
 The distribution is built by ``flow/caldera_lsu/clock.tcl`` in the following
 order.

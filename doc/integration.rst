@@ -109,8 +109,12 @@ view, which carries the tree in its arcs. The banks' registers lie within
 its own.
 
 The block's delay does not scale between the corners as your tree does, so
-balance at one corner and time the other. Every port has a minimum
-delay of 0. An input therefore holds as long as your launching register is
+balance at one corner and time the other. The spine's delay grows 1.71
+times from FF to SS and the banks' 1.64 times, so a tree of yours balanced to
+the block at SS that grows 1.6 times misses the block's mean by about 13 ps
+at FF. The raster inputs hold by 14.9 ps at FF (Caldera-LSU design review,
+Clock distribution review), which is all the skew that your side of that port
+may take. Every port has a minimum delay of 0. An input therefore holds as long as your launching register is
 clocked no earlier than the block's mean arrival less your shortest path to
 the pin. An output holds as long as your capturing register is clocked no
 later than that mean plus your shortest path from the pin.

@@ -25,7 +25,8 @@ Changes
   trunk meets the spine, and a tap at the spine's centre.
 - Every clock buffer of both levels is LVT.
 - The tree builder may copy clock gates and place the copies among their
-  registers (223 copies at the top, 32 in a bank). In the spine the 53 gates
+  registers. The top's layout holds 298 gates against 53 in its netlist, and
+  a bank's 302 against 270. In the spine the 53 gates
   of the netlist each gate 128 to 560 registers spread over about 100 um.
 - Each bank's clock pin is fed from the trunk through a buffer of its own.
 - Hold is repaired only at ends that miss the margin (``-hold_missed_only``),
@@ -84,6 +85,17 @@ margin at 2 ps missed hold by 4.4 ps on 30 scan shift paths between gate
 copies (``u_return.g_gather[0].gather_q[84]`` to
 ``u_return.g_queue[1].g_slot[0].entry_q[67]/SI``), which the flow's
 extraction read 6.6 ps better; the ECO margin is now 8 ps.
+
+A review of this layout (Caldera-LSU design review, Clock distribution
+review) found that the entry and tap nets carried their buffers' names, so
+the sign-off timer took the nets' SPEF nodes for the buffers' pins
+(``STA-1652``) and timed both nets with pin loads alone (11.3 and 6.7 fF
+against 29.8 and 27.4 fF). Its clock arrivals were then 50 ps early at SS and
+31 ps early at FF, and its ``parasitics`` check failed. Timed again with the
+two nets renamed, the layout kept positive slack everywhere (worst hold
++5.0 ps at FF, on a scan path in a bank), and the flow now names the nets
+apart. The sign-off figures in the table above are those of the misread
+layout. The whole sign-off of the renamed layout is the release run.
 
 Not run on this layout by this record: power, IR, DRC and LVS, which the
 whole sign-off covers.
