@@ -41,7 +41,7 @@ switch $block_name {
             tile_*     bottom {0 226}
             ring_*     bottom {0 226}
             scan_*     bottom {0 226}
-            clk        bottom {0 226}
+            clk        left   {202.2 210.4}
             rst_n      bottom {0 226}
         }
         set channel_max 10.0
