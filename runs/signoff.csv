@@ -21,16 +21,18 @@ caldera_lsu,wire_length_um,670114
 lsu_bank,bench_cycles,1826
 lsu_bank,bench_load_latency_max,7
 lsu_bank,bench_mbist_cycles,2564
+lsu_bank,bench_mbist_done_ns,2872
+lsu_bank,bench_mbist_start_ns,257
 lsu_bank,bench_quads_per_kcycle,1000
-lsu_bank,cell_area_um2,3518.18
+lsu_bank,cell_area_um2,3310.56
 lsu_bank,core_area_um2,12617.3
 lsu_bank,die_area_um2,15922.3
 lsu_bank,excepted_endpoints,0
 lsu_bank,exceptions,4
-lsu_bank,hold_slack_ns,0.003271
+lsu_bank,hold_slack_ns,0.005007
 lsu_bank,period_ns,1
-lsu_bank,power_mw,55.876
-lsu_bank,setup_slack_ns,0.024515
+lsu_bank,power_mw,55.6553
+lsu_bank,setup_slack_ns,0.046708
 lsu_bank,synth_cells,15570
-lsu_bank,timed_endpoints,30250
-lsu_bank,wire_length_um,260131
+lsu_bank,timed_endpoints,30346
+lsu_bank,wire_length_um,238133
