@@ -9,11 +9,9 @@ clock tree to the insertion delay given below. The ports and their behaviour
 are in the Caldera-LSU interface specification, and the build of the layout
 in Caldera-LSU floorplan.
 
-Every figure names the run that made it. Run P11 is the newest layout, with
-the clock pin on the west edge, and its sign-off runs judged timing and
-electrical rules only. Power and IR drop come from run P9, which passed the
-whole sign-off and whose layout differs from that of P11 in the clock trees,
-the clock pin and the hold repair (Caldera-LSU floorplan, Top clock trees).
+Every figure names the run that made it. Run P11 is the layout of release
+1.0, with the clock pin on the west edge, and the release run is the whole
+sign-off of that layout (README, Release 1.0).
 
 Outline and layers
 ------------------
@@ -211,7 +209,7 @@ specification, Register ring.
    MBIST_FAIL_HI (0x0A) hold one fail flag a macro, and the Macro-to-BIST map
    of the interface specification names the instance of each bit.
 5. MBIST_CYCLES (0x0B) must read at most 2,999. It read 2,564 in the netlist
-   simulation of run P9.
+   simulation of the release run.
 
 Afterwards the ports open again, the tile contents are undefined and every
 uniform flag is clear.
@@ -232,8 +230,9 @@ Bits of ``scan_in`` and     Domain              Chains  Flip-flops   Run
 ``[103]``                   ``ring_clk``, spine 1       107          P11
 =========================== =================== ======= ============ =====
 
-The lengths are those of the stitching in run P11. The scan check of run P9
-traced the same 104 chains (longest 286) and shifted a stream through each.
+The lengths are those of the stitching in run P11. The scan check of the
+release run traced the 104 chains (longest 286) and shifted a stream through
+each.
 Every flip-flop drives its chain from ``QN``, so a chain inverts once for each
 flip-flop and each inverter on it. Take order and parity from the final
 netlist. Shift with both clocks at 100 MHz. The scan ports are timed at 20% of
@@ -262,18 +261,18 @@ bumps to the bank pins, 3% in all. Your package and bump drop come on top.
 Power is taken at SS (0.63 V, 100 C), with every macro at 3.5 mW on top of
 its Liberty power. The top's figures include its four banks.
 
-===== ======== ========== ======== ======== ==================================
-Level Mode     Power (mW) VDD drop VSS drop Run
-                          (%)      (%)
-===== ======== ========== ======== ======== ==================================
-bank  func     55.9       0.538    0.520    P9 sign-off
-top   func     236.7      1.212    1.394    P9 sign-off
-bank  mbist    53.7       0.531    0.518    MBIST-mode runs at the P9 layout
-top   mbist    216.3      1.126    1.327    MBIST-mode runs at the P9 layout
-===== ======== ========== ======== ======== ==================================
+===== ======== ========== ========== ==========================================
+Level Mode     Power (mW) Worst drop Run
+                          (%)
+===== ======== ========== ========== ==========================================
+bank  func     55.7       0.494      release run, sign-off of lsu_bank
+top   func     236.8      1.389      release run, sign-off of caldera_lsu
+bank  mbist    53.7       0.493      release run, MBIST-mode configuration
+top   mbist    217.1       1.327       release run, MBIST-mode configuration
+===== ======== ========== ========== ==========================================
 
-Both levels together drop at most 1.93% in functional mode and 1.86% in MBIST
-mode (Caldera-LSU project checks, MBIST-mode power and IR drop).
+Both levels together drop at most 1.88% in functional mode and 1.82% in
+MBIST mode.
 
 Port budgets
 ------------
@@ -351,9 +350,6 @@ the chip you need only ``caldera_lsu``. The bank's views serve flat analysis.
 Known limitations
 -----------------
 
-- The layout of run P11 was judged by the sign-off command for timing and
-  electrical rules only. Power, IR drop, DRC and LVS were last judged on the
-  layout of run P9.
 - ``fakeram_256x64`` has a typical view only, derated by 10%, and no layout.
   It stays an empty cell in the GDS, so you must merge the real macro's
   layout and views. Figures that involve the SRAM are estimates.
@@ -362,5 +358,7 @@ Known limitations
 - Power in shift mode was not measured.
 - The MBIST check shows March C- at full speed on the netlists, but not its
   coverage of coupling faults.
-- 119 cell outputs drive no load, counted with the flow of run P9. Among them
-  are 40 idle buffers in the spine and 16 in each bank.
+- The ring clock's scan chain is timed against ``clk`` at its ports, so its
+  ends have no hold check (Caldera-LSU design review, C4). Hold on scan
+  shift paths is thin: at FF, 851 spine and 1,232 bank scan ends hold by less
+  than 10 ps (C5).
