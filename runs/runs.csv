@@ -24,3 +24,5 @@ P11 centre tap no copies,caldera_lsu,eco,0.0270,0.0000,0.0022,0,0,70425
 P11 gate copies eco 2 ps,caldera_lsu,signoff slack,0.0493,0.0000,-0.0044,0,0,
 P11 kept,lsu_bank,signoff slack,0.0467,0.0000,0.0050,0,0,
 P11 kept,caldera_lsu,signoff slack,0.0234,0.0000,0.0025,0,0,
+release 1.0,lsu_bank,signoff,0.0467,0.0000,0.0050,0,0,3311
+release 1.0,caldera_lsu,signoff,0.0213,0.0000,0.0060,0,0,6728
