@@ -12,7 +12,7 @@ CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 POPPY_SIM = $(POPPY) sim $(POPPY_FLAGS) --timescale 1ns/1ps -nospecify
 
-.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing
+.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing report-port-paths
 
 # Latest netlist of a level: the final one where the layout flow wrote it, else the synthesized one
 final_netlist = $(wildcard $(BUILD)/$(1)/final/$(1).v)
@@ -130,6 +130,7 @@ FLAT_CORNERS ?= SS FF
 FLAT_STA ?= $(LAYPNR) $(LAYPNR_FLAGS)
 FLAT_CHECKS = $(CHECK_BUILD)/caldera_lsu/flat
 FLAT_TOP_NETLIST ?= $(BUILD)/caldera_lsu/final/caldera_lsu.v
+FLAT_PORTS ?= scan_in[103] scan_out[103]
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(BUILD)/lsu_bank/final/lsu_bank.v \
 	$(foreach tag,$(FLAT_CORNERS),$(BUILD)/caldera_lsu/views/caldera_lsu_$(tag).spef $(BUILD)/lsu_bank/views/lsu_bank_$(tag).spef)
 
@@ -143,9 +144,9 @@ check-flat-timing:
 		CHECK_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
 		CHECK_BANK_NETLIST=$(abspath $(BUILD)/lsu_bank/final/lsu_bank.v) \
 		CHECK_TOP_SPEF=$(abspath $(BUILD)/caldera_lsu/views/caldera_lsu_$$tag.spef) \
-		CHECK_BANK_SPEF=$(abspath $(BUILD)/lsu_bank/views/lsu_bank_$$tag.spef) \
+		CHECK_BANK_SPEF=$(abspath $(BUILD)/lsu_bank/views/lsu_bank_$$tag.spef) CHECK_PORTS='$(FLAT_PORTS)' \
 		$(FLAT_STA) scripts/flat_timing.tcl > $(FLAT_CHECKS)/$${mode}_$$tag.log 2>&1 || status=1; \
-		grep -E '^flat timing: (worst|error|no |unconstrained )|without a clock|unconstrained endpoints|drivers have' $(FLAT_CHECKS)/$${mode}_$$tag.log; \
+		grep -E '^flat timing: (worst|error|no |unconstrained |port )|without a clock|unconstrained endpoints|drivers have' $(FLAT_CHECKS)/$${mode}_$$tag.log; \
 		if ! grep -q '^FLAT TIMING PASS' $(FLAT_CHECKS)/$${mode}_$$tag.log; then status=1; fi; \
 	done; done; \
 	printf '%-6s %-6s %9s %13s %10s %10s  %s\n' mode corner unclocked unconstrained "setup ps" "hold ps" result; \
@@ -157,3 +158,22 @@ check-flat-timing:
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "FLAT TIMING FAIL"; exit 1; fi; \
 	echo "FLAT TIMING PASS"
+
+# Worst setup and hold path through named ports of a routed level, in one mode at one corner
+PORT_PATHS_BLOCK ?= caldera_lsu
+PORT_PATHS_MODE ?= shift
+PORT_PATHS_CORNER ?= FF
+PORT_PATHS ?= scan_in[103] scan_out[103]
+PORT_PATHS_LOG = $(CHECK_BUILD)/$(PORT_PATHS_BLOCK)/port_paths_$(PORT_PATHS_MODE)_$(PORT_PATHS_CORNER).log
+
+report-port-paths:
+	$(call require_files,$(BUILD)/$(PORT_PATHS_BLOCK)/final/$(PORT_PATHS_BLOCK).odb $(BUILD)/$(PORT_PATHS_BLOCK)/views/$(PORT_PATHS_BLOCK)_$(PORT_PATHS_CORNER).spef)
+	@mkdir -p $(dir $(PORT_PATHS_LOG))
+	@case $(PORT_PATHS_CORNER) in SS) corner=slow;; TT) corner=typical;; FF) corner=fast;; esac; \
+	FLOW_ROOT=$(CURDIR) CHECK_BLOCK=$(PORT_PATHS_BLOCK) CHECK_MODE=$(PORT_PATHS_MODE) CHECK_CORNER=$$corner \
+	CHECK_DB=$(abspath $(BUILD)/$(PORT_PATHS_BLOCK)/final/$(PORT_PATHS_BLOCK).odb) \
+	CHECK_VIEWS=$(abspath $(BUILD)/$(PORT_PATHS_BLOCK)/views) $(BANK_VIEWS) CHECK_PORTS='$(PORT_PATHS)' \
+	$(LAYPNR) $(LAYPNR_FLAGS) scripts/port_paths.tcl > $(PORT_PATHS_LOG) 2>&1; \
+	status=$$?; grep -E '^port paths:|^Error' $(PORT_PATHS_LOG); \
+	if [ $$status -ne 0 ]; then echo "see $(PORT_PATHS_LOG)"; exit 1; fi; \
+	echo "paths written to $(PORT_PATHS_LOG)"
