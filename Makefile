@@ -44,7 +44,7 @@ ci:
 
 # Every level from a clean checkout, then sign-off and the project's own checks
 # A failing level does not stop the next one, so that one run shows every miss; the target still fails at the end.
-PROJECT_CHECKS = check-lsu_bank check-caldera_lsu check-routed-lsu_bank check-routed-caldera_lsu check-xprop check-mbist-gates check-slvt check-flat-timing \
+PROJECT_CHECKS = check-lsu_bank check-caldera_lsu check-routed-lsu_bank check-routed-caldera_lsu check-xprop check-mbist-gates check-slvt check-flat-timing report-port-paths \
                  check-scan-shift-lsu_bank check-scan-shift-caldera_lsu check-macro-margin-lsu_bank
 
 check-scan-shift-%:

@@ -179,7 +179,9 @@ latencies. Each session:
    ``caldera_lsu``, so that each bank is its own netlist and not its view,
 3. reads the top's SPEF from ``caldera_lsu/views`` and the bank's SPEF from
    ``lsu_bank/views`` once for each instance, with ``-path u_bank0`` to
-   ``-path u_bank3``,
+   ``-path u_bank3``, and stops on a SPEF node that names no pin
+   (``STA-1652``) or on a net that carries the full name of a cell (see
+   Parasitics below),
 4. reads the mode's SDC from ``constraints/caldera_lsu`` with the clock tree
    marked as built, and propagates every clock,
 5. leaves open for timing every clock gate whose ``ENA`` or ``SE`` the mode
@@ -187,17 +189,21 @@ latencies. Each session:
 6. counts the register clock pins without a clock and the unconstrained
    endpoints,
 7. reports the worst setup and hold slack and writes the five worst paths of
-   each kind to ``<mode>_<corner>.rpt``, after the lists behind both counts.
+   each kind to ``<mode>_<corner>.rpt``, after the lists behind both counts,
+8. in shift mode, reports the worst setup and hold path through each port
+   of ``FLAT_PORTS`` (``scan_in[103]`` and ``scan_out[103]``, the ends of
+   the ``ring_clk`` chain) at the head of the report.
 
 The SRAM has a typical view only. Once it is loaded, the SDC derates its
 cell delays by 10% on both sides.
 
 A session fails on a negative slack, on a mode with no constrained path, on
-any error, on a register without a clock, on an unconstrained endpoint, and
-when a driver with a load has no parasitics after all SPEFs are read. Such
-drivers are counted by the level whose SPEF should hold them. An output pin that drives no load has no wire in the layout. Those pins are
-left out and counted in the log (119 in this build, which are unused sum
-outputs of full adders and buffers whose output was left unconnected).
+any error, on a register without a clock, on an unconstrained endpoint, on a
+misread SPEF, on a port of ``FLAT_PORTS`` without a setup or hold path in
+shift mode, and when a driver with a load has no parasitics after all SPEFs
+are read. Such drivers are counted by the level whose SPEF should hold them.
+An output pin that drives no load has no wire in the layout, so it is left
+out.
 
 A register clock pin counts as unclocked when no clock reaches it, or when
 only one edge of its clock does. The unconstrained endpoints are those that
@@ -285,6 +291,51 @@ Layout tool, with or without it     0             0             18.6
 The script judged slack alone before the counts were added, so OpenSTA
 would have passed this session with 24,968 of the 28,684 register clock pins
 untimed.
+
+Parasitics
+----------
+
+Every step of the project that reads a SPEF reads it through
+``read_spef_checked`` and, where it times the whole level, checks with
+``require_annotation`` that every driver with a load is annotated. These
+steps are the flow's extraction after routing and after the ECO, the timing
+views of both levels, the flat timing check, the macro margin check, the
+port path report and the clock figures. Each one stops when the timer warns
+that a SPEF node names no pin (``STA-1652``), when a net carries the full
+name of a cell, and, where annotation is required, when a driver with a load
+has no parasitics.
+
+The sign-off timer reads the nodes of a net named after a cell
+(``spine_clock_entry`` driving a net ``spine_clock_entry``) as that cell's
+pins. It warns with ``STA-1652``, leaves the net with its pin loads alone and
+times it better than it is. The layout tool finds such a net by its pins and
+reads it right, so no warning would stop a step that runs in it. The name
+check closes that gap whichever timer runs the step.
+
+Each of the three stops was seen to fail on a copy of the bank's routed
+netlist and SPEF. A net renamed to its driving buffer's name failed the name
+check in the layout tool, and in OpenSTA it also gave three ``1652``
+warnings and two drivers without parasitics. A SPEF with one net's section
+deleted failed ``require_annotation``. At the top, the old naming of the
+spine's entry net is planted as the release fault ``flat_net_named_as_driver``:
+
+.. code-block:: sh
+
+   python3 tests/cases/flat_net_named_as_driver.py $F/caldera_lsu/final/caldera_lsu.v \
+     $F/caldera_lsu/views/caldera_lsu_SS.spef $F/caldera_lsu/views/caldera_lsu_FF.spef
+   make check-flat-timing BUILD=$F CHECK_BUILD=$C
+
+Port path report
+----------------
+
+``make report-port-paths`` reports the worst setup and hold path through
+named ports of a routed level with the banks as their timing views, as
+sign-off times the level. By default it times ``scan_in[103]`` and
+``scan_out[103]`` of ``caldera_lsu`` in shift mode at FF and writes the
+paths to ``$(CHECK_BUILD)/caldera_lsu/port_paths_shift_FF.log``. Set
+``PORT_PATHS``, ``PORT_PATHS_BLOCK``, ``PORT_PATHS_MODE`` and
+``PORT_PATHS_CORNER`` for others. It fails when a port has no setup or no
+hold path.
 
 Hand-off check
 --------------

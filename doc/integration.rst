@@ -237,7 +237,10 @@ Every flip-flop drives its chain from ``QN``, so a chain inverts once for each
 flip-flop and each inverter on it. Take order and parity from the final
 netlist. Shift with both clocks at 100 MHz. The scan ports are timed at 20% of
 the ``clk`` period, 2,000 ps at 10 ns, which also covers a chain end that runs
-on to a bank pin (Bank port budgets, Scan ports).
+on to a bank pin (Bank port budgets, Scan ports). Time ``scan_in[103]`` and
+``scan_out[103]`` against ``ring_clk`` and every other scan port against
+``clk``, as the block's own constraints do, so that both ends of the ring
+chain get their hold checks in your timing too.
 
 Supply
 ------
@@ -285,18 +288,21 @@ uncertainty of 8 ps on its side, and it is timed with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. The
 shares are the same in all three modes.
 
-================================= ====== ============ ================= =======
-Ports                             Dir    Clock        Your share (ps)   Minimum
-================================= ====== ============ ================= =======
-``req_*``                         in     ``clk``      450               0
-``req_ready``                     out    ``clk``      450               0
-``ret_*``                         out    ``clk``      500               0
-``rast_*``                        in/out ``clk``      650               0
-``tile_*``                        in/out ``clk``      400               0
-``ring_in_*``, ``ring_out_*``     in/out ``ring_clk`` 2,000 of 5,000    0
-``scan_in``, ``scan_out``         in/out ``clk``      20% of the period 0
-``rst_n``, ``ring_rst_n``         in     none         asynchronous      none
-================================= ====== ============ ================= =======
+============================= ====== ============ ========================= =======
+Ports                         Dir    Clock        Your share (ps)           Minimum
+============================= ====== ============ ========================= =======
+``req_*``                     in     ``clk``      450                       0
+``req_ready``                 out    ``clk``      450                       0
+``ret_*``                     out    ``clk``      500                       0
+``rast_*``                    in/out ``clk``      650                       0
+``tile_*``                    in/out ``clk``      400                       0
+``ring_in_*``, ``ring_out_*`` in/out ``ring_clk`` 2,000 of 5,000            0
+``scan_in[102:0]``            in     ``clk``      20% of the ``clk`` period 0
+``scan_out[102:0]``           out    ``clk``      20% of the ``clk`` period 0
+``scan_in[103]``              in     ``ring_clk`` 20% of the ``clk`` period 0
+``scan_out[103]``             out    ``ring_clk`` 20% of the ``clk`` period 0
+``rst_n``, ``ring_rst_n``     in     none         asynchronous              none
+============================= ====== ============ ========================= =======
 
 The shares above are those of the block's own constraints, which you receive
 as the mode SDC files. Paths between the spine and the banks split the cycle

@@ -25,7 +25,7 @@ corner_of_TT := typical
 corner_of_FF := fast
 caldera_lsu_VIEWS := $(BANK_LEF) $(foreach tag,$(VIEW_TAGS),$(BANK_VIEW_DIR)/lsu_bank_$(tag).lib)
 
-FLOW_COMMON := $(addprefix $(FLOW_ROOT)/flow/common/,kit.tcl stage.tcl grid.tcl tree.tcl run.tcl)
+FLOW_COMMON := $(addprefix $(FLOW_ROOT)/flow/common/,kit.tcl stage.tcl parasitics.tcl grid.tcl tree.tcl run.tcl)
 FLOW_SCAN := $(sort $(wildcard $(FLOW_ROOT)/scripts/scan_*.tcl))
 flow_inputs = $(FLOW_COMMON) $(FLOW_SCAN) $(FLOW_ROOT)/flow/$(1)/setup.tcl $($(1)_VIEWS) \
 	$(sort $(wildcard $(FLOW_ROOT)/constraints/$(1)/*))
@@ -91,13 +91,13 @@ $(FLOW_BUILD)/$(1)/final/$(1).gds: $(FLOW_BUILD)/$(1)/final/$(1).def $($(1)_BLOC
 
 # Abstract, timing views and parasitics, each corner in a session of its own
 $(FLOW_BUILD)/$(1)/views/$(1)_SS.lib $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).sdc &: \
-		$(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl
+		$(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl $(FLOW_ROOT)/flow/common/parasitics.tcl
 	$$(call run_stage,$(1),views,views_SS,FLOW_CORNER=slow FLOW_FINAL=$(lastword $($(1)_STAGES)) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
 
-$(FLOW_BUILD)/$(1)/views/$(1)_TT.lib: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl
+$(FLOW_BUILD)/$(1)/views/$(1)_TT.lib: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl $(FLOW_ROOT)/flow/common/parasitics.tcl
 	$$(call run_stage,$(1),views,views_TT,FLOW_CORNER=typical FLOW_FINAL=$(lastword $($(1)_STAGES)) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
 
-$(FLOW_BUILD)/$(1)/views/$(1)_FF.lib: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl
+$(FLOW_BUILD)/$(1)/views/$(1)_FF.lib: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl $(FLOW_ROOT)/flow/common/parasitics.tcl
 	$$(call run_stage,$(1),views,views_FF,FLOW_CORNER=fast FLOW_FINAL=$(lastword $($(1)_STAGES)) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
 
 .PHONY: gds-$(1) views-$(1)

@@ -2,6 +2,7 @@
 
 set flow_root $::env(FLOW_ROOT)
 source [file join $flow_root flow common kit.tcl]
+source [file join $flow_root flow common parasitics.tcl]
 set block_name $::env(CHECK_BLOCK)
 set block_lefs {}
 set block_libs {}
@@ -42,7 +43,8 @@ if {[info exists ::env(CHECK_PROPAGATED)] && $::env(CHECK_PROPAGATED)} {
 # Take wire parasitics from a SPEF where one is given, else estimate them from the placement
 set_kit_layers_rc
 if {[info exists ::env(CHECK_SPEF)]} {
-    read_spef $::env(CHECK_SPEF)
+    read_spef_checked $::env(CHECK_SPEF)
+    require_annotation $::env(CHECK_SPEF)
     puts "macro margin: parasitics from $::env(CHECK_SPEF)"
 } elseif {$placed} {
     estimate_parasitics -placement

@@ -3,6 +3,7 @@
 set flow_root $::env(FLOW_ROOT)
 set flow_block $::env(CHECK_BLOCK)
 source [file join $flow_root flow common kit.tcl]
+source [file join $flow_root flow common parasitics.tcl]
 source [file join $flow_root flow common tree.tcl]
 set corner $::env(CHECK_CORNER)
 set tag [dict get $kit_corner_tag $corner]
@@ -20,7 +21,7 @@ read_db $::env(CHECK_DB)
 read_sdc [file join $flow_root constraints $flow_block func.sdc]
 set_propagated_clock [all_clocks]
 set_kit_layers_rc
-read_spef [file join $views ${flow_block}_$tag.spef]
+read_spef_checked [file join $views ${flow_block}_$tag.spef]
 
 # Arrivals at the level's own registers
 set arrivals {}

@@ -2,6 +2,7 @@
 
 set flow_root $::env(FLOW_ROOT)
 source [file join $flow_root flow common kit.tcl]
+source [file join $flow_root flow common parasitics.tcl]
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set tag [dict get $kit_corner_tag $corner]
@@ -13,41 +14,21 @@ if {[info exists ::env(CHECK_PATH_COUNT)]} {
 
 # Count the drivers that the parasitics leave unannotated, by the level whose SPEF owns them
 proc unannotated_by_level {banks} {
-    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-    set counts [dict create top 0 unloaded 0]
+    set counts [dict create top 0]
     foreach bank $banks {
         dict set counts $bank 0
     }
-    set listing 0
-    foreach line [split $text \n] {
-        set line [string trim $line]
-        if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
-            set listing 1
-            continue
-        }
-        if {!$listing || $line eq ""} {
-            continue
-        }
-        # Skip an output that drives no load, since the layout has no wire for it
-        set net [get_nets -quiet -of_objects [get_pins $line]]
-        set loads {}
-        if {$net ni {{} NULL}} {
-            set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-                [get_ports -quiet -of_objects $net -filter "direction == output"]]
-        }
-        if {[llength $loads] == 0} {
-            dict incr counts unloaded
-            continue
-        }
+    set drivers [unannotated_drivers]
+    foreach name $drivers {
         set level top
         foreach bank $banks {
-            if {[string match "$bank/*" $line]} {
+            if {[string match "$bank/*" $name]} {
                 set level $bank
             }
         }
         dict incr counts $level
     }
-    return [list $counts $text]
+    return [list $counts $drivers]
 }
 
 # Return the worst path of one kind, or an empty list when nothing is constrained
@@ -173,21 +154,17 @@ if {[catch {
     puts "flat timing: banks linked from their netlist: [join $banks {, }]"
 
     # Annotate the top, then every bank from its own layout
-    read_spef $::env(CHECK_TOP_SPEF)
+    read_spef_checked $::env(CHECK_TOP_SPEF)
     foreach bank $banks {
-        read_spef -path $bank $::env(CHECK_BANK_SPEF)
+        read_spef_checked $::env(CHECK_BANK_SPEF) -path $bank
     }
-    lassign [unannotated_by_level $banks] counts annotation
-    set missing 0
-    puts "flat timing: [dict get $counts unloaded] outputs without a load left out"
-    dict unset counts unloaded
+    lassign [unannotated_by_level $banks] counts drivers
     dict for {level count} $counts {
-        puts "flat timing: $level, $count drivers without parasitics"
-        incr missing $count
+        puts "flat timing: $level, $count drivers with a load without parasitics"
     }
-    if {$missing} {
-        puts $annotation
-        error "$missing drivers have no parasitics"
+    if {[llength $drivers]} {
+        puts [join [lrange $drivers 0 19] \n]
+        error "[llength $drivers] drivers have no parasitics"
     }
 
     # Constrain the mode as sign-off does, with the clock tree built
@@ -241,8 +218,37 @@ if {[catch {
         }
     }
 
+    # Report the worst paths through the named ports in shift mode, and fail on a port without a hold check
+    set port_texts {}
+    if {$mode eq "shift" && [info exists ::env(CHECK_PORTS)]} {
+        foreach name $::env(CHECK_PORTS) {
+            set port [get_ports $name]
+            set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+            foreach {delay check} {max setup min hold} {
+                set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
+                if {[llength $paths] == 0} {
+                    puts "flat timing: no $check path at $name"
+                    set failed 1
+                    continue
+                }
+                set path [lindex $paths 0]
+                set slack [get_property $path slack]
+                puts [format "flat timing: port %s %s slack %.1f ps, from %s to %s" $name $check $slack \
+                    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+                if {$slack < 0} {
+                    set failed 1
+                }
+                with_output_to_variable text {
+                    report_checks $side $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1
+                }
+                append port_texts "$check path at $name, $mode mode at $tag\n$text\n"
+            }
+        }
+    }
+
     # Write the worst paths of each kind
     set report [open $report_file w]
+    puts -nonewline $report $port_texts
     puts $report "Register clock pins without a clock, $mode mode at $tag"
     puts $report [join [concat $unclocked {{}}] \n]
     puts $report "Unconstrained endpoints, $mode mode at $tag"

@@ -194,3 +194,14 @@ needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank
          "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",
          "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
 release = true
+
+# The old naming of the spine's entry net, which carried its buffer's name and was misread by the sign-off timer
+[[fault]]
+name = "flat_net_named_as_driver"
+build = "python3 tests/cases/flat_net_named_as_driver.py build/caldera_lsu/final/caldera_lsu.v build/caldera_lsu/views/caldera_lsu_SS.spef build/caldera_lsu/views/caldera_lsu_FF.spef"
+command = "make check-flat-timing CHECK_BUILD=build/faults"
+says = "nets carry the name of a cell"
+needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v",
+         "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",
+         "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
+release = true

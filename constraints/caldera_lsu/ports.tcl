@@ -48,9 +48,30 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 2000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# Scan chain ends, at a share of the period in every mode
+# Scan chain ends, at a share of the clk period in every mode
+# The stitching gives the last chain to the ring_clk flip-flops, so its two ports are timed against ring_clk, where they get hold checks.
 set scan_budget [expr {0.2 * $clk_period}]
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set ring_scan_ports {scan_in[103] scan_out[103]}
+set core_scan_inputs {}
+set core_scan_outputs {}
+foreach port [get_ports scan_*] {
+    set name [get_full_name $port]
+    if {$name in $ring_scan_ports} {
+        continue
+    }
+    if {[string match scan_in* $name]} {
+        lappend core_scan_inputs $port
+    } elseif {[string match scan_out* $name]} {
+        lappend core_scan_outputs $port
+    }
+}
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+
+# Ring chain ends
+set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[103]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[103]}]
+set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[103]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[103]}]

@@ -3,6 +3,7 @@
 set flow_root $::env(FLOW_ROOT)
 source [file join $flow_root flow common kit.tcl]
 source [file join $flow_root flow common stage.tcl]
+source [file join $flow_root flow common parasitics.tcl]
 source [file join $flow_root flow common grid.tcl]
 source [file join $flow_root flow common tree.tcl]
 source [file join $flow_root flow $::env(FLOW_BLOCK) setup.tcl]

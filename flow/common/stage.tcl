@@ -222,5 +222,5 @@ proc extract_routed {stage} {
     set spef [stage_file $stage spef]
     extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
     write_spef $spef
-    read_spef $spef
+    read_spef_checked $spef
 }

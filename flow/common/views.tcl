@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_MODE)]} {
     read_kit_libs slow $block_libs
     read_db [stage_file $::env(FLOW_FINAL) odb]
     set_kit_layers_rc
-    read_spef [file join $views ${flow_block}_SS.spef]
+    read_spef_checked [file join $views ${flow_block}_SS.spef]
     set ::clock_tree_built 1
     read_sdc [file join $flow_root constraints $flow_block $mode.sdc]
     set_propagated_clock [all_clocks]
@@ -28,7 +28,8 @@ load_stage $::env(FLOW_FINAL) $corner
 # Extract the routed wires in a session of this corner alone, so that no other corner's delays reach the model
 extract_parasitics -ext_model_file [file join $kit_dir rcx_patterns.rules]
 write_spef [file join $views ${flow_block}_$tag.spef]
-read_spef [file join $views ${flow_block}_$tag.spef]
+read_spef_checked [file join $views ${flow_block}_$tag.spef]
+require_annotation [file join $views ${flow_block}_$tag.spef]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name ${flow_block}_$tag -cell_name $flow_block [file join $views ${flow_block}_$tag.lib]

@@ -1,0 +1,52 @@
+# Port paths of a routed level
+
+set flow_root $::env(FLOW_ROOT)
+set flow_block $::env(CHECK_BLOCK)
+source [file join $flow_root flow common kit.tcl]
+source [file join $flow_root flow common parasitics.tcl]
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set tag [dict get $kit_corner_tag $corner]
+set views $::env(CHECK_VIEWS)
+set ports $::env(CHECK_PORTS)
+
+# Read the final layout, the banks as their timing views, and this corner's extraction
+set block_libs {}
+if {$flow_block eq "caldera_lsu"} {
+    set block_libs [list [file join $::env(BANK_VIEWS) lsu_bank_@.lib]]
+}
+read_kit_libs $corner $block_libs
+read_db $::env(CHECK_DB)
+set_kit_layers_rc
+read_spef_checked [file join $views ${flow_block}_$tag.spef]
+require_annotation [file join $views ${flow_block}_$tag.spef]
+
+# Constrain the mode as sign-off does, with the clock tree built
+set ::clock_tree_built 1
+read_sdc [file join $flow_root constraints $flow_block $mode.sdc]
+set_propagated_clock [all_clocks]
+
+# Report the worst setup and hold path through each port, and stop on a port without one
+set missing 0
+foreach name $ports {
+    set port [get_ports $name]
+    set direction [get_property $port direction]
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach {delay check} {max setup min hold} {
+        set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts "port paths: $flow_block $mode $tag $name no $check path"
+            incr missing
+            continue
+        }
+        set path [lindex $paths 0]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        puts [format "port paths: %s %s %s %s %s slack %.1f ps, from %s to %s" $flow_block $mode $tag $name $check \
+            [get_property $path slack] $start $end]
+        report_checks $side $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1
+    }
+}
+if {$missing} {
+    error "port paths: $missing checks without a path"
+}
