@@ -70,10 +70,16 @@ The width follows from the starting utilization of 54%::
 ``A_cells`` is the standard-cell area of the netlist after scan replacement
 and ``A_macros`` is 8 x 702.24 = 5,618 um2. The result is rounded up to a whole
 site of 0.054 um, and W never falls below 2 x 16.72 + 30 + 20 = 83.44 um, which
-keeps a strip of at least 20 um. The floorplan script measures ``A_cells`` on
-every run, so the outline follows the netlist. With the present netlist
-(2,974 um2 of cells) the core is 85.536 x 186.030 um and the strip is
-22.10 um wide. The aspect ratio is about 1:2.2.
+keeps a strip of at least 20 um.
+
+The outline was fixed at RTL freeze. The frozen netlist has 2,978 um2 of cells,
+so W = 8,596 / (0.54 x 186.03) = 85.57 um, rounded up to 85.590 um. The core
+is therefore 85.590 x 186.030 um (15,922 um2, which is also the die, within
+the die-area goal of 15,930 um2), the strip is 22.15 um wide and the aspect
+ratio is about 1:2.2. The bank's floorplan settings hold these two values,
+and the floorplan step measures ``A_cells`` on every run and stops when the
+netlist needs a wider core at 54%. The width of 85.536 um that an earlier
+netlist of 2,974 um2 gave would no longer hold the frozen netlist.
 
 Bank pin plan
 ~~~~~~~~~~~~~
@@ -193,8 +199,8 @@ North port band     89        24.03      request, return, raster (west end)
    The placed top with the four banks as abstracts.
 
 The height is 420.39 um. Across, the die holds a bank, the spine of 741 sites
-(40.014 um) and a bank, so with the present bank it is 2 x 85.536 + 40.014 =
-211.086 um wide.
+(40.014 um) and a bank, so with the frozen bank it is 2 x 85.590 + 40.014 =
+211.194 um wide.
 
 ======== ============ ============ ===================================
 Bank     Quadrant     Orientation  Lane pins face

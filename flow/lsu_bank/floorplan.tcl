@@ -30,16 +30,25 @@ if {[llength $macros] != 8} {
     error "floorplan: expected 8 macros of $kit_macro, found [llength $macros]"
 }
 
-# Stack four macros and three gaps in whole rows, and widen the core to the starting utilization
+# Check that the frozen core holds the macro stack, the strip and the netlist at the starting utilization
 set macro_master [[ord::get_db] findMaster $kit_macro]
 set macro_width [expr {[$macro_master getWidth] / double($unit)}]
 set macro_height [expr {[$macro_master getHeight] / double($unit)}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {ceil((4 * $macro_height + 3 * $macro_row_gap) / $row_height) * $row_height}]
-set needed_width [expr {($cell_area + $macro_area) / ($start_utilization / 100.0) / $core_height}]
+set stack_height [expr {4 * $macro_height + 3 * $macro_row_gap}]
 set least_width [expr {2 * $macro_width + $macro_column_gap + $least_strip_width}]
-set core_width [expr {ceil(max($needed_width, $least_width) / $site_width) * $site_width}]
+set needed_width [expr {($cell_area + $macro_area) / ($start_utilization / 100.0) / $core_height}]
+puts "floorplan: the netlist needs [format %.3f $needed_width] um of width at $start_utilization%,\
+    the strip [format %.3f $least_width] um and the macro stack [format %.3f $stack_height] um of height"
+if {$stack_height > $core_height} {
+    error "floorplan: the macro stack needs [format %.3f $stack_height] um, more than the core's height of $core_height um"
+}
+if {$least_width > $core_width} {
+    error "floorplan: the macros and the strip need [format %.3f $least_width] um, more than the core's width of $core_width um"
+}
+if {$needed_width > $core_width} {
+    error "floorplan: the netlist needs [format %.3f $needed_width] um at $start_utilization% utilization,\
+        more than the core's width of $core_width um fixed at RTL freeze"
+}
 initialize_floorplan -site $kit_site \
     -die_area [list 0 0 $core_width $core_height] \
     -core_area [list 0 0 $core_width $core_height]

@@ -4,6 +4,9 @@ set block_lefs {}
 set block_libs {}
 
 # Floorplan
+# The core is fixed at RTL freeze, and the netlist must still fit it at the starting utilization.
+set core_width 85.590
+set core_height 186.030
 set start_utilization 54
 set least_strip_width 20.0
 set macro_column_gap 30.0
