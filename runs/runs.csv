@@ -1,28 +1,28 @@
-run,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2
-P1,lsu_bank,route,-0.0622,-0.2403,,0,0,8999
-P1,caldera_lsu,place,-0.0615,-0.2542,,,,69550
-P2 nearest leaf,lsu_bank,clock,-0.0386,-0.1139,,,,9424
-P2 own buffer,lsu_bank,clock,-0.0387,-0.1142,,,,9173
-P3 adjust 0.25,lsu_bank,global_route,-0.0541,-0.1617,0.0107,144,,9260
-P3 adjust 0.15 M6 0,lsu_bank,global_route,-0.0507,-0.1507,0.0107,0,,9259
-P4 extraction read,lsu_bank,eco,-0.0359,-0.1058,0.0076,0,0,9262
-P5 registered enables,lsu_bank,eco,0.0162,0.0000,0.0082,0,0,9251
-P5 port buffers,lsu_bank,eco,0.0018,0.0000,0.0086,0,0,9301
-P5 hold margin 5,lsu_bank,eco,-0.0033,-0.0075,0.0080,0,0,9259
-P6 latest path,caldera_lsu,global_route,-0.1436,,0.0069,177,,70431
-P6 delay cells,caldera_lsu,global_route,-0.0494,-0.0494,0.0028,0,,71289
-P6 hold first,caldera_lsu,global_route,0.0195,0.0000,0.0035,0,,71391
-P7 core inset,caldera_lsu,route,0.0279,0.0000,0.0075,0,0,71391
-P5 fast port buffers,lsu_bank,eco,0.0135,0.0000,0.0066,0,0,9176
-P7 reserve 0.25 fast port banks,caldera_lsu,global_route,0.0261,0.0000,0.0065,overflow,,
-P7 reserve 0.15,caldera_lsu,route,0.0333,0.0000,0.0082,0,0,71208
-P9,lsu_bank,signoff,0.0245,0.0000,0.0033,0,0,3518
-P9,caldera_lsu,signoff,0.0103,0.0000,0.0080,0,0,7080
-P10 present flow,caldera_lsu,route,0.0158,0.0000,0.0053,0,0,70894
-P10 missed ends only,caldera_lsu,eco,0.0067,0.0000,0.0013,0,0,70362
-P11 centre tap no copies,caldera_lsu,eco,0.0270,0.0000,0.0022,0,0,70425
-P11 gate copies eco 2 ps,caldera_lsu,signoff slack,0.0493,0.0000,-0.0044,0,0,
-P11 kept,lsu_bank,signoff slack,0.0467,0.0000,0.0050,0,0,
-P11 kept,caldera_lsu,signoff slack,0.0234,0.0000,0.0025,0,0,
-release 1.0,lsu_bank,signoff,0.0467,0.0000,0.0050,0,0,3311
-release 1.0,caldera_lsu,signoff,0.0213,0.0000,0.0060,0,0,6728
+run,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,instance area um2 (standard cells and macros; at the top also the four bank outlines),standard-cell area um2 (the level alone)
+P1,lsu_bank,route,-0.0622,-0.2403,,0,0,8999,3381
+P1,caldera_lsu,place,-0.0615,-0.2542,,,,69550,
+P2 nearest leaf,lsu_bank,clock,-0.0386,-0.1139,,,,9424,3806
+P2 own buffer,lsu_bank,clock,-0.0387,-0.1142,,,,9173,3555
+P3 adjust 0.25,lsu_bank,global_route,-0.0541,-0.1617,0.0107,144,,9260,3642
+P3 adjust 0.15 M6 0,lsu_bank,global_route,-0.0507,-0.1507,0.0107,0,,9259,3641
+P4 extraction read,lsu_bank,eco,-0.0359,-0.1058,0.0076,0,0,9262,3644
+P5 registered enables,lsu_bank,eco,0.0162,0.0000,0.0082,0,0,9251,3633
+P5 port buffers,lsu_bank,eco,0.0018,0.0000,0.0086,0,0,9301,3683
+P5 hold margin 5,lsu_bank,eco,-0.0033,-0.0075,0.0080,0,0,9259,3641
+P6 latest path,caldera_lsu,global_route,-0.1436,,0.0069,177,,70431,
+P6 delay cells,caldera_lsu,global_route,-0.0494,-0.0494,0.0028,0,,71289,
+P6 hold first,caldera_lsu,global_route,0.0195,0.0000,0.0035,0,,71391,
+P7 core inset,caldera_lsu,route,0.0279,0.0000,0.0075,0,0,71391,
+P5 fast port buffers,lsu_bank,eco,0.0135,0.0000,0.0066,0,0,9176,3558
+P7 reserve 0.25 fast port banks,caldera_lsu,global_route,0.0261,0.0000,0.0065,overflow,,,
+P7 reserve 0.15,caldera_lsu,route,0.0333,0.0000,0.0082,0,0,71208,
+P9,lsu_bank,signoff,0.0245,0.0000,0.0033,0,0,9136,3518
+P9,caldera_lsu,signoff,0.0103,0.0000,0.0080,0,0,70769,7080
+P10 present flow,caldera_lsu,route,0.0158,0.0000,0.0053,0,0,70894,
+P10 missed ends only,caldera_lsu,eco,0.0067,0.0000,0.0013,0,0,70362,
+P11 centre tap no copies,caldera_lsu,eco,0.0270,0.0000,0.0022,0,0,70425,
+P11 gate copies eco 2 ps,caldera_lsu,signoff slack,0.0493,0.0000,-0.0044,0,0,,
+P11 kept,lsu_bank,signoff slack,0.0467,0.0000,0.0050,0,0,,
+P11 kept,caldera_lsu,signoff slack,0.0234,0.0000,0.0025,0,0,,
+release 1.0,lsu_bank,signoff,0.0467,0.0000,0.0050,0,0,8929,3311
+release 1.0,caldera_lsu,signoff,0.0213,0.0000,0.0060,0,0,70417,6728
