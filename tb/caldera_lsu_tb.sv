@@ -1760,6 +1760,8 @@ module caldera_lsu_tb;
     issue_release_meeting();
     full_queue_meeting();
     same_fragment_meeting();
+    reused_entry_meeting();
+    replay_two_behind();
     tickets_everywhere();
   endtask
 
@@ -1815,7 +1817,7 @@ module caldera_lsu_tb;
       void'(queue_issue(q, 4'b1111));
       record = queue_issue(q, 4'b1111);
     end
-    for (int q = 160; q < 167; q++) begin
+    for (int q = 160; q < 175; q++) begin
       void'(queue_issue(q, 4'b1111));
       record = queue_issue(q, 4'b1111);
     end
@@ -1848,6 +1850,23 @@ module caldera_lsu_tb;
         void'(queue_release(quad, 4'b0001 << bank, cycle + 4 + offset));
         wait_request(store, 100);
         for (int i = 0; i < 3; i++)
+          model.expect_true(store.status[i] == ST_DONE, $sformatf("replay queue: %s lane %0d ended %s", store.describe(), i, status_name(store.status[i])));
+        load_stored_sample(store);
+      end
+
+    // Park lane 0 in entry 7 while lane 1, the last writer of the sample, waits behind it (Order at one pixel)
+    note("two-lane PIXEL stores on one sample behind them, with a release in each cycle of their beats");
+    for (int offset = -1; offset <= 5; offset++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int quad;
+        quad = 169 + offset;
+        @(posedge clk);
+        store = younger_pixel_store(quad_pixel(quad, bank), 4'b0011);
+        store.not_before = int'(cycle) + 4;
+        send(store);
+        void'(queue_release(quad, 4'b0001 << bank, cycle + 4 + offset));
+        wait_request(store, 100);
+        for (int i = 0; i < 2; i++)
           model.expect_true(store.status[i] == ST_DONE, $sformatf("replay queue: %s lane %0d ended %s", store.describe(), i, status_name(store.status[i])));
         load_stored_sample(store);
       end
@@ -2084,6 +2103,116 @@ module caldera_lsu_tb;
     wait_quiet(100, "same fragment");
   endtask
 
+  // Park a store and then a load of one fragment on one quad, the load in a replay entry below the store's.
+  task automatic reused_entry_meeting();
+    issue_record record;
+    lsu_request fillers[$];
+    lsu_request request;
+    lsu_request store;
+    lsu_request load;
+
+    note("store and load of one fragment parked, the load in a lower replay entry than the store");
+    for (int q = 228; q < 233; q++) begin
+      void'(queue_issue(q, 4'b1111));
+      record = queue_issue(q, 4'b1111);
+    end
+    wait_ticket(record);
+    wait_quiet(100, "reused entry setup");
+
+    // Fill entries 0 to 3 of every bank, then park the store in entry 4
+    for (int q = 228; q < 232; q++) begin
+      request = quad_request(OP_STORE, q, 4'b1111);
+      for (int i = 0; i < 4; i++)
+        request.ticket[i] = model.head[request.pixel[i]] + 1;
+      fillers.push_back(request);
+      send(request);
+    end
+    store = quad_request(OP_STORE, 232, 4'b1111);
+    for (int i = 0; i < 4; i++)
+      store.ticket[i] = model.head[store.pixel[i]] + 1;
+    send(store);
+    wait_cycles(30);
+    foreach (fillers[k])
+      model.expect_true(fillers[k].returns == 1 && !fillers[k].finished, $sformatf("reused entry: %s did not park", fillers[k].describe()));
+    model.expect_true(store.returns == 1 && !store.finished, "reused entry: the store did not park");
+
+    // Free entry 1, which the load then takes
+    void'(queue_release(229, 4'b1111));
+    wait_request(fillers[1], 100);
+    load = quad_request(OP_LOAD, 232, 4'b1111);
+    load.sample = store.sample;
+    load.ticket = store.ticket;
+    send(load);
+    wait_cycles(30);
+    model.expect_true(load.returns == 1 && !load.finished, "reused entry: the load did not park");
+
+    // Wake both with one release, which must perform the store first (Meeting requests)
+    void'(queue_release(232, 4'b1111));
+    wait_request(store, 100);
+    wait_request(load, 100);
+    for (int i = 0; i < 4; i++)
+      model.expect_true(load.status[i] == ST_DONE && load.result[i] == store.data[i],
+                        $sformatf("reused entry: load lane %0d ended %s without the data stored ahead of it", i, status_name(load.status[i])));
+
+    // Wake the other lanes, then release every fragment
+    for (int q = 228; q < 232; q++)
+      if (q != 229)
+        void'(queue_release(q, 4'b1111));
+    wait_quiet(200, "reused entry wake-up");
+    for (int q = 228; q < 233; q++)
+      void'(queue_release(q, 4'b1111));
+    wait_quiet(100, "reused entry releases");
+  endtask
+
+  // Park seven QUAD stores two fragments behind the oldest, so that every bank holds them in entries 0 to 6.
+  task automatic replay_two_behind();
+    issue_record record;
+    lsu_request parked[$];
+    lsu_request request;
+
+    note("seven lanes parked two fragments behind the oldest in every bank");
+    for (int q = 234; q < 241; q++)
+      for (int k = 0; k < 3; k++)
+        record = queue_issue(q, 4'b1111);
+    wait_ticket(record);
+    wait_quiet(100, "two behind setup");
+    for (int q = 234; q < 241; q++) begin
+      request = quad_request(OP_STORE, q, 4'b1111);
+      for (int i = 0; i < 4; i++)
+        request.ticket[i] = model.head[request.pixel[i]] + 2;
+      parked.push_back(request);
+      send(request);
+    end
+    wait_cycles(40);
+    foreach (parked[k])
+      model.expect_true(parked[k].returns == 1 && !parked[k].finished, $sformatf("two behind: %s did not park", parked[k].describe()));
+
+    // Release once, which leaves every lane one behind the oldest (Raster order)
+    for (int q = 234; q < 241; q++)
+      void'(queue_release(q, 4'b1111));
+    wait_cycles(40);
+    foreach (parked[k])
+      model.expect_true(!parked[k].finished, $sformatf("two behind: %s returned after one release", parked[k].describe()));
+
+    note("second release of each quad wakes its lanes");
+    for (int q = 234; q < 241; q++)
+      void'(queue_release(q, 4'b1111));
+    wait_quiet(200, "two behind wake-up");
+    foreach (parked[k])
+      for (int i = 0; i < 4; i++)
+        model.expect_true(parked[k].status[i] == ST_DONE, $sformatf("two behind: %s lane %0d ended %s", parked[k].describe(), i, status_name(parked[k].status[i])));
+    foreach (parked[k]) begin
+      request = quad_request(OP_LOAD, 234 + k, 4'b1111);
+      request.sample = parked[k].sample;
+      run_request(request);
+      for (int i = 0; i < 4; i++)
+        model.expect_true(request.result[i] == parked[k].data[i], $sformatf("two behind: quad %0d lane %0d lost its woken store", 234 + k, i));
+    end
+    for (int q = 234; q < 241; q++)
+      void'(queue_release(q, 4'b1111));
+    wait_quiet(100, "two behind releases");
+  endtask
+
   // Issue to every quad with room, release one quad, and issue again, so that every pixel's ticket is compared.
   task automatic tickets_everywhere();
     issue_record record;
@@ -2105,6 +2234,17 @@ module caldera_lsu_tb;
         wait_ticket(record);
         void'(queue_release(120, 4'b1111));
         wait_cycles(6);
+
+        // Release the oldest fragment of every pixel, so that the next round's tickets follow a release in every row (Raster issue and release)
+        for (int q = 0; q < 256; q++) begin
+          bit [3:0] covered;
+          covered = 0;
+          for (int i = 0; i < 4; i++)
+            covered[i] = model.count[quad_pixel(q, i)] != 0;
+          if (covered != 0)
+            void'(queue_release(q, covered));
+        end
+        wait_quiet(400, "release of every pixel");
       end
     end
     wait_quiet(100, "tickets of every pixel");
@@ -2417,6 +2557,62 @@ module caldera_lsu_tb;
     wait_ticket(record);
     run_request(quad_request(OP_STORE, 100, 4'b0001));
     ring_expect(REG_ORDER_ERROR, 16'h0000, "ORDER_ERROR after a valid access");
+
+    mbist_closing_load();
+  endtask
+
+  // Start MBIST on an idle block while a non-uniform PIXEL load is taken at the edge at which req_ready falls.
+  task automatic mbist_closing_load();
+    issue_record record;
+    lsu_request store;
+    lsu_request load;
+    longint started;
+    longint finished;
+    longint closed_edge;
+    longint close_delay;
+
+    note("MBIST start with a PIXEL load taken at the edge at which the ports close");
+    record = queue_issue(quad_of(pixel_at(6, 10)), 4'b1111);
+    wait_ticket(record);
+    wait_quiet(100, "closing load setup");
+
+    // Measure the closing edge of a start at this phase of ring_clk
+    model.mbist_begin();
+    @(posedge ring_clk);
+    #(1.0);
+    started = cycle;
+    mbist_start_now(closed_edge);
+    close_delay = closed_edge - started;
+    note($sformatf("ports closed %0d cycles after the MBIST write was queued", close_delay));
+    mbist_wait_done(started, finished);
+    model.mbist_end();
+
+    store = pixel_store(6, 10);
+    run_request(store);
+    wait_quiet(100, "closing load store");
+
+    // Offer the load for the closing edge alone, with everything else drained
+    model.mbist_begin();
+    @(posedge ring_clk);
+    #(1.0);
+    started = cycle;
+    load = pixel_load(6, 10);
+    load.not_before = int'(started + close_delay - 1);
+    send(load);
+    mbist_start_now(closed_edge);
+    model.expect_true(closed_edge == started + close_delay,
+                      $sformatf("closing load: ports closed %0d cycles after the write, %0d measured before", closed_edge - started, close_delay));
+    wait_request(load, 300);
+    model.expect_true(load.accept_cycle == closed_edge,
+                      $sformatf("closing load: load accepted at edge %0d, the ports closed at edge %0d", load.accept_cycle, closed_edge));
+
+    // Expect the drain to finish the accepted load before the collars take the macros (MBIST)
+    for (int i = 0; i < 4; i++)
+      model.expect_true(load.status[i] == ST_RETRY || (load.status[i] == ST_DONE && load.result[i] == store.data[i]),
+                        $sformatf("closing load: lane %0d ended %s with %h, stored %h", i, status_name(load.status[i]), load.result[i], store.data[i]));
+    mbist_wait_done(started, finished);
+    model.mbist_end();
+    ring_expect(REG_MBIST_CTRL, 16'h0002, "MBIST_CTRL after the closing load");
   endtask
 
   task automatic mbist_wait_done(longint started, output longint finished);
