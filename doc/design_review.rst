@@ -261,13 +261,18 @@ Disposition of the clock review
 Item  Disposition
 ===== ===========================================================================
 C1    Fixed. The flow names the entry and tap nets apart from their buffers
-      (``_out``), and the whole sign-off of the rebuilt layout is the release
-      run. A flow check that fails on ``STA-1652`` was not added.
+      (``_out``). Every project step that reads a SPEF now fails on
+      ``STA-1652``, on a net that carries a cell's name and on a driver
+      with a load left without parasitics (Caldera-LSU project checks,
+      Parasitics), and the old naming is a release fault of the flat check.
 C2    Handled, as found.
 C3    Handled for the block. The 14.9 ps of hold at FF is stated in the
       Caldera-LSU integration guide as the chip's allowance.
-C4    Open. The ring chain's scan ports are still timed against ``clk``, so
-      its ends have no hold check. Listed in the README.
+C4    Fixed. ``scan_in[103]`` and ``scan_out[103]`` are timed against
+      ``ring_clk`` in every mode. In shift mode at FF the rebuilt top holds
+      by 18.6 ps from ``scan_in[103]`` and 67.7 ps to ``scan_out[103]``,
+      the same in the flat check (7.0 and 68.0 ps on the release 1.0
+      layout, whose flow did not see these paths).
 C5    Open with the 8 ps ECO hold margin kept. Chains are not reordered
       after the tree.
 C6    The sign-off command's equivalence, RTL and gate-level simulation

@@ -134,13 +134,6 @@ scheme = "synchroniser"
 from = ["u_reg_ring.access_addr_q", "u_reg_ring.access_wdata_q", "u_reg_ring.access_write_q", "u_reg_ring.read_data_q"]
 reason = "access fields are loaded at least one ring_clk period before the request rises and read data one clk period before the acknowledge rises, and both are held while the handshake is high, so each bit has settled through its own synchronizer before it is used"
 
-[[crossing]]
-scheme = "other"
-modes = ["func", "mbist"]
-from = ["u_reg_ring.*"]
-to = ["scan_out*"]
-reason = "the last flip-flop of the ring_clk scan chain, whichever ring node register the stitching puts there, drives its scan output, which carries data only in shift mode, where both clocks run together at 100 MHz"
-
 # Bad inputs of the project checks, planted at release
 [[fault]]
 name = "reset_leaves_ticket_valid"
