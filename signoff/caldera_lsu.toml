@@ -92,11 +92,6 @@ text = ["assign rst_out_n = scan_mode ? rst_in_n : rst_sync_n;"]
 reason = "scan_mode is held at 0 in functional runs; the reset bypass serves scan test only"
 
 [[coverage.exclude]]
-module = "bist_collar"
-text = ["end else if (bist_check && mismatch) begin"]
-reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"
-
-[[coverage.exclude]]
 module = "reg_ring"
 text = ["end else if (!ack_sync) begin"]
 reason = "the ring master waits for each response, so the acknowledge of the previous access has fallen before the next packet arrives"

@@ -70,12 +70,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# Coverage exclusions
-[[coverage.exclude]]
-module = "bist_collar"
-text = ["end else if (bist_check && mismatch) begin"]
-reason = "the testbench's macro model never fails, so no March read mismatches; the project's MBIST netlist check injects the fault"
-
 # Bad inputs of the project checks, planted at release
 # The final DEF is held old, because the fault copy lacks the stage databases that make would rebuild it from.
 [[fault]]

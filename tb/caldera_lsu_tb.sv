@@ -751,11 +751,10 @@ module caldera_lsu_tb;
   endtask
 
   // Offer fully covered issues back to back and check that one is accepted every cycle.
-  task automatic issue_rate(int total);
-    issue_record records[$];
+  task automatic issue_rate(int total, ref issue_record records[$]);
     longint span;
     for (int q = 0; q < total; q++)
-      records.push_back(queue_issue(q % 256, 4'b1111));
+      records.push_back(queue_issue(workload_quad(q), 4'b1111));
     wait_ticket(records[total - 1], 4 * total + 100);
     span = records[total - 1].accept_cycle - records[0].accept_cycle;
     note($sformatf("%0d issues accepted over %0d cycles", total, span + 1));
@@ -881,9 +880,23 @@ module caldera_lsu_tb;
 
   // Traffic generators
 
+  // Sustained workload, in blocks of conflict-free fragments followed by expanding ones
+  localparam int WORKLOAD_FRAGMENTS = 20480;
+  localparam int WORKLOAD_BLOCK = 2048;
+  localparam int WORKLOAD_EXPANDING = 512;
+  localparam int WORKLOAD_PRELOAD = 256;
+  localparam int WORKLOAD_LEAD = 256;
+
   int workload_total;
   int workload_sent;
-  int workload_window_index;
+  int workload_issued;
+  int workload_unaligned;
+  issue_record workload_fragments[$];
+  issue_record workload_owners[$];
+  lsu_request workload_owner_requests[$];
+  issue_record workload_issue_log[$];
+  release_item workload_release_log[$];
+  lsu_request workload_requests[$];
   int stream_first_quad;
   int stream_quads;
   int stream_sent;
@@ -921,34 +934,122 @@ module caldera_lsu_tb;
     endcase
   endfunction
 
-  function automatic void generate_workload();
+  // Walk the quads with a stride, so that neighbours of a quad are far apart in the order
+  function automatic int workload_quad(int fragment);
+    return (fragment * 37) % 256;
+  endfunction
+
+  function automatic bit workload_expanding(int fragment);
+    return fragment % WORKLOAD_BLOCK >= WORKLOAD_BLOCK - WORKLOAD_EXPANDING;
+  endfunction
+
+  // Check whether a request still holds a ticket of the fragment
+  function automatic bit fragment_busy(issue_record fragment);
+    for (int position = 0; position < 4; position++)
+      if (ticket_busy(quad_pixel(fragment.quad, position), fragment.tickets[3*position +: 3]))
+        return 1;
+    return 0;
+  endfunction
+
+  // Build the request of one fragment, or return null while one of its pixels is not ready
+  function automatic lsu_request workload_request(issue_record fragment, int index);
     lsu_request request;
-    if (req_queue.size() != 0 || workload_sent >= workload_total)
-      return;
-    if (workload_sent < 256) begin
-      request = quad_request(OP_STORE, (workload_sent * 73) % 256, 4'b1111);
-    end
+    int op;
+    int dx;
+    int dy;
+    bit uniform_seen;
+
+    // Pick the operation and the alignment
+    dx = 0;
+    dy = 0;
+    if (index < WORKLOAD_PRELOAD)
+      op = OP_STORE;
     else begin
-      int op;
-      op = rng.chance(50) ? OP_LOAD : OP_STORE;
-      for (int attempt = 0; attempt < 16; attempt++) begin
-        int quad;
-        int dx;
-        int dy;
-        quad = (workload_sent * 37 + attempt * 11) % 256;
-        dx = rng.chance(50) ? 1 : 0;
-        dy = rng.chance(50) ? 1 : 0;
-        if (request != null)
-          tag_pending[request.tag] = 0;
-        request = make_request(op, SHAPE_QUAD, 2 * (quad % 16) + dx, 2 * (quad / 16) + dy, 4'b1111);
-        if (request_free(request))
-          break;
+      case (rng.below(10))
+        0, 1, 2, 3, 4: op = OP_LOAD;
+        5, 6, 7, 8: op = OP_STORE;
+        default: op = OP_STORE_PIXEL;
+      endcase
+      if (rng.chance(30)) begin
+        dx = rng.chance(60) ? 1 : 0;
+        dy = (dx == 0 || rng.chance(40)) ? 1 : 0;
       end
-      if (op == OP_LOAD)
-        pick_known_samples(request);
     end
-    if (workload_sent == workload_window_index)
-      request.not_before = -1;
+
+    // Give every lane the oldest ticket of its pixel, and fall back to the aligned quad when a neighbour is not ready
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      bit ready;
+      request = make_request(op, SHAPE_QUAD, 2 * (fragment.quad % 16) + dx, 2 * (fragment.quad / 16) + dy, 4'b1111);
+      ready = 1;
+      for (int i = 0; i < 4; i++) begin
+        int p;
+        p = request.pixel[i];
+        if (quad_of(p) == fragment.quad)
+          request.ticket[i] = fragment.tickets[3*position_of(p) +: 3];
+        if (model.count[p] == 0 || request.ticket[i] != model.head[p] || release_pending(p) || pixel_busy(p))
+          ready = 0;
+      end
+      if (ready)
+        break;
+      tag_pending[request.tag] = 0;
+      request = null;
+      if (dx == 0 && dy == 0)
+        return null;
+      dx = 0;
+      dy = 0;
+    end
+    if (dx != 0 || dy != 0)
+      workload_unaligned++;
+
+    // Keep expansions out of the conflict-free part of a block
+    uniform_seen = 0;
+    for (int i = 0; i < 4; i++)
+      if (model.uniform[request.pixel[i]])
+        uniform_seen = 1;
+    if (request.op == OP_STORE && uniform_seen && !workload_expanding(index))
+      request.op = OP_LOAD;
+    if (request.op == OP_LOAD)
+      pick_known_samples(request);
+    return request;
+  endfunction
+
+  // Issue fragments ahead of the shader, send one request a fragment, and release each fragment once it is free
+  function automatic void generate_workload();
+    issue_record fragment;
+    lsu_request request;
+
+    // Release the oldest finished fragment that no request holds
+    if (release_queue.size() == 0)
+      for (int k = 0; k < workload_owners.size() && k < 16; k++)
+        if (workload_owner_requests[k].finished && !fragment_busy(workload_owners[k])) begin
+          workload_release_log.push_back(queue_release(workload_owners[k].quad, 4'b1111));
+          workload_owners.delete(k);
+          workload_owner_requests.delete(k);
+          break;
+        end
+
+    // Issue the next fragment
+    if (issue_queue.size() == 0 && offers.issue == null && workload_issued < workload_total &&
+        workload_issued < workload_sent + WORKLOAD_LEAD) begin
+      fragment = queue_issue(workload_quad(workload_issued), 4'b1111);
+      workload_fragments.push_back(fragment);
+      workload_issue_log.push_back(fragment);
+      workload_issued++;
+    end
+
+    // Send the request of the oldest fragment that has its tickets
+    if (req_queue.size() != 0 || workload_sent >= workload_total || workload_fragments.size() == 0)
+      return;
+    fragment = workload_fragments[0];
+    if (!fragment.ticketed)
+      return;
+    request = workload_request(fragment, workload_sent);
+    if (request == null)
+      return;
+    void'(workload_fragments.pop_front());
+    workload_owners.push_back(fragment);
+    workload_owner_requests.push_back(request);
+    workload_requests.push_back(request);
     send(request);
     workload_sent++;
   endfunction
@@ -1299,45 +1400,101 @@ module caldera_lsu_tb;
   // Runs
 
   task automatic test_workload();
-    longint window_cycles;
-    longint window_start;
     int window_returns;
     int window_accepts;
+    int window_issues;
+    int window_releases;
+    int least_returns;
+    int expanded;
+    int stores;
+    int pixel_stores;
+    int loads;
+    longint span;
+
     note("issuing one fragment to every quad, one issue a cycle");
-    issue_rate(256);
-    note("sustained QUAD loads and stores");
-    workload_total = 1500;
+    workload_fragments.delete();
+    issue_rate(256, workload_fragments);
+    workload_total = WORKLOAD_FRAGMENTS;
+    workload_issued = 256;
     workload_sent = 0;
-    workload_window_index = 400;
+    workload_unaligned = 0;
+    note($sformatf("sustained mix of %0d quads in blocks of %0d, the last %0d of each with expansions", workload_total, WORKLOAD_BLOCK, WORKLOAD_EXPANDING));
     generator = GEN_WORKLOAD;
-    while (workload_sent < workload_window_index + 1)
+    while (workload_sent < workload_total) begin
       @(posedge clk);
-    while (offers.req != null || req_queue.size() != 0)
-      @(posedge clk);
-    window_start = last_req_accept_edge + 7;
-    wait_cycles(1010);
-    window_returns = 0;
-    window_accepts = 0;
-    foreach (return_edges[k])
-      if (return_edges[k] >= window_start && return_edges[k] < window_start + 1000)
-        window_returns++;
-    foreach (accept_edges[k])
-      if (accept_edges[k] >= window_start - 7 && accept_edges[k] < window_start + 993)
-        window_accepts++;
-    note($sformatf("steady window from edge %0d: %0d returns, %0d accepts in 1000 cycles", window_start, window_returns, window_accepts));
-    $display("FIGURE quads_per_kcycle %0d", window_returns);
-    model.expect_true(window_returns >= 1000, $sformatf("%0d quads per 1000 cycles, 1000 required", window_returns));
-    model.expect_true(window_accepts >= 1000, $sformatf("%0d requests accepted in 1000 cycles, 1000 required", window_accepts));
-    while (workload_sent < workload_total)
+      if (cycle % 4000 == 0)
+        note($sformatf("%0d quads sent, %0d finished", workload_sent, model.requests_finished));
+    end
+    while (workload_owners.size() != 0 || !agents_idle())
       @(posedge clk);
     generator = GEN_NONE;
     wait_quiet(200, "workload");
+
+    // Count the mix
+    expanded = 0;
+    stores = 0;
+    pixel_stores = 0;
+    loads = 0;
+    foreach (workload_requests[k]) begin
+      model.expect_true(workload_requests[k].finished, $sformatf("workload: %s never finished", workload_requests[k].describe()));
+      case (workload_requests[k].op)
+        OP_LOAD: loads++;
+        OP_STORE: stores++;
+        default: pixel_stores++;
+      endcase
+      if (workload_requests[k].extra_cycles != 0)
+        expanded++;
+    end
+    note($sformatf("%0d quads: %0d loads, %0d stores, %0d STORE_PIXEL, %0d unaligned, %0d with expansions, %0d issues, %0d releases",
+                   workload_requests.size(), loads, stores, pixel_stores, workload_unaligned, expanded, workload_issue_log.size(), workload_release_log.size()));
+    model.expect_true(workload_requests.size() == workload_total && workload_release_log.size() == workload_total,
+                      $sformatf("workload: %0d quads and %0d releases, %0d required", workload_requests.size(), workload_release_log.size(), workload_total));
+    model.expect_true(loads > 0 && stores > 0 && pixel_stores > 0 && expanded > 0 && workload_unaligned > 0, "workload: the mix lacks a kind of quad");
+
+    // Hold the whole mix to one cycle a quad plus one for each quad that expanded
+    span = workload_requests[workload_total - 1].accept_cycle - workload_requests[WORKLOAD_PRELOAD].accept_cycle + 1;
+    note($sformatf("quads %0d to %0d accepted over %0d cycles, %0d of them with expansions",
+                   WORKLOAD_PRELOAD, workload_total - 1, span, expanded));
+    model.expect_true(span <= workload_total - WORKLOAD_PRELOAD + expanded,
+                      $sformatf("workload: %0d quads took %0d cycles, at most one a cycle and one more for each of %0d with expansions required",
+                                workload_total - WORKLOAD_PRELOAD, span, expanded));
+
+    // Measure 1,000 cycles of every conflict-free stretch, from the return of quad 256 of its block
+    least_returns = 1000000;
+    for (int first = WORKLOAD_PRELOAD; first < workload_total; first += WORKLOAD_BLOCK) begin
+      longint window_start;
+      window_start = workload_requests[first].accept_cycle + 7;
+      window_returns = 0;
+      window_accepts = 0;
+      window_issues = 0;
+      window_releases = 0;
+      foreach (return_edges[k])
+        if (return_edges[k] >= window_start && return_edges[k] < window_start + 1000)
+          window_returns++;
+      foreach (accept_edges[k])
+        if (accept_edges[k] >= window_start - 7 && accept_edges[k] < window_start + 993)
+          window_accepts++;
+      foreach (workload_issue_log[k])
+        if (workload_issue_log[k].accept_cycle >= window_start - 7 && workload_issue_log[k].accept_cycle < window_start + 993)
+          window_issues++;
+      foreach (workload_release_log[k])
+        if (workload_release_log[k].at_edge >= window_start - 7 && workload_release_log[k].at_edge < window_start + 993)
+          window_releases++;
+      note($sformatf("window from edge %0d: %0d returns, %0d requests, %0d issues and %0d releases in 1000 cycles",
+                     window_start, window_returns, window_accepts, window_issues, window_releases));
+      model.expect_true(window_returns >= 1000, $sformatf("%0d quads returned in 1000 cycles from edge %0d, 1000 required", window_returns, window_start));
+      model.expect_true(window_accepts >= 1000, $sformatf("%0d requests accepted in 1000 cycles from edge %0d, 1000 required", window_accepts, window_start));
+      model.expect_true(window_issues >= 1000, $sformatf("%0d issues accepted in 1000 cycles from edge %0d, 1000 required", window_issues, window_start));
+      if (window_returns < least_returns)
+        least_returns = window_returns;
+    end
+    $display("FIGURE quads_per_kcycle %0d", least_returns);
+
     void'(model.judge_latency("workload"));
     $display("FIGURE load_latency_max %0d", model.load_latency_max);
     model.expect_true(model.load_latency_max <= 8 && model.load_latency_max > 0,
                       $sformatf("load latency %0d, at most 8 required", model.load_latency_max));
-    window_cycles = cycle;
-    $display("FIGURE cycles %0d", window_cycles);
+    $display("FIGURE cycles %0d", cycle);
   endtask
 
   // Measure how many cycles apart back-to-back requests of one kind are accepted.
@@ -2615,6 +2772,73 @@ module caldera_lsu_tb;
     ring_expect(REG_MBIST_CTRL, 16'h0002, "MBIST_CTRL after the closing load");
   endtask
 
+  // Read the stuck macro bit that the RAM model takes from the same plusargs, as a fail flag mask
+  function automatic bit [31:0] fault_flags();
+    string target;
+    int bank;
+    int ram;
+    int at;
+    if (!$value$plusargs("ram_fault=%s", target))
+      return 0;
+    at = -1;
+    for (int k = 0; k + 6 <= target.len(); k++)
+      if (target.substr(k, k + 5) == "u_bank") begin
+        at = k;
+        break;
+      end
+    if (at < 0 || $sscanf(target.substr(at, target.len() - 1), "u_bank%d.u_ram%d", bank, ram) != 2 || bank > 3 || ram > 7) begin
+      model.fail($sformatf("ram_fault=%s names no macro", target));
+      return 0;
+    end
+    return 32'd1 << (8 * bank + ram);
+  endfunction
+
+  // Give the fail flags that a March from started_ns to done_ns must report
+  function automatic bit [31:0] expected_flags(real started_ns, real done_ns);
+    string window;
+    real from_ns;
+    real to_ns;
+    from_ns = 0.0;
+    to_ns = 1.0e12;
+    if ($value$plusargs("ram_fault_ns=%s", window))
+      void'($sscanf(window, "%f:%f", from_ns, to_ns));
+    if (from_ns < done_ns && to_ns > started_ns)
+      return fault_flags();
+    return 0;
+  endfunction
+
+  int marches_failed = 0;
+  int marches_clean = 0;
+  bit clear_seen_after_fail = 0;
+
+  // Compare MBIST_CTRL and the fail flags after a March with those the fault window gives
+  task automatic mbist_check_result(real started_ns, string what);
+    bit [31:0] expected;
+    bit [15:0] value;
+    expected = expected_flags(started_ns, $realtime);
+    note($sformatf("%s: March from %0.0f to %0.0f ns, fail flags %h expected", what, started_ns, $realtime, expected));
+    if (expected != 0)
+      marches_failed++;
+    else
+      marches_clean++;
+    ring_read(REG_MBIST_CTRL, value);
+    model.expect_true(value == {13'd0, expected != 0, 2'b10},
+                      $sformatf("%s: MBIST_CTRL %h after the March, expected %h", what, value, {13'd0, expected != 0, 2'b10}));
+    ring_expect(REG_MBIST_FAIL_LO, expected[15:0], {what, ": MBIST_FAIL_LO"});
+    ring_expect(REG_MBIST_FAIL_HI, expected[31:16], {what, ": MBIST_FAIL_HI"});
+  endtask
+
+  // Check that a new start has cleared the result of the last March, before this one can set it
+  task automatic mbist_check_cleared(string what);
+    bit [15:0] value;
+    ring_read(REG_MBIST_CTRL, value);
+    model.expect_true(value == 16'h0001, $sformatf("%s: MBIST_CTRL %h during the March, expected 0001", what, value));
+    ring_expect(REG_MBIST_FAIL_LO, 16'h0000, {what, ": MBIST_FAIL_LO during the March"});
+    ring_expect(REG_MBIST_FAIL_HI, 16'h0000, {what, ": MBIST_FAIL_HI during the March"});
+    if (marches_failed > 0)
+      clear_seen_after_fail = 1;
+  endtask
+
   task automatic mbist_wait_done(longint started, output longint finished);
     bit [15:0] value;
     finished = 0;
@@ -2636,6 +2860,7 @@ module caldera_lsu_tb;
     bit [15:0] value;
     longint started;
     longint finished;
+    real started_ns;
     longint uniform_latency;
     int closed_at;
     lsu_request late[$];
@@ -2679,6 +2904,7 @@ module caldera_lsu_tb;
     wait_cycles(40);
     model.mbist_begin();
     started = cycle;
+    started_ns = $realtime;
     ring_write(REG_MBIST_CTRL, 16'h0001);
     $display("FIGURE mbist_start_ns %0d", $time);
     generator = GEN_NONE;
@@ -2711,10 +2937,7 @@ module caldera_lsu_tb;
     note($sformatf("MBIST done, seen %0d cycles after the start", finished - started));
     model.expect_true(finished - started < 5800, "MBIST restarted by a write while it ran");
     model.mbist_end();
-    ring_read(REG_MBIST_CTRL, value);
-    model.expect_true(value == 16'h0002, $sformatf("MBIST_CTRL %h after a passing March, expected 0002", value));
-    ring_expect(REG_MBIST_FAIL_LO, 16'h0000, "MBIST_FAIL_LO");
-    ring_expect(REG_MBIST_FAIL_HI, 16'h0000, "MBIST_FAIL_HI");
+    mbist_check_result(started_ns, "R4");
     ring_read(REG_MBIST_CYCLES, value);
     $display("FIGURE mbist_cycles %0d", value);
     model.expect_true(value >= 2560 && value <= 2999, $sformatf("MBIST_CYCLES %0d, between 2560 and 2999 required", value));
@@ -2758,6 +2981,12 @@ module caldera_lsu_tb;
 
     mbist_quiet_start();
     mbist_release_sweep();
+
+    // Require a clean March, and with a stuck bit a failing one followed by a cleared start
+    model.expect_true(marches_clean > 0, "no March ran without the stuck bit");
+    if (fault_flags() != 0)
+      model.expect_true(marches_failed > 0 && clear_seen_after_fail,
+                        $sformatf("the stuck bit window gave %0d failing Marches and no start after one", marches_failed));
   endtask
 
   // Start MBIST at the current time, which the caller aligns to ring_clk, and return the edge at which req_ready falls.
@@ -2787,6 +3016,7 @@ module caldera_lsu_tb;
     longint finished;
     longint closed_edge;
     longint second_start;
+    real started_ns;
 
     note("MBIST without traffic, with register accesses and a second start during the March");
     wait_quiet(200, "before the quiet MBIST");
@@ -2794,6 +3024,7 @@ module caldera_lsu_tb;
     @(posedge ring_clk);
     #(1.0);
     started = cycle;
+    started_ns = $realtime;
     mbist_start_now(closed_edge);
     mbist_close_delay = closed_edge - started;
     note($sformatf("ports closed %0d cycles after the MBIST write was queued", mbist_close_delay));
@@ -2816,6 +3047,7 @@ module caldera_lsu_tb;
     ring_read(REG_MBIST_CYCLES, value);
     model.expect_true(value >= 2560 && value <= 2999, $sformatf("MBIST_CYCLES %0d after the quiet MBIST", value));
     model.mbist_end();
+    mbist_check_result(started_ns, "quiet MBIST");
   endtask
 
   // Park eight lanes and release them one a cycle around the edge at which the MBIST start closes the ports.
@@ -2828,7 +3060,7 @@ module caldera_lsu_tb;
     longint closed_edge;
     int done_count;
     int retry_count;
-    bit [15:0] value;
+    real started_ns;
 
     note("MBIST started while releases wake parked lanes, one release a cycle around the start");
     issue_quads(40, 8, 4'b1111);
@@ -2850,11 +3082,13 @@ module caldera_lsu_tb;
     @(posedge ring_clk);
     #(1.0);
     started = cycle;
+    started_ns = $realtime;
     for (int k = 0; k < 8; k++)
       releases.push_back(queue_release(40 + k, 4'b0001 << (k % 4), started + mbist_close_delay + k - 7));
     mbist_start_now(closed_edge);
     model.expect_true(closed_edge == started + mbist_close_delay,
                       $sformatf("release sweep: ports closed %0d cycles after the write, %0d measured before", closed_edge - started, mbist_close_delay));
+    mbist_check_cleared("release sweep");
     mbist_wait_done(started, finished);
     model.mbist_end();
     done_count = 0;
@@ -2871,8 +3105,7 @@ module caldera_lsu_tb;
         retry_count++;
     end
     model.expect_true(done_count > 0 && retry_count > 0, $sformatf("release sweep: %0d done and %0d retry, the sweep missed the start", done_count, retry_count));
-    ring_read(REG_MBIST_CTRL, value);
-    model.expect_true(value == 16'h0002, $sformatf("MBIST_CTRL %h after the release sweep", value));
+    mbist_check_result(started_ns, "release sweep");
   endtask
 
   // Background traffic for the reset runs
