@@ -18,27 +18,46 @@ module fakeram_256x64 (
   string       fault_window;
   int          fault_bit = 0;
 
-  // Drop escapes and spaces from a path, and make every separator a dot
-  function automatic string dotted(string path);
-    string result;
-    result = "";
+  // Split a path into its scope names, without escapes or spaces
+  function automatic void split_path(string path, ref string names[$]);
+    string name;
+    name = "";
+    names.delete();
     for (int k = 0; k < path.len(); k++)
-      if (path[k] == "/")
-        result = {result, "."};
-      else if (path[k] != "\\" && path[k] != " ")
-        result = {result, path.substr(k, k)};
-    return result;
+      if (path[k] == "." || path[k] == "/") begin
+        if (name.len() > 0)
+          names.push_back(name);
+        name = "";
+      end else if (path[k] != "\\" && path[k] != " ")
+        name = {name, path.substr(k, k)};
+    if (name.len() > 0)
+      names.push_back(name);
   endfunction
 
-  // Stick one read bit at 1 in the instance whose path ends with +ram_fault (e.g. u_bank0.u_ram6.u_macro)
+  // Check that each name of the target ends a scope name of the path, in order, the last one the last scope
+  // A netlist simulation wraps and renames scopes (u_ram6.u_macro can become signoff_place.u_u_ram6.u_macro).
+  function automatic bit path_matches(string path, string target);
+    string scopes[$];
+    string names[$];
+    int next;
+    split_path(path, scopes);
+    split_path(target, names);
+    if (names.size() == 0 || scopes.size() == 0 || scopes[scopes.size() - 1] != names[names.size() - 1])
+      return 0;
+    next = 0;
+    foreach (scopes[k])
+      if (next < names.size() && scopes[k].len() >= names[next].len() &&
+          scopes[k].substr(scopes[k].len() - names[next].len(), scopes[k].len() - 1) == names[next])
+        next++;
+    return next == names.size();
+  endfunction
+
+  // Stick one read bit at 1 in the instance whose path matches +ram_fault (e.g. u_bank0.u_ram6.u_macro)
   // The path is taken at module level, since a block with declarations adds its own scope to it.
   initial begin
     if ($value$plusargs("ram_fault=%s", fault_target)) begin
-      fault_path = dotted($sformatf("%m"));
-      fault_target = dotted(fault_target);
-      if (fault_path.len() >= fault_target.len() &&
-          fault_path.substr(fault_path.len() - fault_target.len(), fault_path.len() - 1) == fault_target &&
-          (fault_path.len() == fault_target.len() || fault_path[fault_path.len() - fault_target.len() - 1] == ".")) begin
+      fault_path = $sformatf("%m");
+      if (path_matches(fault_path, fault_target)) begin
         void'($value$plusargs("ram_fault_bit=%d", fault_bit));
         if ($value$plusargs("ram_fault_ns=%s", fault_window))
           void'($sscanf(fault_window, "%f:%f", fault_from_ns, fault_to_ns));
