@@ -3,7 +3,7 @@
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all model bench synth place signoff ci
+.PHONY: all model bench synth place signoff ci ci-layout
 
 all: place
 
@@ -34,9 +34,14 @@ place: place-lsu_bank place-caldera_lsu
 SIGNOFF ?= signoff
 CI_OUT = $(BUILD)/ci
 
+# Run both levels' function checks beside the bank's flow, each at its own thread count, to keep CI within 20 minutes
 ci:
-	$(SIGNOFF) run signoff/lsu_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/lsu_bank
-	$(SIGNOFF) run signoff/caldera_lsu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/caldera_lsu
+	$(MAKE) -j 3 -O line ci-function-lsu_bank ci-function-caldera_lsu ci-layout
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$*
+
+ci-layout:
 	$(MAKE) place-lsu_bank check-lsu_bank equivalence-placed-lsu_bank
 	$(SIGNOFF) run signoff/lsu_bank.toml --early $(BUILD)/lsu_bank/pnr/place.def --out $(CI_OUT)/lsu_bank.early
 	$(MAKE) synth-caldera_lsu
