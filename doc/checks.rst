@@ -576,12 +576,13 @@ checks:
 
 Each of these configurations includes the level's own, so limits, modes and
 macros stay those of the level. Power is taken in the ``mbist`` mode from the
-activity of the bench run ``test=mbist``, counted over its first March only,
-from 274 to 2834 ns. These are the 2,560 cycles in which ``bist_ce`` of
-``u_mbist`` is high. The run prints no FIGURE line at either end of the
-March, so the window is given in ns. When the ``mbist`` run changes ahead of
-its first March, measure the window again and check that ``workload_ns``
-in the report reads 2560. Every macro counts with the 3.5 mW of the bank's
+activity of the bench's ``mbist`` run, counted over its first March only,
+between the FIGURE lines ``mbist_start_ns`` and ``mbist_done_ns`` that the
+run prints (257 and 2872 ns, the start written over the ring and the done
+seen there, around the 2,560 cycles in which ``bist_ce`` of ``u_mbist`` is
+high). The run's stuck macro bit acts only in its second March, so the
+window sees a passing March. The configurations name the run by its whole
+name, plusargs included, so change them together with ``tb/runs.txt``. Every macro counts with the 3.5 mW of the bank's
 limits on top of its Liberty power, as in functional mode.
 
 At the top, each bank counts with the power of the bank run that
