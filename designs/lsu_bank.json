@@ -48,7 +48,7 @@
       "+test=order",
       "+test=tile",
       "+test=ring",
-      "+test=mbist +ram_fault=u_bank0.u_ram6.u_macro +ram_fault_bit=9 +ram_fault_ns=4000:6700",
+      "+test=mbist +ram_fault=u_bank0.u_ram0.u_macro +ram_fault_bit=9 +ram_fault_ns=4000:6700",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",

@@ -52,7 +52,7 @@ module fakeram_256x64 (
     return next == names.size();
   endfunction
 
-  // Stick one read bit at 1 in the instance whose path matches +ram_fault (e.g. u_bank0.u_ram6.u_macro)
+  // Stick one read bit at 1 in the instance whose path matches +ram_fault (e.g. u_bank0.u_ram0.u_macro)
   // The path is taken at module level, since a block with declarations adds its own scope to it.
   initial begin
     if ($value$plusargs("ram_fault=%s", fault_target)) begin
