@@ -41,10 +41,11 @@ ci:
 ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$*
 
+# Keep the flow's steps in order: under the parallel parent, the placed netlist that the equivalence rule needs does not exist yet
 ci-layout:
-	$(MAKE) place-lsu_bank check-lsu_bank equivalence-placed-lsu_bank
+	$(MAKE) -j 1 place-lsu_bank check-lsu_bank equivalence-placed-lsu_bank
 	$(SIGNOFF) run signoff/lsu_bank.toml --early $(BUILD)/lsu_bank/pnr/place.def --out $(CI_OUT)/lsu_bank.early
-	$(MAKE) synth-caldera_lsu
+	$(MAKE) -j 1 synth-caldera_lsu
 	$(SIGNOFF) run signoff/caldera_lsu.toml --early $(BUILD)/caldera_lsu/synth/caldera_lsu.v --out $(CI_OUT)/caldera_lsu.early
 
 # Every level from a clean checkout, then sign-off and the project's own checks
