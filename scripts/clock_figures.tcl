@@ -18,6 +18,13 @@ if {$flow_block eq "caldera_lsu"} {
 }
 read_kit_libs $corner $block_libs
 read_db $::env(CHECK_DB)
+
+# Drive the clock pins with an ideal edge when asked, else with the constraints' driving cell
+set driver "BUFx4 driver"
+if {[info exists ::env(CHECK_IDEAL)] && $::env(CHECK_IDEAL)} {
+    set driving_cell ""
+    set driver "ideal edge"
+}
 read_sdc [file join $flow_root constraints $flow_block func.sdc]
 set_propagated_clock [all_clocks]
 set_kit_layers_rc
@@ -48,6 +55,25 @@ if {$flow_block eq "caldera_lsu"} {
             [get_full_name $inst] $tag $pin_arrival [expr {$pin_arrival + $latency}] \
             [expr {$pin_arrival + $latency - $mean}]]
     }
+}
+
+# Early and late arrivals at each clock's own registers, macros and blocks left out
+foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend early [get_property $pin arrival_min_rise]
+            lappend late [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $late] == 0} {
+        continue
+    }
+    set late [lsort -real $late]
+    puts [format "clock figures: %s %s %s, %s: %d registers, early min %.1f, late mean %.1f, late max %.1f ps" \
+        $flow_block $tag $clock $driver [llength $late] [lindex [lsort -real $early] 0] \
+        [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [lindex $late end]]
 }
 
 # Cells by kind, without taps and fill

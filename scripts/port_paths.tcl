@@ -26,25 +26,33 @@ set ::clock_tree_built 1
 read_sdc [file join $flow_root constraints $flow_block $mode.sdc]
 set_propagated_clock [all_clocks]
 
-# Report the worst setup and hold path through each port, and stop on a port without one
+# Report the worst setup and hold path through the ports of each pattern, inputs and outputs apart,
+# and stop on a pattern whose ports have no such path
 set missing 0
 foreach name $ports {
-    set port [get_ports $name]
-    set direction [get_property $port direction]
-    set side [expr {$direction eq "input" ? "-from" : "-to"}]
-    foreach {delay check} {max setup min hold} {
-        set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1]
-        if {[llength $paths] == 0} {
-            puts "port paths: $flow_block $mode $tag $name no $check path"
-            incr missing
+    set inputs [get_ports -quiet $name -filter "direction == input"]
+    set outputs [get_ports -quiet $name -filter "direction == output"]
+    if {[llength $inputs] + [llength $outputs] == 0} {
+        error "port paths: no port matches $name"
+    }
+    foreach {side group direction} [list -from $inputs inputs -to $outputs outputs] {
+        if {[llength $group] == 0} {
             continue
         }
-        set path [lindex $paths 0]
-        set start [get_full_name [get_property $path startpoint]]
-        set end [get_full_name [get_property $path endpoint]]
-        puts [format "port paths: %s %s %s %s %s slack %.1f ps, from %s to %s" $flow_block $mode $tag $name $check \
-            [get_property $path slack] $start $end]
-        report_checks $side $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1
+        foreach {delay check} {max setup min hold} {
+            set paths [find_timing_paths $side $group -path_delay $delay -group_path_count 1]
+            if {[llength $paths] == 0} {
+                puts "port paths: $flow_block $mode $tag $name $direction no $check path"
+                incr missing
+                continue
+            }
+            set path [lindex $paths 0]
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            puts [format "port paths: %s %s %s %s %s %s slack %.1f ps, from %s to %s" $flow_block $mode $tag $name $direction \
+                $check [get_property $path slack] $start $end]
+            report_checks $side $group -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1
+        }
     }
 }
 if {$missing} {
