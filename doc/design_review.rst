@@ -266,8 +266,10 @@ C1    Fixed. The flow names the entry and tap nets apart from their buffers
       with a load left without parasitics (Caldera-LSU project checks,
       Parasitics), and the old naming is a release fault of the flat check.
 C2    Handled, as found.
-C3    Handled for the block. The 14.9 ps of hold at FF is stated in the
-      Caldera-LSU integration guide as the chip's allowance.
+C3    Handled for the block. The inputs' hold at FF is stated by port group
+      in the Caldera-LSU integration guide as the chip's allowance. The
+      rebuilt top of release 1.0.1 holds the raster inputs by 12.5 ps and
+      the request inputs, the least, by 11.1 ps.
 C4    Fixed. ``scan_in[103]`` and ``scan_out[103]`` are timed against
       ``ring_clk`` in every mode. In shift mode at FF the rebuilt top holds
       by 18.6 ps from ``scan_in[103]`` and 67.7 ps to ``scan_out[103]``,

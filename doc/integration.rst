@@ -10,8 +10,10 @@ are in the Caldera-LSU interface specification, and the build of the layout
 in Caldera-LSU floorplan.
 
 Every figure names the run that made it. Run P11 is the layout of release
-1.0, with the clock pin on the west edge, and the release run is the whole
-sign-off of that layout (README, Release 1.0).
+1.0, with the clock pin on the west edge. Release 1.0.1 keeps its floorplan,
+pins and bank, and rebuilds the top with the ring chain's scan ports timed
+against ``ring_clk``, so the top's clock and port figures below come from the
+release 1.0.1 layout (README, Release 1.0.1).
 
 Outline and layers
 ------------------
@@ -73,7 +75,7 @@ the middle of the 8.088 um channel between ``u_bank2`` and ``u_bank0``
 where the block's own tree begins (Caldera-LSU floorplan, Top clock trees).
 
 The table gives the arrival of the rising edge at the register clock pins,
-counted from the pin. It was timed on the final layout of run P11 with the
+counted from the pin. It was timed on the final layout of release 1.0.1 with the
 extracted parasitics of each corner, the functional constraints and
 propagated clocks. Early arrivals carry the constraints' derate of 0.95 and
 late arrivals that of 1.05. The banks' registers are their clock pin's late
@@ -87,38 +89,51 @@ Corner Driver   Spine, early Spine, late Spine, late Bank pins,    Bank
                 min (ps)     mean (ps)   max (ps)    late (ps)     registers,
                                                                    mean (ps)
 ====== ======== ============ =========== =========== ============= ===========
-SS     BUFx4    275.5        333.3       342.3       142.5 to      332.2 to
-                                                     147.6         337.2
-FF     BUFx4    158.7        194.0       201.2       84.1 to 87.9  198.7 to
-                                                                   202.4
-SS     ideal    240.5        293.8       302.7       103.0 to      292.6 to
-                                                     108.1         297.7
-FF     ideal    145.4        179.1       186.3       69.2 to 73.0  183.7 to
-                                                                   187.5
+SS     BUFx4    285.3        343.4       354.3       141.1 to      330.7 to
+                                                     144.3         333.9
+FF     BUFx4    166.8        200.9       209.8       82.8 to 86.1  197.3 to
+                                                                   200.6
+SS     ideal    250.3        303.8       314.7       101.5 to      291.2 to
+                                                     104.7         294.4
+FF     ideal    153.4        186.0       194.8       67.8 to 71.2  182.3 to
+                                                                   185.7
 ====== ======== ============ =========== =========== ============= ===========
 
 Every port budget counts from the mean late arrival at the block's registers
 (Bank port budgets, Split of the cycle). Treat the clock pin as one sink whose
-insertion delay is that mean, 333.3 ps at SS and 194.0 ps at FF with the
+insertion delay is that mean, 343.4 ps at SS and 200.9 ps at FF with the
 constraints' driver, so that your registers on the far side of each port are
 clocked with the block's. With a driver of your own, time the block's Liberty
-view, which carries the tree in its arcs. The banks' registers lie within
-4 ps of the spine's mean at SS and 9 ps at FF, so no port needs a clock of
-its own.
+view, which carries the tree in its arcs. The banks' registers lie 9.5 to
+12.7 ps ahead of the spine's mean at SS and 0.3 to 3.6 ps ahead at FF, so no
+port needs a clock of its own. In release 1.0 they lay within 4 ps of it at
+SS and 9 ps behind it at FF, and the spine's mean was 333.3 and 194.0 ps.
 
 The block's delay does not scale between the corners as your tree does, so
 balance at one corner and time the other. The spine's delay grows 1.71
 times from FF to SS and the banks' 1.64 times, so a tree of yours balanced to
 the block at SS that grows 1.6 times misses the block's mean by about 13 ps
-at FF. The raster inputs hold by 14.9 ps at FF (Caldera-LSU design review,
-Clock distribution review), which is all the skew that your side of that port
-may take. Every port has a minimum delay of 0. An input therefore holds as long as your launching register is
+at FF. The inputs hold at FF by the margins below, which are all the skew
+that your side of each port may take (``make report-port-paths`` in the
+functional mode, timed with the banks' views as sign-off times them). Every
+port has a minimum delay of 0. An input therefore holds as long as your launching register is
 clocked no earlier than the block's mean arrival less your shortest path to
 the pin. An output holds as long as your capturing register is clocked no
 later than that mean plus your shortest path from the pin.
 
-The Liberty view of each corner gives clock tree paths from ``clk`` of 244.0
-to 347.5 ps at SS and 153.0 to 215.0 ps at FF at zero input slew (run P11).
+=============== ============ ============ ===============
+Inputs          Hold at FF   Hold at FF   Outputs' hold at
+                (ps), 1.0.1  (ps), 1.0    FF (ps), 1.0.1
+=============== ============ ============ ===============
+``req_*``       11.1         13.2         100.1
+``ring_in_*``   11.2         10.0         49.0
+``rast_*``      12.5         15.6         46.8
+``tile_*``      19.9         23.5         66.8
+=============== ============ ============ ===============
+
+The Liberty view of each corner gives clock tree paths from ``clk`` of 242.9
+to 342.7 ps at SS and 155.0 to 212.5 ps at FF at zero input slew (release
+1.0.1).
 They span the bank registers through the bank view's own early and late
 extremes, so a tool that balances by them sees a wider window than the table
 above.
@@ -136,10 +151,10 @@ ring neighbours to it.
 Corner Driver   Early min    Late mean   Late max    Run
                 (ps)         (ps)        (ps)
 ====== ======== ============ =========== =========== =====
-SS     BUFx4    102.7        120.1       120.7       P11
-FF     BUFx4    57.8         67.2        67.9        P11
-SS     ideal    68.7         81.6        82.2        P11
-FF     ideal    44.1         51.8        52.5        P11
+SS     BUFx4    97.5         114.3       115.0       1.0.1
+FF     BUFx4    54.7         63.7        64.4        1.0.1
+SS     ideal    66.7         79.2        79.9        1.0.1
+FF     ideal    41.9         49.3        50.0        1.0.1
 ====== ======== ============ =========== =========== =====
 
 Resets

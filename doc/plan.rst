@@ -319,7 +319,7 @@ Die area (um2)                   15,922         88,784
 Utilization at the floorplan     54%            80%
 ================================ ============== ================
 
-The bank's width follows from its measured cell area at 54% starting
-utilization, and the die from the bank, a 40 um spine, a 24 um north band and
+The bank's width was derived from its measured cell area at 54% starting
+utilization and has been fixed since RTL freeze, and the die from the bank, a 40 um spine, a 24 um north band and
 a 16 um south band. The four banks and the spine hold 128,922 placed cells.
 
