@@ -1943,6 +1943,27 @@ module caldera_lsu_tb;
                       $sformatf("%s: stored sample not loaded", store.describe()));
   endtask
 
+  // Send a PIXEL store to each bank's pixel of the quads around centre, with a release swept from one cycle
+  // before its earliest issue to five after, and check every lane and the stored sample
+  task automatic pixel_store_sweep(int centre, bit [3:0] lane_en);
+    lsu_request store;
+    for (int offset = -1; offset <= 5; offset++)
+      for (int bank = 0; bank < 4; bank++) begin
+        int quad;
+        quad = centre + offset;
+        @(posedge clk);
+        store = younger_pixel_store(quad_pixel(quad, bank), lane_en);
+        store.not_before = int'(cycle) + 4;
+        send(store);
+        void'(queue_release(quad, 4'b0001 << bank, cycle + 4 + offset));
+        wait_request(store, 100);
+        for (int i = 0; i < 4; i++)
+          if (lane_en[i])
+            model.expect_true(store.status[i] == ST_DONE, $sformatf("replay queue: %s lane %0d ended %s", store.describe(), i, status_name(store.status[i])));
+        load_stored_sample(store);
+      end
+  endtask
+
   task automatic replay_lane_order();
     issue_record record;
     lsu_request store;
@@ -1996,37 +2017,11 @@ module caldera_lsu_tb;
       model.expect_true(parked[k].returns == 1 && !parked[k].finished, $sformatf("replay queue: %s did not park", parked[k].describe()));
 
     note("three-lane PIXEL stores behind them, with a release in each cycle of their beats");
-    for (int offset = -1; offset <= 5; offset++)
-      for (int bank = 0; bank < 4; bank++) begin
-        int quad;
-        quad = 161 + offset;
-        @(posedge clk);
-        store = younger_pixel_store(quad_pixel(quad, bank), 4'b0111);
-        store.not_before = int'(cycle) + 4;
-        send(store);
-        void'(queue_release(quad, 4'b0001 << bank, cycle + 4 + offset));
-        wait_request(store, 100);
-        for (int i = 0; i < 3; i++)
-          model.expect_true(store.status[i] == ST_DONE, $sformatf("replay queue: %s lane %0d ended %s", store.describe(), i, status_name(store.status[i])));
-        load_stored_sample(store);
-      end
+    pixel_store_sweep(161, 4'b0111);
 
     // Park lane 0 in entry 7 while lane 1, the last writer of the sample, waits behind it (Order at one pixel)
     note("two-lane PIXEL stores on one sample behind them, with a release in each cycle of their beats");
-    for (int offset = -1; offset <= 5; offset++)
-      for (int bank = 0; bank < 4; bank++) begin
-        int quad;
-        quad = 169 + offset;
-        @(posedge clk);
-        store = younger_pixel_store(quad_pixel(quad, bank), 4'b0011);
-        store.not_before = int'(cycle) + 4;
-        send(store);
-        void'(queue_release(quad, 4'b0001 << bank, cycle + 4 + offset));
-        wait_request(store, 100);
-        for (int i = 0; i < 2; i++)
-          model.expect_true(store.status[i] == ST_DONE, $sformatf("replay queue: %s lane %0d ended %s", store.describe(), i, status_name(store.status[i])));
-        load_stored_sample(store);
-      end
+    pixel_store_sweep(169, 4'b0011);
 
     note("seven parked lanes in every bank woken out of order");
     foreach (wake_order[k])
