@@ -2255,6 +2255,15 @@ module caldera_lsu_tb;
     wait_quiet(100, "same fragment");
   endtask
 
+  // Make a QUAD store whose tickets lie the given number of fragments behind each pixel's oldest
+  function automatic lsu_request store_behind(int quad, int behind);
+    lsu_request request;
+    request = quad_request(OP_STORE, quad, 4'b1111);
+    for (int i = 0; i < 4; i++)
+      request.ticket[i] = model.head[request.pixel[i]] + behind;
+    return request;
+  endfunction
+
   // Park a store and then a load of one fragment on one quad, the load in a replay entry below the store's.
   task automatic reused_entry_meeting();
     issue_record record;
@@ -2273,15 +2282,11 @@ module caldera_lsu_tb;
 
     // Fill entries 0 to 3 of every bank, then park the store in entry 4
     for (int q = 228; q < 232; q++) begin
-      request = quad_request(OP_STORE, q, 4'b1111);
-      for (int i = 0; i < 4; i++)
-        request.ticket[i] = model.head[request.pixel[i]] + 1;
+      request = store_behind(q, 1);
       fillers.push_back(request);
       send(request);
     end
-    store = quad_request(OP_STORE, 232, 4'b1111);
-    for (int i = 0; i < 4; i++)
-      store.ticket[i] = model.head[store.pixel[i]] + 1;
+    store = store_behind(232, 1);
     send(store);
     wait_cycles(30);
     foreach (fillers[k])
@@ -2329,9 +2334,7 @@ module caldera_lsu_tb;
     wait_ticket(record);
     wait_quiet(100, "two behind setup");
     for (int q = 234; q < 241; q++) begin
-      request = quad_request(OP_STORE, q, 4'b1111);
-      for (int i = 0; i < 4; i++)
-        request.ticket[i] = model.head[request.pixel[i]] + 2;
+      request = store_behind(q, 2);
       parked.push_back(request);
       send(request);
     end
