@@ -6,6 +6,6 @@ include = "signoff/caldera_lsu.toml"
 # Run with -D bank_run=build/signoff/lsu_bank_mbist, or the banks count with their functional power.
 [power]
 mode = "mbist"
-workload = "test=mbist,ram_fault=u_bank0.u_ram0.u_macro,ram_fault_bit=9,ram_fault_ns=4000:6700"
+workload = "test=mbist,ram_fault=u_bank0.u_ram0.u_macro,ram_fault_bit=9,ram_fault_ns=4000_6700"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_done_ns"
