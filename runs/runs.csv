@@ -26,3 +26,5 @@ P11 kept,lsu_bank,signoff slack,0.0467,0.0000,0.0050,0,0,,
 P11 kept,caldera_lsu,signoff slack,0.0234,0.0000,0.0025,0,0,,
 release 1.0,lsu_bank,signoff,0.0467,0.0000,0.0050,0,0,8929,3311
 release 1.0,caldera_lsu,signoff,0.0213,0.0000,0.0060,0,0,70417,6728
+release 1.0.1,lsu_bank,signoff,0.0467,0.0000,0.0050,0,0,8929,3311
+release 1.0.1,caldera_lsu,signoff,0.0424,0.0000,0.0048,0,0,70413,6724
