@@ -283,13 +283,13 @@ its Liberty power. The top's figures include its four banks.
 Level Mode     Power (mW) Worst drop Run
                           (%)
 ===== ======== ========== ========== ==========================================
-bank  func     55.7       0.494      release run, sign-off of lsu_bank
-top   func     236.8      1.389      release run, sign-off of caldera_lsu
-bank  mbist    53.7       0.493      release run, MBIST-mode configuration
-top   mbist    217.1       1.327       release run, MBIST-mode configuration
+bank  func     57.2       0.534      release 1.0.1, sign-off of lsu_bank
+top   func     246.8      1.431      release 1.0.1, sign-off of caldera_lsu
+bank  mbist    53.7       0.493      release 1.0.1, MBIST-mode configuration
+top   mbist    217.3      1.327      release 1.0.1, MBIST-mode configuration
 ===== ======== ========== ========== ==========================================
 
-Both levels together drop at most 1.88% in functional mode and 1.82% in
+Both levels together drop at most 1.97% in functional mode and 1.82% in
 MBIST mode.
 
 Port budgets
@@ -324,12 +324,12 @@ as the mode SDC files. Paths between the spine and the banks split the cycle
 as described in Bank port budgets, Split of the cycle, and take nothing from
 your share.
 
-Sign-off timing of run P11 gave these worst slacks over all modes:
+The sign-off of release 1.0.1 gave these worst slacks over all modes:
 
 =========== =========== ========== ============================================
 Level       Setup (ps)  Hold (ps)  Worst setup path
 =========== =========== ========== ============================================
-caldera_lsu +23.4 (SS)  +2.5 (FF)  ``rast_issue_valid`` into the raster port
+caldera_lsu +42.4 (SS)  +4.8 (FF)  ``rast_issue_valid`` into the raster port
 lsu_bank    +46.7 (SS)  +5.0 (FF)
 =========== =========== ========== ============================================
 
