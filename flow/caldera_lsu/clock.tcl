@@ -60,6 +60,9 @@ unset_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clone_clock_gates {*}$::env(PNR_CTS_ARGS)
 set_dont_use {ICG*}
 unset_dont_touch [get_nets $spine_nets]
+
+# Drive the entry buffer straight from the clock pin, without the root buffer that the tree builder put on the pin's net
+drop_port_root_buffer clk spine_clock_entry
 estimate_parasitics -placement
 
 # Feed each bank from the trunk, the earliest point in the spine, and delay it until its registers meet the spine's on average

@@ -314,7 +314,39 @@ proc hang_on_taps {net taps} {
     puts "clock: sinks on the taps from south to north: $counts"
 }
 
-# Return the output nets of every clock gate
+# Remove the buffer that the tree builder put on a clock port's net ahead of a given buffer, and drive that buffer from
+# the port
+# The tree builder roots every clock net it builds, and the port's net holds only the entry buffer, so its root buffer
+# stands back to back with the entry.
+proc drop_port_root_buffer {port_name entry_name} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port_name] getNet]
+    set entry [$block findInst $entry_name]
+    set entry_input [$entry findITerm A]
+    set entry_net [$entry_input getNet]
+    if {$entry_net eq $port_net} {
+        puts "clock: $entry_name already hangs on $port_name"
+        return
+    }
+    set driver [$entry_net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$entry_net getITerms]] != 2 || [$entry_net getBTerms] ne ""} {
+        error "clock: [$entry_net getName] does not join one driver to $entry_name alone"
+    }
+    set root [$driver getInst]
+    set root_input [$root findITerm A]
+    if {$root_input eq "NULL" || [$root_input getNet] ne $port_net || ![string match BUF* [[$root getMaster] getName]]} {
+        error "clock: $entry_name is driven by [$root getName], not by a buffer on $port_name"
+    }
+    puts "clock: removing [$root getName] ([[$root getMaster] getName]) between $port_name and $entry_name"
+    set kept [$entry isDoNotTouch]
+    $entry setDoNotTouch 0
+    $entry_input disconnect
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $entry_net
+    $entry_input connect $port_net
+    $entry setDoNotTouch $kept
+}
+
 # Drive each detached block clock pin from a buffer of its own on a feed net, placed halfway along the wire
 proc feed_block_clocks {detached feed buffer_master} {
     set block [ord::get_db_block]
