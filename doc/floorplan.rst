@@ -316,9 +316,10 @@ the centre and would put the whole south half of the spine's tree ahead of the
 north half. The east edge serves equally well, and the west edge is taken
 because the raster port is at the west end of the north edge. The channel has
 no rows, so the trunk is a plain wire, and its first cell stands where the
-channel meets the spine. The tree builder puts a root buffer of its own just
-after the entry buffer, so two buffers stand back to back there (about 25 ps
-at SS that a later flow may save).
+channel meets the spine. The tree builder roots every clock net that it
+builds, and puts a root buffer of its own on the pin's net just ahead of the
+entry buffer. The flow removes that buffer again once the tree is built, so
+the pin drives the entry buffer through the trunk (clock review, C7).
 
 The distribution is built by ``flow/caldera_lsu/clock.tcl`` in the following
 order.
@@ -328,7 +329,8 @@ order.
    and a tap buffer (``BUFx12f``) at the spine's centre, at the middle height
    of its registers. Both are kept out of later repair.
 3. Every register and clock gate of the spine is hung on the tap.
-4. The tree builder builds the tree below the tap with a skew limit of 25 ps.
+4. The tree builder builds the tree below the tap with a skew limit of 25 ps,
+   and its root buffer on ``clk`` is removed again.
    It may copy a clock gate whose registers lie far apart and size the copies
    (RVT and LVT only), so that each copy stands among its own registers. The
    spine has 53 clock gates in the netlist, and their registers each span
@@ -411,16 +413,24 @@ buses run between the north band and the crossbar. The 40 um spine and the
    Congestion of the top's first global route. The banks show as full, because
    their abstract blocks M1 to M6 over the whole bank.
 
-The detailed route is followed by antenna repair and row fill with the
-``FILLER`` and ``FILLERxp5`` cells of all three threshold flavours, because
-each flavour has its own implant layer. The core of the top ends one row
-inside the north and south die edges, so that its straps and their via
-stacks stop short of the port pins there.
+After antenna repair on the global routes, and before the detailed route,
+every free site of the rows is filled. Decap cells (``DECAPx10``, ``x6``,
+``x4``, ``x2`` and ``x1``) go in first, the widest that fits each gap, and
+``FILLER`` and ``FILLERxp5`` cells take what is left, which is a gap of one to
+three sites. The fill takes the threshold flavour of the gap's neighbours,
+because each flavour has its own implant layer, so all three flavours of both
+kinds are offered. The router sees the decap cells, which carry metal 1 of
+their own, so no wire is drawn where they stand. Decap goes only where rows
+are. The channel between the north and south banks, which carries the clock
+trunk, and the cut rows around each macro (1 um beside it and 3 um above and
+below) hold none. The core of the top ends one row inside the north and south
+die edges, so that its straps and their via stacks stop short of the port
+pins there.
 
 After routing, an ECO stage times the extracted wires of both corners. Where
-setup has less than 10 ps or hold fails, it repairs with every placed cell
-locked, takes the wires off every net whose pins changed or moved, and routes
-them again. It keeps its result only if setup, hold and the router's markers
+setup has less than 10 ps or hold fails, it removes the fill, repairs with
+every placed cell locked, fills the rows again as above, takes the wires off
+every net whose pins changed or moved, and routes them again. It keeps its result only if setup, hold and the router's markers
 are no worse than before, and otherwise hands on the routed database.
 
 Building the layout

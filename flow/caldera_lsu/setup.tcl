@@ -93,6 +93,14 @@ set eco_hold_margin 8
 # Setup slack that the global route must reach before detailed routing, in ps
 set route_slack_floor -50
 
+# Decap fill in every threshold flavour, since the filler placement matches each gap's neighbours
+set decap_cells {}
+foreach flavour {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+}
+
 # Row fill in every threshold flavour, since each has its own implant
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

@@ -32,6 +32,8 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+report_decap_fill
 check_placement
 
 # Take the wires off every net whose pins changed or moved, so that the router draws them again
@@ -53,7 +55,6 @@ lassign [split $signal_layers -] bottom_layer top_layer
 set drc_file [file join $flow_out reports eco_drc.rpt]
 detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 repair_antennas
-filler_placement $filler_cells
 check_placement
 save_stage eco
 

@@ -11,14 +11,17 @@ global_route -allow_congestion
 # Protect gates against long wires before the detailed route
 repair_antennas
 
+# Fill the free sites before the router draws its wires, with decap cells, the widest first, and filler cells where no
+# decap fits
+filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+report_decap_fill
+
 # Route in detail within the block's layers
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc [file join $flow_out reports route_drc.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_antennas
 
-# Fill every gap in the rows
-filler_placement $filler_cells
 check_placement
 
 # Save before extraction, which drops the router's patches

@@ -104,6 +104,25 @@ proc report_stage {stage} {
     puts "report in $file"
 }
 
+# Count the decap cells by master, with their area
+proc report_decap_fill {} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set counts {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match DECAP* [$master getName]]} {
+            dict incr counts [$master getName]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+        }
+    }
+    if {[dict size $counts] == 0} {
+        error "decap: no decap cell placed"
+    }
+    puts [format "decap: %d cells, %.1f um2: %s" [tcl::mathop::+ {*}[dict values $counts]] $area $counts]
+}
+
 # Count standard cells by threshold flavour, for the SLVT share
 proc count_flavours {} {
     set counts {R 0 L 0 SL 0}
