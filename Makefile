@@ -59,6 +59,10 @@ check-scan-shift-%:
 check-macro-margin-%:
 	$(MAKE) check-macro-margin BLOCK=$*
 
+# Placed cells of a level's final layout by kind
+report-cells-%:
+	$(PYTHON) scripts/placed_cells.py $(BUILD)/$*/final/$*.def
+
 signoff:
 	$(MAKE) synth handoff
 	status=0; \
