@@ -12,7 +12,7 @@ CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 POPPY_SIM = $(POPPY) sim $(POPPY_FLAGS) --timescale 1ns/1ps -nospecify
 
-.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing report-port-paths
+.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing report-port-paths report-clock
 
 # Latest netlist of a level: the final one where the layout flow wrote it, else the synthesized one
 final_netlist = $(wildcard $(BUILD)/$(1)/final/$(1).v)
@@ -177,3 +177,17 @@ report-port-paths:
 	status=$$?; grep -E '^port paths:|^Error' $(PORT_PATHS_LOG); \
 	if [ $$status -ne 0 ]; then echo "see $(PORT_PATHS_LOG)"; exit 1; fi; \
 	echo "paths written to $(PORT_PATHS_LOG)"
+
+# Clock arrivals, insertion delay and cells by kind of a routed level, at SS and FF, each with its own extraction
+CLOCK_LOG = $(CHECK_BUILD)/$(BLOCK)/clock_figures.log
+
+report-clock:
+	$(call require_files,$(BUILD)/$(BLOCK)/final/$(BLOCK).odb $(BUILD)/$(BLOCK)/views/$(BLOCK)_SS.spef $(BUILD)/$(BLOCK)/views/$(BLOCK)_FF.spef)
+	@mkdir -p $(dir $(CLOCK_LOG))
+	@rm -f $(CLOCK_LOG)
+	@for corner in slow fast; do \
+		FLOW_ROOT=$(CURDIR) CHECK_BLOCK=$(BLOCK) CHECK_CORNER=$$corner CHECK_DB=$(abspath $(BUILD)/$(BLOCK)/final/$(BLOCK).odb) \
+		CHECK_VIEWS=$(abspath $(BUILD)/$(BLOCK)/views) $(BANK_VIEWS) \
+		$(LAYPNR) $(LAYPNR_FLAGS) scripts/clock_figures.tcl >> $(CLOCK_LOG) 2>&1 || { echo "see $(CLOCK_LOG)"; exit 1; }; \
+	done
+	@grep '^clock figures:' $(CLOCK_LOG)
