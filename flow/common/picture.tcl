@@ -10,11 +10,20 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set long_side [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
 
-# Draw the placed or routed block without the supply nets, which would hide the cells at this scale
+# Draw the placed or routed block without the supply nets, which would hide the cells at this scale, and mark the
+# spare cells
 if {$::env(FLOW_PICTURE) in {placed routed}} {
-    save_image -resolution $picture_resolution \
-        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-        $::env(FLOW_IMAGE)
+    set ::picture_image $::env(FLOW_IMAGE)
+    set ::picture_resolution $picture_resolution
+    gui::show {
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+        set spares [select -type Inst -name "spare_*" -highlight 2]
+        gui::clear_selections
+        puts "picture: $spares spare cells marked"
+        gui::fit
+        save_image -resolution $::picture_resolution $::picture_image
+    } false
     puts "picture: $::env(FLOW_IMAGE)"
     exit
 }
