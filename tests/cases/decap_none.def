@@ -1,0 +1,14 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN decap_none ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 30000 20000 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 100 BY 1 STEP 54 0 ;
+COMPONENTS 4 ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 0 0 ) N ;
+    - u_inverter INVx1_ASAP7_75t_R + PLACED ( 108 0 ) N ;
+    - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 270 0 ) N ;
+    - FILLER_0_2 FILLERxp5_ASAP7_75t_R + SOURCE DIST + PLACED ( 378 0 ) N ;
+END COMPONENTS
+END DESIGN
