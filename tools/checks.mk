@@ -12,7 +12,7 @@ CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 POPPY_SIM = $(POPPY) sim $(POPPY_FLAGS) --timescale 1ns/1ps -nospecify
 
-.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing report-port-paths report-clock
+.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing report-port-paths report-clock report-decap
 
 # Latest netlist of a level: the final one where the layout flow wrote it, else the synthesized one
 final_netlist = $(wildcard $(BUILD)/$(1)/final/$(1).v)
@@ -191,3 +191,13 @@ report-clock:
 		$(LAYPNR) $(LAYPNR_FLAGS) scripts/clock_figures.tcl >> $(CLOCK_LOG) 2>&1 || { echo "see $(CLOCK_LOG)"; exit 1; }; \
 	done
 	@grep '^clock figures:' $(CLOCK_LOG)
+
+# Decap count, capacitance and leakage of a level's final layout, from the characterized cell table
+DECAP_DEF ?= $(BUILD)/$(BLOCK)/final/$(BLOCK).def
+DECAP_LOG = $(CHECKS)/decap.log
+
+report-decap:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/decap_figures.py $(DECAP_DEF) > $(DECAP_LOG) 2>&1; \
+	status=$$?; cat $(DECAP_LOG); \
+	if [ $$status -ne 0 ]; then echo "see $(DECAP_LOG)"; exit 1; fi
