@@ -51,13 +51,21 @@ ci-layout:
 # Every level from a clean checkout, then sign-off and the project's own checks
 # A failing level does not stop the next one, so that one run shows every miss; the target still fails at the end.
 PROJECT_CHECKS = check-lsu_bank check-caldera_lsu check-routed-lsu_bank check-routed-caldera_lsu check-xprop check-mbist-gates check-slvt check-flat-timing report-port-paths \
-                 check-scan-shift-lsu_bank check-scan-shift-caldera_lsu check-macro-margin-lsu_bank
+                 check-scan-shift-lsu_bank check-scan-shift-caldera_lsu check-macro-margin-lsu_bank \
+                 report-cells-lsu_bank report-cells-caldera_lsu report-decap-lsu_bank report-decap-caldera_lsu \
+                 report-clock-lsu_bank report-clock-caldera_lsu
 
 check-scan-shift-%:
 	$(MAKE) check-scan-shift BLOCK=$*
 
 check-macro-margin-%:
 	$(MAKE) check-macro-margin BLOCK=$*
+
+report-decap-%:
+	$(MAKE) report-decap BLOCK=$*
+
+report-clock-%:
+	$(MAKE) report-clock BLOCK=$*
 
 # Placed cells of a level's final layout by kind
 report-cells-%:
