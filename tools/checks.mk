@@ -178,18 +178,19 @@ report-port-paths:
 	if [ $$status -ne 0 ]; then echo "see $(PORT_PATHS_LOG)"; exit 1; fi; \
 	echo "paths written to $(PORT_PATHS_LOG)"
 
-# Clock arrivals, insertion delay and cells by kind of a routed level, at SS and FF, each with its own extraction
+# Clock arrivals, insertion delay and cells by kind of a routed level, at SS and FF, each with its own extraction,
+# with the constraints' clock driver and with an ideal edge
 CLOCK_LOG = $(CHECK_BUILD)/$(BLOCK)/clock_figures.log
 
 report-clock:
 	$(call require_files,$(BUILD)/$(BLOCK)/final/$(BLOCK).odb $(BUILD)/$(BLOCK)/views/$(BLOCK)_SS.spef $(BUILD)/$(BLOCK)/views/$(BLOCK)_FF.spef)
 	@mkdir -p $(dir $(CLOCK_LOG))
 	@rm -f $(CLOCK_LOG)
-	@for corner in slow fast; do \
-		FLOW_ROOT=$(CURDIR) CHECK_BLOCK=$(BLOCK) CHECK_CORNER=$$corner CHECK_DB=$(abspath $(BUILD)/$(BLOCK)/final/$(BLOCK).odb) \
-		CHECK_VIEWS=$(abspath $(BUILD)/$(BLOCK)/views) $(BANK_VIEWS) \
+	@for ideal in 0 1; do for corner in slow fast; do \
+		FLOW_ROOT=$(CURDIR) CHECK_BLOCK=$(BLOCK) CHECK_CORNER=$$corner CHECK_IDEAL=$$ideal \
+		CHECK_DB=$(abspath $(BUILD)/$(BLOCK)/final/$(BLOCK).odb) CHECK_VIEWS=$(abspath $(BUILD)/$(BLOCK)/views) $(BANK_VIEWS) \
 		$(LAYPNR) $(LAYPNR_FLAGS) scripts/clock_figures.tcl >> $(CLOCK_LOG) 2>&1 || { echo "see $(CLOCK_LOG)"; exit 1; }; \
-	done
+	done; done
 	@grep '^clock figures:' $(CLOCK_LOG)
 
 # Decap count, capacitance and leakage of a level's final layout, from the characterized cell table
