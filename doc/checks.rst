@@ -558,6 +558,34 @@ Each check was also seen to fail on a bad input:
   sessions fail with 560 registers without a clock and 1,452 unconstrained
   endpoints).
 
+Layout reports
+--------------
+
+Three reports of each level's final layout run in ``make signoff`` and fail
+only when they cannot read their inputs:
+
+- ``report-cells-<level>`` counts the placed cells of the final DEF by kind
+  (logic, flip-flops, clock, hold, port and repair buffers, spare and tie
+  cells, macros, decap, taps and fill), by master for the physical cells and
+  by the flow's instance names for the rest.
+- ``report-decap-<level>`` counts the decap cells by master and gives their
+  area, capacitance and leakage at each corner. The kit's Liberty holds no
+  decap cell, so the figures come from a table of the decap masters, which
+  ``scripts/characterize_decap.py`` writes from ngspice runs of the kit's
+  extracted cell netlists with its BSIM-CMG models: capacitance from an AC
+  analysis at 100 MHz, leakage as the gate tunnelling current at the operating
+  point. The extraction exists at typical only, so the SS and FF figures use
+  typical parasitics, which add 35 to 42% to the capacitance.
+- ``report-clock-<level>`` gives the clock arrivals at the registers, early
+  and late, at SS and FF, with the constraints' driver and with an ideal edge,
+  and the hold and clock buffers.
+
+The decap report fails on ``tests/cases/decap_unknown.def`` (a master not in
+the table), ``tests/cases/decap_none.def`` (no decap) and
+``tests/cases/decap_truncated.def`` (a cut COMPONENTS section), and passes on
+``tests/cases/decap_small.def``. The cell report fails on a file without a
+COMPONENTS section.
+
 MBIST-mode power and IR drop
 ----------------------------
 
