@@ -25,7 +25,7 @@ corner_of_TT := typical
 corner_of_FF := fast
 caldera_lsu_VIEWS := $(BANK_LEF) $(foreach tag,$(VIEW_TAGS),$(BANK_VIEW_DIR)/lsu_bank_$(tag).lib)
 
-FLOW_COMMON := $(addprefix $(FLOW_ROOT)/flow/common/,kit.tcl stage.tcl parasitics.tcl grid.tcl tree.tcl run.tcl)
+FLOW_COMMON := $(addprefix $(FLOW_ROOT)/flow/common/,kit.tcl stage.tcl parasitics.tcl grid.tcl tree.tcl spares.tcl run.tcl)
 FLOW_SCAN := $(sort $(wildcard $(FLOW_ROOT)/scripts/scan_*.tcl))
 flow_inputs = $(FLOW_COMMON) $(FLOW_SCAN) $(FLOW_ROOT)/flow/$(1)/setup.tcl $($(1)_VIEWS) \
 	$(sort $(wildcard $(FLOW_ROOT)/constraints/$(1)/*))

@@ -5,6 +5,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
 
+# Fix the spare clusters in the rows before any cell is placed
+insert_spares $spare_pitch $spare_reach
+
 # Place for wire length, to give the chains their order
 global_placement -density $place_density
 
@@ -47,7 +50,8 @@ detailed_placement
 improve_placement
 check_placement
 
+report_spares $spare_reach
 estimate_parasitics -placement
-check_flow_constraints $bounded_inputs
+check_flow_constraints [concat $bounded_inputs $spare_unclocked]
 report_stage place
 save_stage place

@@ -47,6 +47,10 @@ set max_fanout 24
 set spine_chain_first 64
 set sync_first_stage {*meta_q*}
 
+# Spare cells, eight clusters across each band and two columns up the spine
+set spare_pitch {25 36}
+set spare_reach 30
+
 # The resets carry set_max_delay instead of an input delay, which check_setup still lists with their first stages
 set bounded_inputs {rst_n ring_rst_n *_reset_sync.u_sync.meta_q*/D}
 

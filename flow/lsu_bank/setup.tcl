@@ -28,6 +28,10 @@ set place_density 0.55
 set max_fanout 24
 set port_buffer BUFx4_ASAP7_75t_L
 
+# Spare cells, a column of clusters in the strip and in the channel, eight high
+set spare_pitch {30 23.25}
+set spare_reach 30
+
 # Registers stay off SLVT, as in synthesis
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_SL}
 
