@@ -97,9 +97,10 @@ proc attach_macro_clocks {detached buffer_master} {
 }
 
 # Print the clock arrival at each block's clock pin beside the mean arrival at the level's own registers
+# Spare flops have their clock pins tied, so only the registers that a clock reaches are counted.
 proc report_block_clock_arrivals {master_name pin_name} {
     set arrivals {}
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach pin [all_registers -clock [all_clocks] -clock_pins -edge_triggered] {
         if {![get_property [$pin instance] is_macro]} {
             lappend arrivals [get_property $pin arrival_max_rise]
         }
@@ -156,11 +157,11 @@ proc corner_arrival {pin corner} {
     return $late
 }
 
-# Return the mean clock arrival at every twentieth register of the level in one corner
+# Return the mean clock arrival at every twentieth clocked register of the level in one corner
 proc corner_register_mean {corner} {
     set arrivals {}
     set index 0
-    foreach pin [all_registers -clock_pins -edge_triggered] {
+    foreach pin [all_registers -clock [all_clocks] -clock_pins -edge_triggered] {
         if {[incr index] % 20 == 0 && ![get_property [$pin instance] is_macro]} {
             lappend arrivals [corner_arrival $pin $corner]
         }
