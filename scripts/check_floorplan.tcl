@@ -1,8 +1,9 @@
-# Floorplan and scan targets
+# Floorplan, scan and spare cell targets
 
 source [file join $::env(FLOW_ROOT) flow common kit.tcl]
 set block_name $::env(CHECK_BLOCK)
 source [file join $::env(FLOW_ROOT) flow $block_name setup.tcl]
+source [file join $::env(FLOW_ROOT) flow common spares.tcl]
 
 # Targets of each level
 switch $block_name {
@@ -23,6 +24,7 @@ switch $block_name {
         set supply_pin_layers M6
         set chain_bits {0 16}
         set chain_limit 300
+        set spare_clusters 16
     }
     caldera_lsu {
         set utilization_range {70 85}
@@ -49,6 +51,7 @@ switch $block_name {
         set supply_pin_layers M9
         set chain_bits {64 rest}
         set chain_limit 300
+        set spare_clusters 38
     }
     default {
         error "check_floorplan: no targets for $block_name"
@@ -319,7 +322,7 @@ proc chain_loads {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found $iterm
-            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
@@ -390,11 +393,155 @@ foreach {first count} $chain_bits {
 }
 set scan_flops 0
 foreach inst $logic {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
 verdict "chain cover" [expr {$total == $scan_flops}] "$total of $scan_flops scan flops in chains"
+
+# Sort the spare cells by cluster and kind
+set spares [dict create]
+set spare_kinds [dict create]
+set spare_boxes [dict create]
+foreach inst $logic {
+    if {![regexp {^spare_(\d+)_([a-z0-9]+)(_\d+)?$} [$inst getName] -> cluster kind]} {
+        continue
+    }
+    dict lappend spares $cluster $inst
+    dict lappend spare_kinds $kind $inst
+    set box [$inst getBBox]
+    if {[dict exists $spare_boxes $cluster]} {
+        lassign [dict get $spare_boxes $cluster] x0 y0 x1 y1
+        dict set spare_boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set spare_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Hold each kind to the plan's count and master
+set plan [list tielo $spare_tie_low 1 tiehi $spare_tie_high 1]
+foreach {kind master count level} $spare_mix {
+    lappend plan $kind $master $count
+}
+set wrong {}
+set found {}
+foreach {kind master count} $plan {
+    set insts [expr {[dict exists $spare_kinds $kind] ? [dict get $spare_kinds $kind] : {}}]
+    set others [lmap inst $insts {expr {[[$inst getMaster] getName] eq $master ? [continue] : $inst}}]
+    lappend found "$kind [llength $insts]"
+    if {[llength $insts] != $spare_clusters * $count || [llength $others]} {
+        lappend wrong "$kind [llength $insts] of [expr {$spare_clusters * $count}]"
+    }
+}
+foreach kind [dict keys $spare_kinds] {
+    if {$kind ni [lmap {name master count} $plan {set name}]} {
+        lappend wrong "$kind unplanned"
+    }
+}
+verdict "spare count" [expr {[dict size $spares] == $spare_clusters && [llength $wrong] == 0}] \
+    "[dict size $spares] clusters of $spare_clusters planned, [join $found {, }][expr {[llength $wrong] ? ", off plan: [join $wrong {, }]" : ""}]"
+
+# Keep every spare fixed
+set loose {}
+dict for {cluster insts} $spares {
+    foreach inst $insts {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend loose "[$inst getName] [$inst getPlacementStatus]"
+        }
+    }
+}
+verdict "spare fixed" [expr {[llength $loose] == 0}] "[llength $loose] spare cells not fixed [lrange $loose 0 3]"
+
+# Tie every spare input to its own cluster's tie cells, set and reset pins high, and keep clocks off every spare flop
+proc tie_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$other getInst] getMaster] getName]]} {
+            return [[$other getInst] getName]
+        }
+    }
+    return ""
+}
+set untied {}
+set open_loads {}
+set clocked {}
+set inputs 0
+set tie_fanout 0
+dict for {cluster insts} $spares {
+    foreach inst $insts {
+        set name [$inst getName]
+        if {[string match spare_*_tie?? $name]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set tie_fanout [expr {max($tie_fanout, [llength [[$iterm getNet] getITerms]] - 1)}]
+                }
+            }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin eq "CLK"} {
+                if {![string match spare_${cluster}_tie?? [tie_driver $iterm]]} {
+                    lappend clocked "$name/$pin"
+                }
+            } elseif {[$iterm isInputSignal]} {
+                incr inputs
+                set want [expr {$pin in $spare_high_pins ? "spare_${cluster}_tiehi" : "spare_${cluster}_tie??"}]
+                if {![string match $want [tie_driver $iterm]]} {
+                    lappend untied "$name/$pin"
+                }
+            } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    lappend open_loads "$name/$pin"
+                }
+            }
+        }
+    }
+}
+verdict "spare ties" [expr {$inputs > 0 && [llength $untied] == 0}] \
+    "[llength $untied] of $inputs spare inputs other than clocks off their cluster's tie cells, largest tie fanout $tie_fanout [lrange $untied 0 3]"
+verdict "spare outputs" [expr {[llength $open_loads] == 0}] "[llength $open_loads] spare outputs with a load [lrange $open_loads 0 3]"
+set spare_flops [llength [lmap inst $logic {expr {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? 1 : [continue]}}]]
+verdict "spare clocks" [expr {$spare_flops > 0 && [llength $clocked] == 0}] \
+    "[llength $clocked] of $spare_flops spare flops clocked [lrange $clocked 0 3]"
+
+# Hold every register within reach of a cluster's centre, measured along x and y
+set centres [lmap {cluster box} $spare_boxes {
+    lassign $box x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}]
+set farthest 0.0
+set farthest_name ""
+set registers 0
+set beyond 0
+foreach inst $logic {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    incr registers
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest Inf
+    foreach centre $centres {
+        set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    set nearest [microns $nearest]
+    if {$nearest > $spare_reach} {
+        incr beyond
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+    }
+}
+verdict "spare reach" [expr {$registers > 0 && $beyond == 0}] \
+    "$beyond of $registers registers beyond $spare_reach um of a cluster, farthest [format %.1f $farthest] um ($farthest_name)"
 
 puts "$checks checks, $failures failed"
 if {$failures} {
