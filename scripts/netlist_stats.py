@@ -6,6 +6,12 @@ import re
 import sys
 from collections import Counter
 
+# Spare cells go by instance name, every other class by master
+SPARE_CLASSES = [
+    ("spare tie", r"^spare_\w+_tie(lo|hi)$"),
+    ("spare", r"^spare_"),
+]
+
 CLASSES = [
     ("flip-flop", r"^(DFF|SDF)"),
     ("latch", r"^(DHL|DLL)"),
@@ -19,16 +25,23 @@ CLASSES = [
     ("and-or", r"^(A\d|AO|AOI|OA|OAI|O\d)"),
     ("nand and nor", r"^N(AND|OR)"),
     ("and and or", r"^(AND|OR)"),
-    ("fill and tap", r"^(FILLER|DECAP|TAP)"),
+    ("decap", r"^DECAP"),
+    ("fill and tap", r"^(FILLER|TAP)"),
     ("SRAM", r"^fakeram"),
 ]
 
 THRESHOLDS = {"_SL": "SLVT", "_L": "LVT", "_R": "RVT", "_SRAM": "SRAM"}
 
+# Classes left out of the standard cell count and the threshold mix
+PHYSICAL = ("SRAM", "decap", "fill and tap")
+
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 
-def cell_class(master):
+def cell_class(master, instance=""):
+    for name, pattern in SPARE_CLASSES:
+        if re.match(pattern, instance):
+            return name
     for name, pattern in CLASSES:
         if re.match(pattern, master):
             return name
@@ -74,20 +87,20 @@ def main():
     flops_by_unit = Counter()
     blocks = Counter()
     for master, instance in read_instances(args.netlist, args.top):
-        kind = cell_class(master)
+        kind = cell_class(master, instance)
         if kind == "other" and "_ASAP7_" not in master:
             blocks[master] += 1
             continue
         classes[kind] += 1
         vt = threshold(master)
-        if vt:
+        if vt and kind not in PHYSICAL:
             thresholds[vt] += 1
         if kind == "flip-flop":
             path = [re.sub(r"\[\d+\]", "", level) for level in instance.split(".")[:-1][:args.depth]]
             flops_by_unit[".".join(path) or "(top)"] += 1
 
-    # Count standard cells, leaving out macros and hardened blocks
-    cells = sum(count for kind, count in classes.items() if kind not in ("SRAM", "fill and tap"))
+    # Count standard cells, leaving out macros, hardened blocks and cells without logic
+    cells = sum(count for kind, count in classes.items() if kind not in PHYSICAL)
     print(f"netlist {args.netlist}, top {args.top}")
     print(f"{'class':<20}{'cells':>10}")
     for kind, count in sorted(classes.items(), key=lambda item: -item[1]):
