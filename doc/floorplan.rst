@@ -433,6 +433,188 @@ every placed cell locked, fills the rows again as above, takes the wires off
 every net whose pins changed or moved, and routes them again. It keeps its result only if setup, hold and the router's markers
 are no worse than before, and otherwise hands on the routed database.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a late logic fix can be
+made in the metal layers alone. The clusters are fixed in the rows before
+placement, every input is tied through the cluster's own tie cells and every
+output is left open. Every spare cell is RVT (``_ASAP7_75t_R``), the flavour
+of most of the netlist. A fix cannot change a cell's threshold without new
+base layers, and RVT leaks less than LVT and SLVT.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+The mix follows the fixes that this design's logic would need. Most of the
+netlist is and-or logic in front of registers with load enables and
+synchronous resets, so a fix usually adds a term to a next-state or select
+function, qualifies an enable, or adds a register bit.
+
+====== ==================== ===== ====== =====================================
+Kind   Master               Count Inputs Use in a fix
+====== ==================== ===== ====== =====================================
+inv    ``INVx2``            2     low    invert a term, the ``QN`` of a spare
+                                         flip-flop or the select of the mux
+buf    ``BUFx2``            1     low    drive a net that the fix lengthens,
+                                         or delay a path that it shortens
+nand2  ``NAND2x1``          2     high   qualify an enable or a valid with a
+                                         new term
+nor2   ``NOR2x1``           2     low    the same for active-low terms
+aoi21  ``AOI21x1``          1     low    add a term to a next-state or select
+                                         function, in the and-or form that
+                                         synthesis chose for most of them
+oai21  ``OAI21x1``          1     high   the same in or-and form
+xor2   ``XOR2x1``           1     low    invert a bit on a condition, or
+                                         compare two bits
+ao22   ``AO22x1``           1     high   a 2:1 mux, with one ``inv`` on the
+                                         select
+sdff   ``SDFHx1``           1     low    a new register bit without reset
+dffr   ``DFFASRHQNx1``      1     low    a new register bit with a reset
+tielo  ``TIELOx1``          1            the inputs tied low, 18 pins
+tiehi  ``TIEHIx1``          1            the inputs tied high, 13 pins
+====== ==================== ===== ====== =====================================
+
+The kit has no 2:1 mux cell, so ``ao22`` serves as one. Both flip-flops have
+``QN`` only, and a fix that needs ``Q`` takes the second inverter. ``SDFHx1``
+is the scan flip-flop that every register of the design becomes after the
+scan swap, so a spare one can later join a chain. ``DFFASRHQNx1`` resets
+while ``RESETN`` is low and sets while ``SETN`` is low, so both pins are tied
+high. The design's own registers reset synchronously. A fix that uses
+``dffr`` must therefore take its reset from a synchronized reset of the
+level, and the timer then checks its recovery and removal. ``dffr`` has no
+scan twin and cannot join a chain.
+
+The inputs of ``nand2``, ``oai21`` and ``ao22`` and the set and reset pins
+are tied high and all others low, so each tie net stays below the flow's
+fanout limit of 24. The clock pins of both flip-flops are tied low.
+
+A cluster is two abutted rows 3.834 um (71 sites) long. The lower row holds
+the tie cells and the gates from ``inv`` to ``xor2`` in the order of the
+table, and the upper row holds ``ao22`` and the two flip-flops. Every object
+of a cluster is named as follows.
+
+=========== ==========================================================
+Object      Name
+=========== ==========================================================
+Spare cell  ``spare_<cluster>_<kind>_<n>``, for example ``spare_12_nand2_1``
+Tie cells   ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi``
+Tie nets    ``spare_<cluster>_low`` and ``spare_<cluster>_high``
+=========== ==========================================================
+
+Grid and count
+~~~~~~~~~~~~~~
+
+The flow takes each run of rows with the same ends as an area. It divides the
+area into the nearest whole number of steps of the level's pitch, at least
+one in each direction, and places a cluster at the free place nearest the
+centre of each step.
+
+=========== ============================== ============ ======= ========
+Level       Area of rows (um)              Pitch (um)   Grid    Clusters
+=========== ============================== ============ ======= ========
+lsu_bank    west strip, 21.11 x 186.03     30 x 23.25   1 x 8   0 to 7
+lsu_bank    logic channel, 27.92 x 186.03  30 x 23.25   1 x 8   8 to 15
+caldera_lsu south band, 211.19 x 11.61     25 x 36      8 x 1   0 to 7
+caldera_lsu north band, 211.19 x 19.44     25 x 36      8 x 1   8 to 15
+caldera_lsu spine, 37.96 x 388.80          25 x 36      2 x 11  16 to 37
+=========== ============================== ============ ======= ========
+
+Within an area the clusters are numbered west to east along each row of the
+grid, and the rows south to north.
+
+Every register must lie within 30 um of the centre of a cluster, measured as
+the distance along x plus the distance along y, the way a fix's wire runs.
+The point of a step farthest from its cluster is a corner, half a step away
+in each direction. That gives 27.92 / 2 + 186.03 / 16 = 25.6 um in the
+bank's channel and 37.96 / 4 + 388.80 / 22 = 27.2 um in the top's spine, the
+largest of each level. By the flow's wire estimate (0.173 fF and 32 ohm a
+micron) 30 um of wire adds 5.2 fF and about 2.5 ps of wire delay. The place
+stage samples every row at steps of 1.08 um and stops when a sampled site
+lies farther than 30 um from its nearest cluster.
+
+The count is held to 1 to 2% of the level's placed cells. The figures come
+from the final layouts of commit ``2ccc7e9``.
+
+=========== ======== ====== ====== ================ =============
+Level       Clusters Spare  Tie    Share of placed  Farthest
+                     cells  cells  cells            register (um)
+=========== ======== ====== ====== ================ =============
+lsu_bank    16       208    32     1.28% of 18,759  24.9
+caldera_lsu 38       494    76     1.62% of 35,249  27.2
+=========== ======== ====== ====== ================ =============
+
+Insertion
+~~~~~~~~~
+
+The place stage calls ``insert_spares`` from ``flow/common/spares.tcl`` with
+the level's pitch and reach, once the rows, taps and macros exist and before
+the first global placement, so that placement works around the clusters.
+The procedure reads the areas and the free sites from the rows and the placed
+cells in the database, places every cell FIXED in its row's orientation and
+ties its inputs. It joins the supply pins before it marks the cells and the
+tie nets dont_touch, because the database refuses a new connection to a
+dont_touch cell. Repair then neither sizes, buffers nor removes them. The tree
+builder accepts the dont_touch flip-flops. After placement ``report_spares``
+writes the clusters, the cells by kind, the share and the farthest register
+to the stage log.
+
+The spare flip-flops have no clock, so they stay off the clock tree, and scan
+stitching, which takes the registers of each clock, leaves them out of the
+chains. The timer lists their clock pins as unclocked registers. The place
+stage's constraint check accepts ``spare_*/CLK`` for that reason, and the
+top's clock stage averages register arrivals over clocked registers only.
+Sign-off does not count a register whose clock pin is tied, and its structure
+check lists nothing for the open spare outputs, so the sign-off
+configurations carry no allowance for the spares. The flat timing check
+counts the 204 spare clock pins of the chip (38 x 2 at the top and
+16 x 2 in each bank) as unclocked and fails on them.
+
+Checks
+~~~~~~
+
+The floorplan check (``check-<block>`` and ``check-routed-<block>``) holds
+each layout to the plan with the following items. The planned number of
+clusters is one of the level's targets in the check, and a change of the
+floorplan or the pitch that changes the grid must change it too.
+
+============= ==========================================================
+Item          Passes when
+============= ==========================================================
+spare count   every kind is there in the planned count and master
+spare fixed   every spare cell is FIXED
+spare ties    every input but a clock is on a tie cell of its own
+              cluster, and the set and reset pins are on its TIEHI
+spare outputs no spare output has a load
+spare clocks  every spare clock pin is on a tie cell of its own cluster
+spare reach   every register lies within 30 um of a cluster's centre
+============= ==========================================================
+
+``tests/cases/spare_faults.py`` copies a layout DEF with one fault planted.
+Each fault fails its own item alone on the bank's placed DEF, and all but
+``moved`` on the top's as well.
+
+============ ============================================= =============
+Fault        Planted                                       Fails
+============ ============================================= =============
+``removed``  ``spare_0_nand2_1`` taken out                 spare count
+``placed``   ``spare_0_nand2_1`` PLACED instead of FIXED   spare fixed
+``untied``   ``spare_0_nor2_0/B`` off its tie net          spare ties
+``loaded``   ``spare_0_inv_0/Y`` drives a register's ``D`` spare outputs
+``clocked``  ``spare_0_sdff_0/CLK`` on a register's clock  spare clocks
+``moved``    cluster 1 moved onto cluster 0                spare reach
+============ ============================================= =============
+
+Plant a fault in a copy, never in the build's own DEF, and run the check on
+it from the repository's root:
+
+.. code-block:: sh
+
+   python3 tests/cases/spare_faults.py build/lsu_bank/pnr/place.def \
+     -o /tmp/untied.def --fault untied
+   FLOW_ROOT=$PWD CHECK_BLOCK=lsu_bank CHECK_DEF=/tmp/untied.def \
+     openroad -no_splash -exit scripts/check_floorplan.tcl
+
 Building the layout
 -------------------
 

@@ -336,6 +336,63 @@ lsu_bank    +46.7 (SS)  +5.0 (FF)
 The raster inputs keep the least margin, so keep your raster paths within
 their 650 ps.
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, so that a late logic fix can be
+made in the metal layers alone. A cluster holds 13 RVT cells and its own
+``TIELOx1`` and ``TIEHIx1``, in two rows 3.834 um long. The mix and the
+reasons for it are in the Caldera-LSU floorplan, Spare cells.
+
+=============== ======== ================================================ =====
+Level           Clusters Place                                            Cells
+=============== ======== ================================================ =====
+``caldera_lsu`` 38       8 across the south band, 8 across the north      570
+                         band, 2 x 11 up the spine
+``lsu_bank``    16 each  8 up the west strip, 8 up the logic channel      240
+                         between the macro columns                        each
+=============== ======== ================================================ =====
+
+Every register of either level lies within 30 um of a cluster's centre,
+counted along x plus along y (27.2 um at most in the final layouts of
+commit ``2ccc7e9``). Cells are named ``spare_<cluster>_<kind>_<n>``, the tie
+cells ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi``, and their nets
+``spare_<cluster>_low`` and ``spare_<cluster>_high``. Inside a bank the names
+stand below the bank's instance, as in ``u_bank2/spare_5_ao22_0``.
+
+======== =================== ==========
+Kind     Master              A cluster
+======== =================== ==========
+inv      ``INVx2``           2
+buf      ``BUFx2``           1
+nand2    ``NAND2x1``         2
+nor2     ``NOR2x1``          2
+aoi21    ``AOI21x1``         1
+oai21    ``OAI21x1``         1
+xor2     ``XOR2x1``          1
+ao22     ``AO22x1``          1
+sdff     ``SDFHx1``          1
+dffr     ``DFFASRHQNx1``     1
+======== =================== ==========
+
+A fix may use any spare gate or flip-flop of any cluster, but not the tie
+cells, which must stay on the inputs that the fix leaves unused. Every input
+is tied through the cluster's tie cells and every output is open. To use a
+cell, you take the inputs that the fix needs off the tie nets and connect
+them and the output to the fix's nets. The cells and the tie nets are marked
+dont_touch in the layout database, so clear that mark on the cells that you
+change. A 2:1 mux is an ``ao22`` with an ``inv`` on the select, because the
+kit has no mux cell.
+
+The spare flip-flops have their clock pins tied low, so they are on no clock
+tree and in no scan chain, and your timing lists their clock pins as
+unclocked (38 x 2 at the top and 16 x 2 in each bank). A fix that uses one
+connects its clock pin to a nearby leaf of the block's tree and must be timed
+again. An ``sdff`` can then join a scan chain, which changes that chain's
+length and parity, so take both from the fixed netlist. ``dffr`` cannot join
+a chain. Its ``RESETN`` and ``SETN`` are active low and tied high, and its
+reset must come from a synchronized reset of the level.
+
 Hand-off
 --------
 
