@@ -207,7 +207,7 @@ class Tracer:
                 net = pins["SI"][0]
             elif master.startswith(("BUF", "HB")):
                 net = pins["A"][0]
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 inverted ^= 1
                 net = pins["A"][0]
             elif master in self.modules:
