@@ -136,6 +136,38 @@ the 4,568 flops give chains of 285 or 286, under the limit of 300. Repair may
 later share buffers and inverters of the logic with a chain, which the check
 follows.
 
+This first order takes no account of the clock tree, which is not built yet.
+Neighbours in a chain often hang on different leaves of the tree, and the skew
+between two leaves can leave the shift path between them with little hold
+slack, which hold repair then pads. The clock stage therefore stitches the
+chains again, after the tree is built and the macros are clocked and before
+the constraints are read again for timing repair. A flop's clock leaf is the
+net that drives its ``CLK`` pin, from a leaf buffer of the tree or from a
+clock gate. The restitching works as follows.
+
+#. The flops are grouped by clock leaf. The leaves are sorted by the height
+   of their centre and cut into 16 chains of the same lengths as before, so a
+   leaf is split between two chains only where one chain ends.
+#. The chains are matched to the port bits in the order of their heights.
+#. Within a chain the leaves nearer the south form the outward leg, sorted
+   from west to east, and the others the return leg. The flops of a leaf are
+   visited in turn, each time the nearest one first.
+#. Runs of the chain are reversed wherever this shortens the wire without
+   adding a link between two leaves.
+#. The chain is connected from the output of the ``scan_in`` port buffer to
+   the input of the ``scan_out`` port buffer, so both port buffers stay in
+   place. Buffers and inverters that the old links leave idle are removed,
+   and repair then buffers any new link that is too long for its slew or load.
+
+The clock stage prints the new lengths in the same ``scan: chain lengths``
+line as the place stage, and the scan check holds a final netlist to the clock
+stage's line. The stage also prints the scan wire before and after, which is
+the sum over all links of the Manhattan distance from the driving ``QN`` pin
+or ``scan_in`` port to the next ``SI`` pin or ``scan_out`` port, and the
+number of links between two leaves. The restitched chains need more wire than
+the strips, because the flops of one leaf are spread over a wider area than a
+strip.
+
 Bank clock tree
 ~~~~~~~~~~~~~~~
 
@@ -243,6 +275,14 @@ the 107 on ``ring_clk`` one chain. Each clock gets its own chains, in proportion
 at least one, so that no chain crosses from ``clk`` to ``ring_clk``. A chain
 never ends on the first stage of a synchronizer (``meta_q`` of ``sync_cell``).
 The banks' chains reach their banks straight from ``scan_in[63:0]``.
+
+The clock stage restitches the spine's chains by clock leaf in the same way as
+the bank's, with the leaves sorted from west to east and each chain running
+north and back. Each clock keeps the number of chains that the stitching gave
+it, so the ``ring_clk`` chain stays on bit 103, and the synchronizer rule
+still holds. A clock's chains are matched to its port bits in the order of
+their ``scan_in`` pins from west to east. The chains on ``scan_in[63:0]`` are
+not touched.
 
 Top pin plan
 ~~~~~~~~~~~~

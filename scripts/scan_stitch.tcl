@@ -55,15 +55,20 @@ proc scan_avoid_last {order pattern} {
     return $order
 }
 
-# Split the flops into strips along the pin edge, one chain a strip
-proc scan_split_chains {flops count edge} {
+# Return the index of the coordinate along the chains and across them in {instance x y}, and the sort order away from the pin edge
+proc scan_edge_axes {edge} {
     switch $edge {
-        left   { lassign {1 2 -increasing} along across outward }
-        right  { lassign {1 2 -decreasing} along across outward }
-        bottom { lassign {2 1 -increasing} along across outward }
-        top    { lassign {2 1 -decreasing} along across outward }
+        left   { return {1 2 -increasing} }
+        right  { return {1 2 -decreasing} }
+        bottom { return {2 1 -increasing} }
+        top    { return {2 1 -decreasing} }
         default { error "scan: unknown edge $edge" }
     }
+}
+
+# Split the flops into strips along the pin edge, one chain a strip
+proc scan_split_chains {flops count edge} {
+    lassign [scan_edge_axes $edge] along across outward
     set sorted [lsort -real -index $across $flops]
     set total [llength $sorted]
     set chains {}

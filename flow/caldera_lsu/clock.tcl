@@ -79,6 +79,15 @@ estimate_parasitics -placement
 report_clock_skew
 report_block_clock_arrivals lsu_bank clk
 
+# Restitch the spine's scan chains by clock leaf, then repair the slew and load of their new links
+source [file join $flow_root scripts scan_reorder.tcl]
+set spine_chains [expr {[llength [get_ports scan_in*]] - $spine_chain_first}]
+set chain_lengths [scan_reorder scan_in scan_out bottom $spine_chain_first $spine_chains $sync_first_stage]
+puts "scan: chain lengths [dict values $chain_lengths]"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Read the constraints again, so that port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_flow_sdc

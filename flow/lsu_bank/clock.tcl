@@ -18,6 +18,14 @@ attach_macro_clocks $macro_clocks $macro_clock_buffer
 detailed_placement
 report_clock_skew
 
+# Restitch the scan chains by clock leaf, then repair the slew and load of their new links
+source [file join $flow_root scripts scan_reorder.tcl]
+set chain_lengths [scan_reorder scan_in scan_out left 0 $scan_chains]
+puts "scan: chain lengths [dict values $chain_lengths]"
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Read the constraints again, so that port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_flow_sdc
