@@ -246,6 +246,37 @@ if {[catch {
         }
     }
 
+    # Count the scan ends of each level that hold by less than 10 ps in shift mode
+    # A level without a timed SI pin stops the check, since its count would read as none under 10 ps.
+    if {$mode eq "shift"} {
+        set scan_hold_watch 10.0
+        foreach level [concat spine $banks] {
+            set pattern [expr {$level eq "spine" ? "*/SI" : "$level/*/SI"}]
+            set pins [get_pins -quiet $pattern]
+            set timed 0
+            set under 0
+            set worst ""
+            foreach pin $pins {
+                set slack [get_property $pin slack_min]
+                if {[string match -nocase *inf $slack]} {
+                    continue
+                }
+                incr timed
+                if {$slack < $scan_hold_watch} {
+                    incr under
+                }
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$timed == 0} {
+                error "no timed scan end ($pattern) in the $level, of [llength $pins] pins"
+            }
+            puts [format "flat timing: %s %s scan ends under %.0f ps: %s %d of %d, worst %.1f ps" \
+                $mode $tag $scan_hold_watch $level $under $timed $worst]
+        }
+    }
+
     # Write the worst paths of each kind
     set report [open $report_file w]
     puts -nonewline $report $port_texts
