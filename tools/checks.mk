@@ -82,7 +82,8 @@ SCAN_NETLISTS_caldera_lsu = $(call stitched_netlist,caldera_lsu) $(call stitched
 SCAN_REPORT_FIRST_lsu_bank = 0
 SCAN_REPORT_FIRST_caldera_lsu = 64
 SCAN_NETLISTS ?= $(SCAN_NETLISTS_$(BLOCK))
-SCAN_REPORT ?= $(wildcard $(BUILD)/$(BLOCK)/pnr/logs/place.log)
+# The clock stage reorders the chains that the place stage stitched, so a final netlist is held to the clock stage's lengths
+SCAN_REPORT ?= $(wildcard $(BUILD)/$(BLOCK)/pnr/logs/$(if $(call final_netlist,$(BLOCK)),clock,place).log)
 SCAN_CLOCKS ?= $(if $(CLOCKS_$(BLOCK)),$(CLOCKS_$(BLOCK)),clk)
 SCAN_RESETS ?= $(if $(SYNTH_RESETS_$(BLOCK)),$(SYNTH_RESETS_$(BLOCK)),rst_n)
 
