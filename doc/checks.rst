@@ -121,8 +121,10 @@ top, the bank's own netlist is read with it, so that the bank chains are
 followed through the bank. It first traces every chain backwards from
 ``scan_out[i]`` through flops, buffers and inverters to ``scan_in[i]``, and
 fails when a chain is broken, starts at another input, is empty or holds
-more than 300 flops. Where the flow's placement log holds its ``scan: chain
-lengths`` line, the traced lengths must match it. Each ASAP7 scan flop
+more than 300 flops. The flow prints a ``scan: chain lengths`` line where it
+stitches the chains (place stage) and again where it reorders them after the
+clock tree (clock stage). A final netlist's traced lengths must match the
+clock stage's line, and a placed netlist's the place stage's. Each ASAP7 scan flop
 drives its chain from QN, so a chain inverts once for each flop and each
 inverter on it. The trace records that parity for each chain.
 
@@ -206,7 +208,14 @@ An output pin that drives no load has no wire in the layout, so it is left
 out.
 
 A register clock pin counts as unclocked when no clock reaches it, or when
-only one edge of its clock does. The unconstrained endpoints are those that
+only one edge of its clock does. The clock pins of the spare flip-flops,
+which a tie cell holds low until a fix clocks them, are counted apart and do
+not fail the session, but a spare clock pin that no tie cell drives does (a
+copy of the top's final netlist with ``spare_0_sdff_0/CLK`` left open fails
+``func`` at SS with one register without a clock). In shift mode at FF the
+session also counts the scan inputs (``SI``) whose hold slack is under
+10 ps, for the spine and each bank, and fails when a level has no timed scan
+input. The unconstrained endpoints are those that
 ``check_setup -unconstrained_endpoints`` lists and that have no setup
 slack. The timer also lists endpoints whose data come only from a port
 without an input delay, although a ``set_max_delay`` bounds them. Those have

@@ -607,8 +607,9 @@ top's clock stage averages register arrivals over clocked registers only.
 Sign-off does not count a register whose clock pin is tied, and its structure
 check lists nothing for the open spare outputs, so the sign-off
 configurations carry no allowance for the spares. The flat timing check
-counts the 204 spare clock pins of the chip (38 x 2 at the top and
-16 x 2 in each bank) as unclocked and fails on them.
+lists the 204 spare clock pins of the chip (38 x 2 at the top and 16 x 2 in
+each bank) apart from the unclocked registers, as long as a tie cell drives
+them, and fails on a spare clock pin that floats.
 
 Checks
 ~~~~~~

@@ -66,18 +66,37 @@ proc open_held_gates {} {
     return $names
 }
 
-# List the register clock pins that no clock reaches, or that see one edge of it only
+# Tell whether a clock pin belongs to a spare flip-flop and is tied off by a tie cell
+proc tied_spare_clock {pin} {
+    if {![regexp {(^|/)spare_[0-9]+_[a-z0-9]+_[0-9]+/CLK$} [get_full_name $pin]]} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# List the register clock pins that no clock reaches, or that see one edge of it only, and apart from them the tied
+# clock pins of spare flip-flops, which wait for a fix to clock them
 proc unclocked_registers {} {
     set pins {}
+    set spares {}
     foreach pin [all_registers -clock_pins] {
         set rise [get_property $pin arrival_max_rise]
         set fall [get_property $pin arrival_max_fall]
         if {[llength [get_property $pin clocks]] == 0
             || [string match -nocase *inf $rise] || [string match -nocase *inf $fall]} {
-            lappend pins [get_full_name $pin]
+            if {[tied_spare_clock $pin]} {
+                lappend spares [get_full_name $pin]
+            } else {
+                lappend pins [get_full_name $pin]
+            }
         }
     }
-    return $pins
+    return [list $pins $spares]
 }
 
 # Split the endpoints that check_setup finds untimed into those without a setup check and those
@@ -186,9 +205,10 @@ if {[catch {
     puts "flat timing: [llength $held] clock gate pins held at 1 by the mode, left open for timing"
 
     # Count registers without a clock and endpoints without a check
-    set unclocked [unclocked_registers]
+    lassign [unclocked_registers] unclocked spare_clocks
     lassign [unconstrained_endpoints $held] unconstrained bounded
-    puts "flat timing: [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked] without a clock"
+    puts "flat timing: [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked] without a clock,\
+ [llength $spare_clocks] of spare flip-flops tied off"
     print_some "no clock at" $unclocked
     puts "flat timing: [llength $unconstrained] unconstrained endpoints, [llength $bounded] more bounded by set_max_delay only"
     print_some "unconstrained" $unconstrained
