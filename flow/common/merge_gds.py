@@ -88,5 +88,8 @@ empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.na
 if empty:
     print(f"merge: {len(empty)} cells have no layout, first {empty[:5]}")
     sys.exit(1)
-result.write(out)
+# Write no time stamps, so that the same layout always gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out, options)
 print(f"merge: {out} written with {result.cells()} cells")
