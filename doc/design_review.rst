@@ -275,14 +275,20 @@ C4    Fixed. ``scan_in[103]`` and ``scan_out[103]`` are timed against
       by 18.6 ps from ``scan_in[103]`` and 67.7 ps to ``scan_out[103]``,
       the same in the flat check (7.0 and 68.0 ps on the release 1.0
       layout, whose flow did not see these paths).
-C5    Open with the 8 ps ECO hold margin kept. Chains are not reordered
-      after the tree.
+C5    Fixed in release 1.1. The clock stage restitches every chain by clock
+      leaf after the tree (run P12). Links between two leaves fell from
+      3,228 to 392 in a bank and from 8,106 to 546 in the spine, and the
+      shift ends under 10 ps of hold at FF from 285 to 10 in a bank and
+      from 670 to 13 in the spine, by the flat timing check on the release
+      1.0.1 and 1.1 layouts. The 8 ps ECO hold margin stays.
 C6    The sign-off command's equivalence, RTL and gate-level simulation
       checks passed on the final bank netlist with its copies, and the
       project's x-propagation and MBIST checks passed on the run P11
       netlists of both levels. The release run repeats them.
-C7    Floorplan document corrected. The back-to-back root and entry buffers
-      stay, and the 25 ps they cost at SS is listed.
+C7    Fixed in release 1.1. The flow removes the tree builder's root buffer
+      on ``clk`` once the tree is built, so the pin drives the entry buffer
+      through the trunk. The spine's mean insertion delay fell from 343.4 to
+      320.7 ps at SS and from 200.9 to 184.2 ps at FF (run P12).
 C8    Handled.
 C9    The per-corner means are given in the Caldera-LSU integration guide.
 C10   Handled.

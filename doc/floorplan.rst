@@ -573,15 +573,15 @@ micron) 30 um of wire adds 5.2 fF and about 2.5 ps of wire delay. The place
 stage samples every row at steps of 1.08 um and stops when a sampled site
 lies farther than 30 um from its nearest cluster.
 
-The count is held to 1 to 2% of the level's placed cells. The figures come
-from the final layouts of commit ``2ccc7e9``.
+The count is held to 1 to 2% of the level's placed cells, tie cells
+included. The figures come from the release 1.1 layout (run P12).
 
 =========== ======== ====== ====== ================ =============
 Level       Clusters Spare  Tie    Share of placed  Farthest
                      cells  cells  cells            register (um)
 =========== ======== ====== ====== ================ =============
-lsu_bank    16       208    32     1.28% of 18,759  24.9
-caldera_lsu 38       494    76     1.62% of 35,249  27.2
+lsu_bank    16       208    32     1.29% of 18,547  24.8
+caldera_lsu 38       494    76     1.62% of 35,207  27.1
 =========== ======== ====== ====== ================ =============
 
 Insertion

@@ -10,10 +10,11 @@ are in the Caldera-LSU interface specification, and the build of the layout
 in Caldera-LSU floorplan.
 
 Every figure names the run that made it. Run P11 is the layout of release
-1.0, with the clock pin on the west edge. Release 1.0.1 keeps its floorplan,
-pins and bank, and rebuilds the top with the ring chain's scan ports timed
-against ``ring_clk``, so the top's clock and port figures below come from the
-release 1.0.1 layout (README, Release 1.0.1).
+1.0, with the clock pin on the west edge. Release 1.1 keeps its outline,
+floorplan and pins, and rebuilds both levels with spare cells, decap fill,
+scan chains restitched after the clock tree and no root buffer ahead of the
+top's clock entry (run P12). The clock, port, power and timing figures below
+therefore come from the release 1.1 layout (README, Release 1.1).
 
 Outline and layers
 ------------------
@@ -75,12 +76,12 @@ the middle of the 8.088 um channel between ``u_bank2`` and ``u_bank0``
 where the block's own tree begins (Caldera-LSU floorplan, Top clock trees).
 
 The table gives the arrival of the rising edge at the register clock pins,
-counted from the pin. It was timed on the final layout of release 1.0.1 with the
+counted from the pin. It was timed on the final layout of release 1.1 with the
 extracted parasitics of each corner, the functional constraints and
 propagated clocks. Early arrivals carry the constraints' derate of 0.95 and
 late arrivals that of 1.05. The banks' registers are their clock pin's late
 arrival plus the mean of the bank view's early and late clock tree paths
-(189.6 ps at SS, 114.5 ps at FF). The first two rows use the driver that the
+(188.7 ps at SS, 112.0 ps at FF). The first two rows use the driver that the
 constraints put on every input (``BUFx4_ASAP7_75t_R``, which gives the pin a
 slew of 68.9 ps at SS and 31.1 ps at FF), and the last two an ideal edge.
 
@@ -89,30 +90,31 @@ Corner Driver   Spine, early Spine, late Spine, late Bank pins,    Bank
                 min (ps)     mean (ps)   max (ps)    late (ps)     registers,
                                                                    mean (ps)
 ====== ======== ============ =========== =========== ============= ===========
-SS     BUFx4    285.3        343.4       354.3       141.1 to      330.7 to
-                                                     144.3         333.9
-FF     BUFx4    166.8        200.9       209.8       82.8 to 86.1  197.3 to
-                                                                   200.6
-SS     ideal    250.3        303.8       314.7       101.5 to      291.2 to
-                                                     104.7         294.4
-FF     ideal    153.4        186.0       194.8       67.8 to 71.2  182.3 to
-                                                                   185.7
+SS     BUFx4    262.4        320.7       330.5       133.8 to      322.5 to
+                                                     136.9         325.6
+FF     BUFx4    151.2        184.2       193.9       76.8 to 80.0  188.8 to
+                                                                   191.9
+SS     ideal    221.9        274.9       284.7       88.0 to 91.1  276.7 to
+                                                                   279.9
+FF     ideal    135.5        166.7       176.4       59.4 to 62.6  171.4 to
+                                                                   174.5
 ====== ======== ============ =========== =========== ============= ===========
 
 Every port budget counts from the mean late arrival at the block's registers
 (Bank port budgets, Split of the cycle). Treat the clock pin as one sink whose
-insertion delay is that mean, 343.4 ps at SS and 200.9 ps at FF with the
+insertion delay is that mean, 320.7 ps at SS and 184.2 ps at FF with the
 constraints' driver, so that your registers on the far side of each port are
 clocked with the block's. With a driver of your own, time the block's Liberty
-view, which carries the tree in its arcs. The banks' registers lie 9.5 to
-12.7 ps ahead of the spine's mean at SS and 0.3 to 3.6 ps ahead at FF, so no
-port needs a clock of its own. In release 1.0 they lay within 4 ps of it at
-SS and 9 ps behind it at FF, and the spine's mean was 333.3 and 194.0 ps.
+view, which carries the tree in its arcs. The banks' registers lie 1.8 to
+4.9 ps behind the spine's mean at SS and 4.6 to 7.7 ps behind at FF, so no
+port needs a clock of its own. In release 1.0.1 the spine's mean was 343.4
+and 200.9 ps. The flow now removes the tree builder's root buffer ahead of
+the entry buffer, which took about 23 ps at SS and 17 ps at FF off it.
 
 The block's delay does not scale between the corners as your tree does, so
-balance at one corner and time the other. The spine's delay grows 1.71
-times from FF to SS and the banks' 1.64 times, so a tree of yours balanced to
-the block at SS that grows 1.6 times misses the block's mean by about 13 ps
+balance at one corner and time the other. The spine's delay grows 1.74
+times from FF to SS and the banks' 1.71 times, so a tree of yours balanced to
+the block at SS that grows 1.6 times misses the block's mean by about 16 ps
 at FF. The inputs hold at FF by the margins below, which are all the skew
 that your side of each port may take (``make report-port-paths`` in the
 functional mode, timed with the banks' views as sign-off times them). Every
@@ -121,19 +123,20 @@ clocked no earlier than the block's mean arrival less your shortest path to
 the pin. An output holds as long as your capturing register is clocked no
 later than that mean plus your shortest path from the pin.
 
-=============== ============ ============ ===============
-Inputs          Hold at FF   Hold at FF   Outputs' hold at
-                (ps), 1.0.1  (ps), 1.0    FF (ps), 1.0.1
-=============== ============ ============ ===============
-``req_*``       11.1         13.2         100.1
-``ring_in_*``   11.2         10.0         49.0
-``rast_*``      12.5         15.6         46.8
-``tile_*``      19.9         23.5         66.8
-=============== ============ ============ ===============
+=============== ============ ============ ===================== =============
+Inputs          Hold at FF   Hold at FF   Outputs               Hold at FF
+                (ps), 1.1    (ps), 1.0.1                        (ps), 1.1
+=============== ============ ============ ===================== =============
+``req_*``       11.5         11.1         ``req_ready``         94.6
+``ring_in_*``   9.5          11.2         ``ring_out_*``        49.9
+``rast_*``      16.1         12.5         ``rast_*``            64.0
+``tile_*``      32.0         19.9         ``tile_*``            63.2
+                                          ``ret_*``             62.3
+=============== ============ ============ ===================== =============
 
-The Liberty view of each corner gives clock tree paths from ``clk`` of 242.9
-to 342.7 ps at SS and 155.0 to 212.5 ps at FF at zero input slew (release
-1.0.1).
+The Liberty view of each corner gives clock tree paths from ``clk`` of 233.6
+to 327.6 ps at SS and 142.7 to 197.3 ps at FF at zero input slew (release
+1.1).
 They span the bank registers through the bank view's own early and late
 extremes, so a tool that balances by them sees a wider window than the table
 above.
@@ -151,10 +154,10 @@ ring neighbours to it.
 Corner Driver   Early min    Late mean   Late max    Run
                 (ps)         (ps)        (ps)
 ====== ======== ============ =========== =========== =====
-SS     BUFx4    97.5         114.3       115.0       1.0.1
-FF     BUFx4    54.7         63.7        64.4        1.0.1
-SS     ideal    66.7         79.2        79.9        1.0.1
-FF     ideal    41.9         49.3        50.0        1.0.1
+SS     BUFx4    82.7         97.4        98.3        1.1
+FF     BUFx4    45.2         53.3        54.1        1.1
+SS     ideal    52.7         63.1        64.0        1.1
+FF     ideal    32.7         39.1        39.9        1.1
 ====== ======== ============ =========== =========== =====
 
 Resets
@@ -232,22 +235,24 @@ uniform flag is clear.
 Scan
 ----
 
-The block has 104 scan chains of SDFH flip-flops, stitched after placement.
-No chain crosses between ``clk`` and ``ring_clk``.
+The block has 104 scan chains of SDFH flip-flops, stitched after placement
+and restitched by clock leaf after the clock tree, with the same lengths and
+port bits. No chain crosses between ``clk`` and ``ring_clk``.
 
 =========================== =================== ======= ============ =====
 Bits of ``scan_in`` and     Domain              Chains  Flip-flops   Run
 ``scan_out``                                            a chain
 =========================== =================== ======= ============ =====
-``[16*b +: 16]``            ``clk``, bank ``b`` 16 a    285 or 286   P11
+``[16*b +: 16]``            ``clk``, bank ``b`` 16 a    285 or 286   1.1
                                                 bank
-``[102:64]``                ``clk``, spine      39      263 or 264   P11
-``[103]``                   ``ring_clk``, spine 1       107          P11
+``[102:64]``                ``clk``, spine      39      263 or 264   1.1
+``[103]``                   ``ring_clk``, spine 1       107          1.1
 =========================== =================== ======= ============ =====
 
-The lengths are those of the stitching in run P11. The scan check of the
-release run traced the 104 chains (longest 286) and shifted a stream through
-each.
+The lengths are those of the restitching in the release 1.1 layout. The
+scan check of the release run traced the 104 chains (longest 286) and shifted
+a stream through each. The order of the flip-flops in a chain changed from
+release 1.0.1, so take it from the final netlist.
 Every flip-flop drives its chain from ``QN``, so a chain inverts once for each
 flip-flop and each inverter on it. Take order and parity from the final
 netlist. Shift with both clocks at 100 MHz. The scan ports are timed at 20% of
@@ -283,14 +288,17 @@ its Liberty power. The top's figures include its four banks.
 Level Mode     Power (mW) Worst drop Run
                           (%)
 ===== ======== ========== ========== ==========================================
-bank  func     57.2       0.534      release 1.0.1, sign-off of lsu_bank
-top   func     246.8      1.431      release 1.0.1, sign-off of caldera_lsu
-bank  mbist    53.7       0.493      release 1.0.1, MBIST-mode configuration
-top   mbist    217.3      1.327      release 1.0.1, MBIST-mode configuration
+bank  func     56.9       0.552      release 1.1, sign-off of lsu_bank
+top   func     245.4      1.424      release 1.1, sign-off of caldera_lsu
+bank  mbist    53.5       0.476      release 1.1, MBIST-mode configuration
+top   mbist    216.2      1.322      release 1.1, MBIST-mode configuration
 ===== ======== ========== ========== ==========================================
 
-Both levels together drop at most 1.97% in functional mode and 1.82% in
-MBIST mode.
+Both levels together drop at most 1.98% in functional mode and 1.80% in
+MBIST mode. The decap cells that fill the free sites since release 1.1 add
+about 0.089 nF a bank and 0.229 nF in the top between the rails; the
+sign-off power figures do not count their leakage (about 0.28 and 0.72 uW at
+TT).
 
 Port budgets
 ------------
@@ -324,13 +332,14 @@ as the mode SDC files. Paths between the spine and the banks split the cycle
 as described in Bank port budgets, Split of the cycle, and take nothing from
 your share.
 
-The sign-off of release 1.0.1 gave these worst slacks over all modes:
+The sign-off of release 1.1 gave these worst slacks over all modes:
 
 =========== =========== ========== ============================================
 Level       Setup (ps)  Hold (ps)  Worst setup path
 =========== =========== ========== ============================================
-caldera_lsu +42.4 (SS)  +4.8 (FF)  ``rast_issue_valid`` into the raster port
-lsu_bank    +46.7 (SS)  +5.0 (FF)
+caldera_lsu +7.4 (SS)   +6.9 (FF)  ``rast_release_valid`` into
+                                   ``u_raster_port.release_quad_q[2]``
+lsu_bank    +45.2 (SS)  +3.7 (FF)
 =========== =========== ========== ============================================
 
 The raster inputs keep the least margin, so keep your raster paths within
@@ -354,8 +363,8 @@ Level           Clusters Place                                            Cells
 =============== ======== ================================================ =====
 
 Every register of either level lies within 30 um of a cluster's centre,
-counted along x plus along y (27.2 um at most in the final layouts of
-commit ``2ccc7e9``). Cells are named ``spare_<cluster>_<kind>_<n>``, the tie
+counted along x plus along y (27.1 um at most in the release 1.1
+layout). Cells are named ``spare_<cluster>_<kind>_<n>``, the tie
 cells ``spare_<cluster>_tielo`` and ``spare_<cluster>_tiehi``, and their nets
 ``spare_<cluster>_low`` and ``spare_<cluster>_high``. Inside a bank the names
 stand below the bank's instance, as in ``u_bank2/spare_5_ao22_0``.
