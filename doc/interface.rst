@@ -321,8 +321,9 @@ Address Name          Reset Access Contents
 0x00    ID            CA15  R      constant 0xCA15
 0x01    RING_STATUS   0000  R      bit 0: the core is in reset
 0x08    MBIST_CTRL    0000  R/W    write bit 0 as 1: start MBIST. Read: bit 0
-                                   running, bit 1 done since the last start,
-                                   bit 2 a macro failed
+                                   running, bit 1 done since the last taken
+                                   start, bit 2 a macro failed, bit 3
+                                   START_IGNORED
 0x09    MBIST_FAIL_LO 0000  R      fail flag of macros 0 to 15, bit ``n``
 0x0A    MBIST_FAIL_HI 0000  R      fail flag of macros 16 to 31, bit ``n - 16``
 0x0B    MBIST_CYCLES  0000  R      cycles of ``clk`` from the collars taking
@@ -333,8 +334,15 @@ Address Name          Reset Access Contents
 
 Other addresses read zero and ignore writes. ID and RING_STATUS are in the
 ring domain. The others are in the core domain. While the core is in reset,
-every core register reads zero and ignores writes. A write of MBIST_CTRL bit 0
-while MBIST runs is ignored.
+every core register reads zero and ignores writes.
+
+A start is a write of MBIST_CTRL with bit 0 as 1. A start that finds MBIST
+idle is taken and starts a new MBIST, so running rises and done clears. A
+start that arrives while MBIST runs, from a taken start through the drain to
+the end of the March, is ignored. START_IGNORED tells which of the two
+happened to the last start since the core reset. It is set by an ignored start
+and cleared by a taken start and by the core reset. Bits 1 to 3 are read-only,
+and a write with bit 0 as 0 changes nothing.
 
 Macro-to-BIST map
 ~~~~~~~~~~~~~~~~~
@@ -550,9 +558,21 @@ model checking.
      - ``mbist`` checks the heads after the March, and sets, reads and
        clears ORDER_ERROR during it.
    * - A write of MBIST_CTRL bit 0 while MBIST runs
-     - Ignored.
+     - Ignored. START_IGNORED is set and stays set until a start is taken
+       or the core is reset.
      - ``mbist`` writes it while MBIST drains and again during the March.
-       Done must be seen before a restarted March could have ended.
+       Done must be seen before a restarted March could have ended, and
+       START_IGNORED must read 1 in every later read of the March and after
+       it. The next start must clear it. ``ring`` writes every other bit
+       during a March. ``reset_core`` writes it before two core resets.
+   * - A start written in the cycle in which the March ends
+     - The start is synchronized from ``ring_clk``, so its core cycle is not
+       seen at the ports. It is either taken (a new MBIST runs and START_IGNORED is
+       0) or ignored (no new MBIST, done stays 1 and START_IGNORED is 1),
+       never both and never neither.
+     - ``mbist`` writes a second start in each of 9 cycles, from 4 before to
+       4 after the span from the ports closing to their opening in a quiet
+       March, and checks the rule at each.
    * - Core reset and a ring access to a core register
      - The ring answers. A read returns the register or zero, and core
        registers read zero after the reset.
@@ -567,7 +587,7 @@ model checking.
        core reset, and the macros serve requests again.
      - ``reset_core`` resets the core 600 cycles into the March, then reads
        MBIST_CTRL and MBIST_CYCLES and compares stores and loads of eight
-       quads.
+       quads. It also reads MBIST_CTRL during a long reset in a March.
    * - Ring reset during MBIST
      - MBIST runs on and ends as usual.
      - ``reset_ring`` resets the ring 600 cycles into the March, then reads
