@@ -33,6 +33,10 @@ module caldera_lsu_tb;
   // The ring node takes flits from this edge after ring_rst_n rises.
   localparam int RING_FIRST_EDGE = 3;
 
+  // Window of the start written around the end of a March, in cycles of clk
+  localparam int END_SWEEP_BEFORE = 4;
+  localparam int END_SWEEP_AFTER = 4;
+
   // Ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -216,7 +220,9 @@ module caldera_lsu_tb;
   int ring_low = 1;
   int ring_age = 0;
   bit ring_busy = 1'b0;
+  real ring_rise_ns = 0.0;
   longint mbist_close_delay;
+  longint mbist_open_delay;
 
   function automatic void note(string message);
     $display("[%0d] %s: %s", cycle, test_name, message);
@@ -232,6 +238,9 @@ module caldera_lsu_tb;
       period_ns = 1.0;
     ring_phase_ns = 1.31 + 0.37 * (seed % 5);
     trace = $test$plusargs("trace");
+    // Allow for the end sweep
+    if (test_name == "mbist")
+      watchdog_ns = 60000.0;
   endfunction
 
   // Clocks
@@ -267,6 +276,9 @@ module caldera_lsu_tb;
       #(half - 0.5);
       ring_clk = 1'b0;
       #(half - 0.02);
+      // Hold the low phase when a run has moved the next rise, to queue a ring write at a chosen cycle of clk
+      if (ring_rise_ns - 0.02 > $realtime)
+        #(ring_rise_ns - 0.02 - $realtime);
       sample_ring_before_edge();
       #(0.02);
     end
@@ -2739,8 +2751,12 @@ module caldera_lsu_tb;
     mbist_start_now(closed_edge);
     close_delay = closed_edge - started;
     note($sformatf("ports closed %0d cycles after the MBIST write was queued", close_delay));
+    ring_write(REG_MBIST_CTRL, 16'hFFFE);
+    mbist_expect_running("closing load, write of every bit but bit 0 during the March");
     mbist_wait_done(started, finished);
     model.mbist_end();
+    ring_write(REG_MBIST_CTRL, 16'h0008);
+    ring_expect(REG_MBIST_CTRL, 16'h0002, "MBIST_CTRL after a write of bit 3 alone");
 
     store = pixel_store(6, 10);
     run_request(store);
@@ -2820,8 +2836,8 @@ module caldera_lsu_tb;
     else
       marches_clean++;
     ring_read(REG_MBIST_CTRL, value);
-    model.expect_true(value == {13'd0, expected != 0, 2'b10},
-                      $sformatf("%s: MBIST_CTRL %h after the March, expected %h", what, value, {13'd0, expected != 0, 2'b10}));
+    model.expect_true(value == model.mbist_ctrl(0, expected != 0),
+                      $sformatf("%s: MBIST_CTRL %h after the March, expected %h", what, value, model.mbist_ctrl(0, expected != 0)));
     ring_expect(REG_MBIST_FAIL_LO, expected[15:0], {what, ": MBIST_FAIL_LO"});
     ring_expect(REG_MBIST_FAIL_HI, expected[31:16], {what, ": MBIST_FAIL_HI"});
   endtask
@@ -2837,18 +2853,40 @@ module caldera_lsu_tb;
       clear_seen_after_fail = 1;
   endtask
 
+  // Compare MBIST_CTRL during a March, taking bit 2 as read because a failure may show before the end
+  task automatic mbist_expect_running(string what);
+    bit [15:0] value;
+    ring_read(REG_MBIST_CTRL, value);
+    model.expect_true(value == model.mbist_ctrl(1, value[2]),
+                      $sformatf("%s: MBIST_CTRL %h during the March, expected %h", what, value, model.mbist_ctrl(1, value[2])));
+  endtask
+
+  // Poll MBIST_CTRL until done, and check bit 3 in every read
   task automatic mbist_wait_done(longint started, output longint finished);
     bit [15:0] value;
+    int polls;
+    int wrong;
+    bit [15:0] first_wrong;
     finished = 0;
-    for (int poll = 0; poll < 600; poll++) begin
+    polls = 0;
+    wrong = 0;
+    for (int poll = 0; poll < 600 && finished == 0; poll++) begin
       ring_read(REG_MBIST_CTRL, value);
-      if (value[1] && !value[0]) begin
-        finished = cycle;
-        return;
+      polls++;
+      if (value[3] != model.mbist_start_ignored) begin
+        if (wrong == 0)
+          first_wrong = value;
+        wrong++;
       end
-      wait_cycles(10);
+      if (value[1] && !value[0])
+        finished = cycle;
+      else
+        wait_cycles(10);
     end
-    model.fail("MBIST did not finish within 6000 cycles");
+    model.expect_true(wrong == 0, $sformatf("MBIST_CTRL read START_IGNORED %0d in %0d of %0d polls for done, first %h",
+                                            !model.mbist_start_ignored, wrong, polls, first_wrong));
+    if (finished == 0)
+      model.fail("MBIST did not finish within 6000 cycles");
   endtask
 
   task automatic test_mbist();
@@ -2924,8 +2962,10 @@ module caldera_lsu_tb;
     ring_read(REG_MBIST_CTRL, value);
     model.expect_true(value[0] == 1'b1, $sformatf("MBIST_CTRL %h while MBIST runs", value));
     ring_write(REG_MBIST_CTRL, 16'h0001);
+    model.mbist_ignore_start();
     for (int q = 20; q < 24; q++)
       void'(queue_release(q, 4'b1111));
+    mbist_expect_running("R4, start written while MBIST drains");
     wait_cycles(300);
     foreach (parked[k])
       model.expect_true(parked[k].finished && parked[k].status[0] + parked[k].status[1] + parked[k].status[2] + parked[k].status[3] == ST_RETRY,
@@ -2979,6 +3019,7 @@ module caldera_lsu_tb;
 
     mbist_quiet_start();
     mbist_release_sweep();
+    mbist_end_sweep();
 
     // Require a clean March, and with a stuck bit a failing one followed by a cleared start
     model.expect_true(marches_clean > 0, "no March ran without the stuck bit");
@@ -3007,12 +3048,27 @@ module caldera_lsu_tb;
     model.expect_true(closed_edge != 0, "req_ready did not fall after the MBIST start");
   endtask
 
-  // Run MBIST without traffic: measure when the ports close, and access registers during the March.
+  task automatic wait_ports_open(output longint opened_edge);
+    int waited;
+    opened_edge = 0;
+    waited = 0;
+    while (opened_edge == 0 && waited < 6000) begin
+      @(posedge clk);
+      #(0.01);
+      waited++;
+      if (req_ready)
+        opened_edge = cycle;
+    end
+    model.expect_true(opened_edge != 0, "req_ready did not rise after the March");
+  endtask
+
+  // Run MBIST without traffic: measure when the ports close and open, and access registers during the March.
   task automatic mbist_quiet_start();
     bit [15:0] value;
     longint started;
     longint finished;
     longint closed_edge;
+    longint opened_edge;
     longint second_start;
     real started_ns;
 
@@ -3027,8 +3083,7 @@ module caldera_lsu_tb;
     mbist_close_delay = closed_edge - started;
     note($sformatf("ports closed %0d cycles after the MBIST write was queued", mbist_close_delay));
     wait_cycles(600);
-    ring_read(REG_MBIST_CTRL, value);
-    model.expect_true(value[1:0] == 2'b01, $sformatf("MBIST_CTRL %h during the March", value));
+    mbist_expect_running("quiet MBIST, started after a March that ignored a start");
     void'(queue_release(250, 4'b0001));
     wait_cycles(6);
     ring_expect(REG_ORDER_ERROR, 16'(model.order_error), "ORDER_ERROR after a release at count 0 during the March");
@@ -3039,8 +3094,17 @@ module caldera_lsu_tb;
     ring_expect(REG_ID, 16'hCA15, "ID during the March");
     second_start = cycle;
     ring_write(REG_MBIST_CTRL, 16'h0001);
-    mbist_wait_done(started, finished);
+    model.mbist_ignore_start();
+    mbist_expect_running("quiet MBIST, start written during the March");
+    wait_cycles(800);
+    mbist_expect_running("quiet MBIST, 800 cycles after the ignored start");
+    fork
+      mbist_wait_done(started, finished);
+      wait_ports_open(opened_edge);
+    join
+    mbist_open_delay = opened_edge - started;
     note($sformatf("MBIST done, seen %0d cycles after the start and %0d after the second start", finished - started, finished - second_start));
+    note($sformatf("ports opened %0d cycles after the MBIST write was queued", mbist_open_delay));
     model.expect_true(finished < second_start + 2560, "MBIST restarted by a start written during the March");
     ring_read(REG_MBIST_CYCLES, value);
     model.expect_true(value >= 2560 && value <= 2999, $sformatf("MBIST_CYCLES %0d after the quiet MBIST", value));
@@ -3104,6 +3168,82 @@ module caldera_lsu_tb;
     end
     model.expect_true(done_count > 0 && retry_count > 0, $sformatf("release sweep: %0d done and %0d retry, the sweep missed the start", done_count, retry_count));
     mbist_check_result(started_ns, "release sweep");
+  endtask
+
+  // Write a second start at each cycle of a window around the end of a quiet March.
+  task automatic mbist_end_sweep();
+    longint centre;
+    longint started;
+    longint closed_edge;
+    longint read_at;
+    real started_ns;
+    real rise_ns;
+    bit [15:0] value;
+    bit [15:0] expected;
+    int taken;
+    int ignored;
+
+    // Centre the window on the cycles from the ports closing to their opening in the quiet March
+    centre = mbist_open_delay - mbist_close_delay;
+    note($sformatf("end sweep: second start %0d to %0d cycles after the first, around the end of its March",
+                   centre - END_SWEEP_BEFORE, centre + END_SWEEP_AFTER));
+    taken = 0;
+    ignored = 0;
+    for (longint delay = centre - END_SWEEP_BEFORE; delay <= centre + END_SWEEP_AFTER; delay++) begin
+      int offset;
+      offset = int'(delay - centre);
+      wait_quiet(200, "before an end sweep March");
+      model.mbist_begin();
+      @(posedge ring_clk);
+      #(1.0);
+      started = cycle;
+      started_ns = $realtime;
+      mbist_start_now(closed_edge);
+      model.expect_true(closed_edge == started + mbist_close_delay,
+                        $sformatf("end sweep: ports closed %0d cycles after the write, %0d measured before", closed_edge - started, mbist_close_delay));
+
+      // Stretch one low phase of ring_clk, so that the second write is queued delay cycles after the first at the same phase
+      rise_ns = started_ns + delay * period_ns - 1.0;
+      while ($realtime + 2.0 * ring_period_ns <= rise_ns)
+        @(posedge ring_clk);
+      ring_rise_ns = rise_ns;
+      @(posedge ring_clk);
+      #(1.0);
+      model.expect_true(cycle - started == delay,
+                        $sformatf("end sweep: second start queued %0d cycles after the first, %0d intended", cycle - started, delay));
+      ring_write(REG_MBIST_CTRL, 16'h0001);
+
+      // Read at one point after the first March has ended, whatever the offset
+      read_at = started + centre + END_SWEEP_AFTER + 40;
+      if (read_at < cycle + 4)
+        read_at = cycle + 4;
+      while (cycle < read_at)
+        @(posedge clk);
+      ring_read(REG_MBIST_CTRL, value);
+      if (value[0]) begin
+        taken++;
+        model.mbist_begin();
+        expected = model.mbist_ctrl(1, 0);
+        note($sformatf("end sweep: start at %0d (centre %0d) taken, MBIST_CTRL %h", delay, offset, value));
+        model.expect_true(value == expected && !req_ready,
+                          $sformatf("end sweep: start at %0d taken, MBIST_CTRL %h, expected %h with the ports closed (req_ready %b)", delay, value, expected, req_ready));
+
+        // End the new March with a core reset, since only its start matters here
+        core_reset_pulse(RESET_MIN_NS);
+        wait_cycles(20);
+      end
+      else begin
+        ignored++;
+        model.mbist_ignore_start();
+        expected = model.mbist_ctrl(0, expected_flags(started_ns, $realtime) != 0);
+        note($sformatf("end sweep: start at %0d (centre %0d) ignored, MBIST_CTRL %h", delay, offset, value));
+        model.expect_true(value == expected && req_ready,
+                          $sformatf("end sweep: start at %0d not running, MBIST_CTRL %h, expected %h as ignored with the ports open (req_ready %b)", delay, value, expected, req_ready));
+        model.mbist_end();
+      end
+    end
+    note($sformatf("end sweep: %0d starts taken and %0d ignored", taken, ignored));
+    model.expect_true(taken > 0 && ignored > 0, $sformatf("end sweep: %0d taken and %0d ignored, the sweep missed the end of the March", taken, ignored));
   endtask
 
   // Background traffic for the reset runs
@@ -3374,7 +3514,12 @@ module caldera_lsu_tb;
     wait_quiet(300, $sformatf("traffic after the %s", what));
 
     if (core && !ring) begin
-      note("long core reset: RING_STATUS and core registers");
+      note("long core reset during a March that ignored a start: RING_STATUS and core registers");
+      model.mbist_begin();
+      ring_write(REG_MBIST_CTRL, 16'h0001);
+      ring_write(REG_MBIST_CTRL, 16'h0001);
+      model.mbist_ignore_start();
+      mbist_expect_running("before the long core reset");
       void'(queue_release(2, 4'b0001));
       wait_cycles(6);
       to_before_edge(0.4);
@@ -3387,6 +3532,7 @@ module caldera_lsu_tb;
       release_core();
       wait_cycles(20);
       ring_expect(REG_RING_STATUS, 16'h0000, "RING_STATUS after core reset");
+      ring_expect(REG_MBIST_CTRL, 16'h0000, "MBIST_CTRL after the long core reset");
     end
 
     note($sformatf("%s in each cycle of a ring-to-core access", what));
@@ -3429,15 +3575,16 @@ module caldera_lsu_tb;
 
   // Reset the core while the March runs, then check that MBIST has stopped and the macros serve requests.
   task automatic core_reset_in_march();
-    bit [15:0] value;
     note("core reset during the March");
     issue_quads(0, 8, 4'b1111);
     wait_quiet(200, "before MBIST");
     model.mbist_begin();
     ring_write(REG_MBIST_CTRL, 16'h0001);
     wait_cycles(600);
-    ring_read(REG_MBIST_CTRL, value);
-    model.expect_true(value[1:0] == 2'b01, $sformatf("MBIST_CTRL %h during the March", value));
+    mbist_expect_running("core reset run, before the second start");
+    ring_write(REG_MBIST_CTRL, 16'h0001);
+    model.mbist_ignore_start();
+    mbist_expect_running("core reset run, after a start written during the March");
     core_reset_pulse(RESET_MIN_NS);
     wait_cycles(20);
     ring_expect(REG_MBIST_CTRL, 16'h0000, "MBIST_CTRL after a core reset during the March");

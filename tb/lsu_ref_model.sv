@@ -226,6 +226,7 @@ package lsu_ref_pkg;
     bit [2:0] head [PIXELS];
     int count [PIXELS];
     bit [3:0] order_error;
+    bit mbist_start_ignored;
 
     issue_record pending_issues[$];
     lsu_request outstanding[int];
@@ -307,6 +308,7 @@ package lsu_ref_pkg;
         count[p] = 0;
       end
       order_error = 0;
+      mbist_start_ignored = 0;
       pending_issues.delete();
       outstanding.delete();
       for (int b = 0; b < 4; b++)
@@ -321,11 +323,22 @@ package lsu_ref_pkg;
           known[p][s] = 0;
     endfunction
 
+    // Note a start that finds MBIST idle, which clears START_IGNORED
     function void mbist_begin();
       mbist_window = 1;
+      mbist_start_ignored = 0;
       forget_contents();
       foreach (outstanding[tag])
         outstanding[tag].mbist_overlap = 1;
+    endfunction
+
+    function void mbist_ignore_start();
+      mbist_start_ignored = 1;
+    endfunction
+
+    // Give MBIST_CTRL as read after a taken start, outside core reset
+    function bit [15:0] mbist_ctrl(bit running, bit failed);
+      return {12'd0, mbist_start_ignored, failed, !running, running};
     endfunction
 
     function void mbist_end();
