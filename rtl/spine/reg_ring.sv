@@ -76,6 +76,7 @@ module reg_ring (
   logic        ack_q;
   logic [15:0] read_data;
   logic [15:0] read_data_q;
+  logic        start_ignored_q;
 
   // Register the incoming flit
   always_ff @(posedge ring_clk) begin
@@ -249,7 +250,7 @@ module reg_ring (
   // Select the core register, with the low address bits counting from MBIST_CTRL
   always_comb begin
     case (core_addr_sync)
-      CORE_MBIST_CTRL:  read_data = {13'd0, mbist_fail != 32'd0, mbist_done, mbist_running};
+      CORE_MBIST_CTRL:  read_data = {12'd0, start_ignored_q, mbist_fail != 32'd0, mbist_done, mbist_running};
       CORE_FAIL_LO:     read_data = mbist_fail[15:0];
       CORE_FAIL_HI:     read_data = mbist_fail[31:16];
       CORE_CYCLES:      read_data = mbist_cycles;
@@ -272,6 +273,15 @@ module reg_ring (
       ack_q <= access_done_q | (ack_q & request_sync);
       mbist_start <= access & core_write_sync & (core_addr_sync == CORE_MBIST_CTRL) & core_wdata_sync[0];
       order_error_clear <= core_wdata_sync & {4{access & core_write_sync & (core_addr_sync == CORE_ORDER_ERROR)}};
+    end
+  end
+
+  // Record whether the last start found MBIST running, as the controller judges it one cycle after the write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_ignored_q <= 1'b0;
+    end else if (mbist_start) begin
+      start_ignored_q <= mbist_running;
     end
   end
 
