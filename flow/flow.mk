@@ -151,5 +151,8 @@ $(foreach block,lsu_bank caldera_lsu,$(eval $(call final_rules,$(block)))$(eval 
 # Hand-off views of both levels
 include $(FLOW_ROOT)/flow/handoff.mk
 
+# Metal-only ECO of the top, from a base given by ECO_BASE
+include $(FLOW_ROOT)/flow/eco.mk
+
 .PHONY: FORCE
 FORCE:
