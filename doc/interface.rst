@@ -322,8 +322,8 @@ Address Name          Reset Access Contents
 0x01    RING_STATUS   0000  R      bit 0: the core is in reset
 0x08    MBIST_CTRL    0000  R/W    write bit 0 as 1: start MBIST. Read: bit 0
                                    running, bit 1 done since the last taken
-                                   start, bit 2 a macro failed, bit 3
-                                   START_IGNORED
+                                   start, bit 2 a macro failed, bit 3 start
+                                   ignored (START_IGNORED)
 0x09    MBIST_FAIL_LO 0000  R      fail flag of macros 0 to 15, bit ``n``
 0x0A    MBIST_FAIL_HI 0000  R      fail flag of macros 16 to 31, bit ``n - 16``
 0x0B    MBIST_CYCLES  0000  R      cycles of ``clk`` from the collars taking

@@ -76,12 +76,39 @@ caldera_lsu_LEFS := $(KIT_LEFS) $(BANK_LEF)
 lsu_bank_BLOCK_GDS :=
 caldera_lsu_BLOCK_GDS := $(BANK_GDS)
 
+# Where a level's final layout comes from: the last stage of its own flow, or for the top, by default, the metal-only
+# ECO on the release 1.1 base (flow/eco.mk). TOP_FROM_BASE=0 builds the top from its own stages instead.
+TOP_FROM_BASE ?= 1
+BASE_DIR := $(FLOW_BUILD)/base
+BASE_BUILD := $(BASE_DIR)/build
+# Folder of the stages that a level's final layout was placed and clocked in: for the top from the base, the base's
+lsu_bank_PNR := $(FLOW_BUILD)/lsu_bank/pnr
+caldera_lsu_PNR := $(if $(filter 1,$(TOP_FROM_BASE)),$(BASE_BUILD),$(FLOW_BUILD))/caldera_lsu/pnr
+lsu_bank_FINAL_SOURCE := $(FLOW_BUILD)/lsu_bank/pnr/$(lastword $(lsu_bank_STAGES))
+lsu_bank_FINAL_STAGE := $(lastword $(lsu_bank_STAGES))
+lsu_bank_FINAL_STEP := $(lastword $(lsu_bank_STAGES))-lsu_bank
+lsu_bank_FINAL_SCRIPT = $(call stage_script,lsu_bank,$(lastword $(lsu_bank_STAGES)))
+ifeq ($(TOP_FROM_BASE),1)
+caldera_lsu_FINAL_SOURCE := $(FLOW_BUILD)/caldera_lsu/eco/caldera_lsu
+# The views' sessions read the final database itself, named by its path
+caldera_lsu_FINAL_STAGE := $(FLOW_BUILD)/caldera_lsu/final/caldera_lsu
+caldera_lsu_FINAL_STEP := metal-eco-caldera_lsu
+caldera_lsu_FINAL_SCRIPT = $(FLOW_ROOT)/flow/common/metal_eco.tcl
+# The spares that the ECO connected, which the routed floorplan check holds apart from the free ones
+caldera_lsu_SPARES_USED := $(FLOW_BUILD)/caldera_lsu/eco/spares_used.txt
+else
+caldera_lsu_FINAL_SOURCE := $(FLOW_BUILD)/caldera_lsu/pnr/$(lastword $(caldera_lsu_STAGES))
+caldera_lsu_FINAL_STAGE := $(lastword $(caldera_lsu_STAGES))
+caldera_lsu_FINAL_STEP := $(lastword $(caldera_lsu_STAGES))-caldera_lsu
+caldera_lsu_FINAL_SCRIPT = $(call stage_script,caldera_lsu,$(lastword $(caldera_lsu_STAGES)))
+endif
+
 define final_rules
 $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_BUILD)/$(1)/final/$(1).def $(FLOW_BUILD)/$(1)/final/$(1).v &: \
-		$(FLOW_BUILD)/$(1)/pnr/$(lastword $($(1)_STAGES)).odb
+		$($(1)_FINAL_SOURCE).odb
 	@mkdir -p $(FLOW_BUILD)/$(1)/final
 	for extension in odb def v; do \
-		cp $(FLOW_BUILD)/$(1)/pnr/$(lastword $($(1)_STAGES)).$$$$extension $(FLOW_BUILD)/$(1)/final/$(1).$$$$extension; done
+		cp $($(1)_FINAL_SOURCE).$$$$extension $(FLOW_BUILD)/$(1)/final/$(1).$$$$extension; done
 
 $(FLOW_BUILD)/$(1)/final/$(1).gds: $(FLOW_BUILD)/$(1)/final/$(1).def $($(1)_BLOCK_GDS) $(FLOW_ROOT)/flow/common/merge_gds.py
 	$(KLAYOUT) -zz -r $(FLOW_ROOT)/flow/common/merge_gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
@@ -92,13 +119,13 @@ $(FLOW_BUILD)/$(1)/final/$(1).gds: $(FLOW_BUILD)/$(1)/final/$(1).def $($(1)_BLOC
 # Abstract, timing views and parasitics, each corner in a session of its own
 $(FLOW_BUILD)/$(1)/views/$(1)_SS.lib $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).sdc &: \
 		$(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl $(FLOW_ROOT)/flow/common/parasitics.tcl
-	$$(call run_stage,$(1),views,views_SS,FLOW_CORNER=slow FLOW_FINAL=$(lastword $($(1)_STAGES)) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
+	$$(call run_stage,$(1),views,views_SS,FLOW_CORNER=slow FLOW_FINAL=$($(1)_FINAL_STAGE) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
 
 $(FLOW_BUILD)/$(1)/views/$(1)_TT.lib: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl $(FLOW_ROOT)/flow/common/parasitics.tcl
-	$$(call run_stage,$(1),views,views_TT,FLOW_CORNER=typical FLOW_FINAL=$(lastword $($(1)_STAGES)) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
+	$$(call run_stage,$(1),views,views_TT,FLOW_CORNER=typical FLOW_FINAL=$($(1)_FINAL_STAGE) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
 
 $(FLOW_BUILD)/$(1)/views/$(1)_FF.lib: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_ROOT)/flow/common/views.tcl $(FLOW_ROOT)/flow/common/parasitics.tcl
-	$$(call run_stage,$(1),views,views_FF,FLOW_CORNER=fast FLOW_FINAL=$(lastword $($(1)_STAGES)) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
+	$$(call run_stage,$(1),views,views_FF,FLOW_CORNER=fast FLOW_FINAL=$($(1)_FINAL_STAGE) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
 
 .PHONY: gds-$(1) views-$(1)
 gds-$(1): $(FLOW_BUILD)/$(1)/final/$(1).gds
@@ -110,23 +137,23 @@ picture_env = QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(FLOW_ROOT) FLOW_BLOCK=$(1) B
 
 define picture_rules
 .PHONY: picture-$(1) routed-picture-$(1) clock-picture-$(1) congestion-$(1)
-picture-$(1): $(FLOW_BUILD)/$(1)/pnr/place.odb
-	cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=placed FLOW_DEF=$(FLOW_BUILD)/$(1)/pnr/place.def \
+picture-$(1): $($(1)_PNR)/place.odb
+	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=placed FLOW_DEF=$($(1)_PNR)/place.def \
 	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_placed.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
 	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_placed.png
 
 routed-picture-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
-	cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=routed FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
+	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=routed FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
 	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_routed.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
 	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_routed.png
 
 clock-picture-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
-	cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=clock FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
+	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=clock FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
 	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_clock.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
 	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_clock.png
 
-congestion-$(1): $(FLOW_BUILD)/$(1)/pnr/clock.odb
-	cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=congestion FLOW_DEF=$(FLOW_BUILD)/$(1)/pnr/clock.def \
+congestion-$(1): $($(1)_PNR)/clock.odb
+	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=congestion FLOW_DEF=$($(1)_PNR)/clock.def \
 	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_congestion.png $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit \
 	$(FLOW_ROOT)/flow/common/picture.tcl
 	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_congestion.png
@@ -135,12 +162,13 @@ endef
 # Hold the placed block, and then the routed one, to the floorplan and scan targets
 define check_rules
 .PHONY: check-$(1) check-routed-$(1)
-check-$(1): $(FLOW_BUILD)/$(1)/pnr/place.odb
-	cd $(FLOW_BUILD)/$(1)/pnr && FLOW_ROOT=$(FLOW_ROOT) CHECK_BLOCK=$(1) CHECK_DEF=$(FLOW_BUILD)/$(1)/pnr/place.def \
+check-$(1): $($(1)_PNR)/place.odb
+	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && FLOW_ROOT=$(FLOW_ROOT) CHECK_BLOCK=$(1) CHECK_DEF=$($(1)_PNR)/place.def \
 	BANK_LEF=$(BANK_LEF) BANK_VIEWS=$(BANK_VIEW_DIR) $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 check-routed-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
-	cd $(FLOW_BUILD)/$(1)/pnr && FLOW_ROOT=$(FLOW_ROOT) CHECK_BLOCK=$(1) CHECK_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
+	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && FLOW_ROOT=$(FLOW_ROOT) CHECK_BLOCK=$(1) CHECK_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
+	CHECK_SPARES_USED=$($(1)_SPARES_USED) \
 	BANK_LEF=$(BANK_LEF) BANK_VIEWS=$(BANK_VIEW_DIR) $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 endef
 

@@ -13,7 +13,7 @@ define mode_sdc_rules
 $(FLOW_BUILD)/$(1)/views/$(1)_$(2).sdc: $(FLOW_BUILD)/$(1)/views/$(1)_SS.lib $(FLOW_ROOT)/flow/common/views.tcl \
 		$(sort $(wildcard $(FLOW_ROOT)/constraints/$(1)/*))
 	rm -f $$@
-	$$(call run_stage,$(1),views,views_$(2),FLOW_MODE=$(2) FLOW_FINAL=$(lastword $($(1)_STAGES)) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
+	$$(call run_stage,$(1),views,views_$(2),FLOW_MODE=$(2) FLOW_FINAL=$($(1)_FINAL_STAGE) FLOW_VIEWS=$(FLOW_BUILD)/$(1)/views)
 endef
 
 mode_sdcs = $(foreach mode,$(HANDOFF_MODES),$(FLOW_BUILD)/$(1)/views/$(1)_$(mode).sdc)
@@ -23,10 +23,9 @@ $(foreach block,$(HANDOFF_BLOCKS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 $(foreach block,$(HANDOFF_BLOCKS),$(eval sdc-$(block): $(call mode_sdcs,$(block))))
 
 # Files of one level, each as folder, make step, script and source
-last_stage = $(lastword $($(1)_STAGES))
 handoff_entries = \
 	--entry $(1) gds-$(1) flow/common/merge_gds.py $(FLOW_BUILD)/$(1)/final/$(1).gds \
-	--entry $(1) $(last_stage)-$(1) $(patsubst $(FLOW_ROOT)/%,%,$(call stage_script,$(1),$(last_stage))) \
+	--entry $(1) $($(1)_FINAL_STEP) $(patsubst $(FLOW_ROOT)/%,%,$($(1)_FINAL_SCRIPT)) \
 		$(FLOW_BUILD)/$(1)/final/$(1).v \
 	--entry $(1) views-$(1) flow/common/views.tcl $(FLOW_BUILD)/$(1)/views/$(1).lef \
 	$(foreach tag,$(VIEW_TAGS),$(foreach extension,lib spef,\

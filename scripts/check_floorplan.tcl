@@ -466,6 +466,20 @@ proc tie_driver {iterm} {
     }
     return ""
 }
+# Spares that a metal-only fix connected, listed one a line in CHECK_SPARES_USED, are counted and held fixed above but
+# not held to the free spares' ties, open outputs and tied clocks; each one listed must be a spare of the layout.
+set used_spares {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set channel [open $::env(CHECK_SPARES_USED)]
+    set used_spares [lsearch -all -inline -not [split [string trim [read $channel]] "\n"] {}]
+    close $channel
+    set unknown [lmap name $used_spares {
+        expr {[regexp {^spare_\d+_[a-z0-9]+_\d+$} $name] && ![string match spare_*_tie?? $name] \
+            && [[ord::get_db_block] findInst $name] ne "NULL" ? [continue] : $name}
+    }]
+    verdict "spares used" [expr {[llength $used_spares] > 0 && [llength $unknown] == 0}] \
+        "[llength $used_spares] spares connected by a metal fix: [join $used_spares {, }][expr {[llength $unknown] ? "; not spares of the layout: [join $unknown {, }]" : ""}]"
+}
 set untied {}
 set open_loads {}
 set clocked {}
@@ -474,6 +488,9 @@ set tie_fanout 0
 dict for {cluster insts} $spares {
     foreach inst $insts {
         set name [$inst getName]
+        if {$name in $used_spares} {
+            continue
+        }
         if {[string match spare_*_tie?? $name]} {
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -506,7 +523,8 @@ dict for {cluster insts} $spares {
 verdict "spare ties" [expr {$inputs > 0 && [llength $untied] == 0}] \
     "[llength $untied] of $inputs spare inputs other than clocks off their cluster's tie cells, largest tie fanout $tie_fanout [lrange $untied 0 3]"
 verdict "spare outputs" [expr {[llength $open_loads] == 0}] "[llength $open_loads] spare outputs with a load [lrange $open_loads 0 3]"
-set spare_flops [llength [lmap inst $logic {expr {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? 1 : [continue]}}]]
+set spare_flops [llength [lmap inst $logic {expr {[string match spare_* [$inst getName]] && [$inst getName] ni $used_spares \
+    && [$inst findITerm CLK] ne "NULL" ? 1 : [continue]}}]]
 verdict "spare clocks" [expr {$spare_flops > 0 && [llength $clocked] == 0}] \
     "[llength $clocked] of $spare_flops spare flops clocked [lrange $clocked 0 3]"
 

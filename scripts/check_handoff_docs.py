@@ -404,6 +404,7 @@ RING_READS = {
     "running": lambda driver: driver == ("mbist_running", None),
     "done": lambda driver: driver == ("mbist_done", None),
     "a macro failed": lambda driver: driver[1] is None and driver[0].startswith("mbist_fail"),
+    "start ignored": lambda driver: driver == ("start_ignored_q", None),
 }
 RING_WRITES = {
     "start MBIST": "mbist_start",
@@ -482,7 +483,7 @@ def check_register_bits(name, contents, bits, writes, top, findings):
         target = RING_WRITES.get(phrase.strip())
         findings.expect((target, int(position)) in writes,
                         f"register {name}: write bit {position} ({phrase.strip()}) is not decoded to {target}")
-    for position, phrase in re.findall(r"bit (\d+):? ([a-z ]+?)(?=,|\.|$| since)", read_part):
+    for position, phrase in re.findall(r"bit (\d+):? ([a-z ]+?)(?=,|\.|$| since| \()", read_part):
         claimed += 1
         test = RING_READS.get(phrase.strip())
         position = int(position)

@@ -10,6 +10,12 @@ synth = "build/caldera_lsu/synth/caldera_lsu.v"
 def = "build/caldera_lsu/final/caldera_lsu.def"
 gds = "build/caldera_lsu/final/caldera_lsu.gds"
 
+# The final top is the routed release 1.1 top with a functional change made in the metal layers alone, by rewiring
+# spare cells (metal-only ECO, flow/eco.mk). The release 1.1 top is rebuilt from its own commit as the start.
+[frozen]
+start = "build/base/build/caldera_lsu/final/caldera_lsu.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/caldera_lsu/func.sdc"]
@@ -192,4 +198,28 @@ says = "nets carry the name of a cell"
 needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v",
          "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",
          "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
+release = true
+
+# A checksum that differs from the release 1.1 run's: the base or the bank is then not release 1.1's
+[[fault]]
+name = "release_base_checksum"
+build = "cp --remove-destination tests/cases/release_1_1_wrong.sha256 flow/release_1_1.sha256"
+command = "make check-release-base"
+says = "RELEASE FILES FAIL"
+needs = ["build/base/build/lsu_bank/final/lsu_bank.gds", "build/base/build/lsu_bank/views/lsu_bank.lef",
+         "build/base/build/caldera_lsu/final/caldera_lsu.def", "build/base/build/caldera_lsu/final/caldera_lsu.gds",
+         "build/base/build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.gds",
+         "build/lsu_bank/views/lsu_bank.lef", "build/lsu_bank/final/lsu_bank.def", "build/lsu_bank/final/lsu_bank.v",
+         "build/lsu_bank/views/lsu_bank_SS.lib", "build/lsu_bank/views/lsu_bank_TT.lib", "build/lsu_bank/views/lsu_bank_FF.lib",
+         "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_TT.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
+release = true
+
+# The routed floorplan check told of another spare than the ECO connected: the used one then reads as a free spare
+# with a load on its output
+[[fault]]
+name = "spares_used_misnamed"
+build = "sed -i 's/^spare_20_inv_0$/spare_20_inv_1/' build/caldera_lsu/eco/spares_used.txt"
+command = '''sh -c "make -o \"`pwd`/build/caldera_lsu/final/caldera_lsu.def\" check-routed-caldera_lsu"'''
+says = "FAIL  spare outputs"
+needs = ["build/caldera_lsu/final/caldera_lsu.def", "build/caldera_lsu/eco/spares_used.txt", "build/lsu_bank/views/lsu_bank.lef"]
 release = true

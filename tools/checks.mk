@@ -83,7 +83,8 @@ SCAN_REPORT_FIRST_lsu_bank = 0
 SCAN_REPORT_FIRST_caldera_lsu = 64
 SCAN_NETLISTS ?= $(SCAN_NETLISTS_$(BLOCK))
 # The clock stage reorders the chains that the place stage stitched, so a final netlist is held to the clock stage's lengths
-SCAN_REPORT ?= $(wildcard $(BUILD)/$(BLOCK)/pnr/logs/$(if $(call final_netlist,$(BLOCK)),clock,place).log)
+# The top's stages ran in the base's build where its final layout is the metal-only ECO on that base (flow/flow.mk).
+SCAN_REPORT ?= $(wildcard $(or $($(BLOCK)_PNR),$(BUILD)/$(BLOCK)/pnr)/logs/$(if $(call final_netlist,$(BLOCK)),clock,place).log)
 SCAN_CLOCKS ?= $(if $(CLOCKS_$(BLOCK)),$(CLOCKS_$(BLOCK)),clk)
 SCAN_RESETS ?= $(if $(SYNTH_RESETS_$(BLOCK)),$(SYNTH_RESETS_$(BLOCK)),rst_n)
 

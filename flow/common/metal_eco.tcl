@@ -394,6 +394,9 @@ foreach corner $flow_corners {
 write_db [file join $flow_out $block_name.odb]
 write_def [file join $flow_out $block_name.def]
 write_verilog [file join $flow_out $block_name.v]
+set channel [open [file join $flow_out spares_used.txt] w]
+puts $channel [join $eco_used "\n"]
+close $channel
 puts "eco: layout written to $flow_out"
 
 # Stop on a changed cell, a router marker, or slack below both the base's and the flow's ECO margin
