@@ -595,6 +595,38 @@ the table), ``tests/cases/decap_none.def`` (no decap) and
 ``tests/cases/decap_small.def``. The cell report fails on a file without a
 COMPONENTS section.
 
+Metal-only change
+-----------------
+
+Since the top's final layout is the metal-only ECO on the release 1.1 base,
+three more steps run in ``make signoff``:
+
+- ``check-release-base`` (``scripts/check_release_files.py``) compares the
+  SHA-256 sum of the rebuilt base's bank GDS and abstract and top DEF, GDS
+  and netlist, and of this build's bank GDS, abstract, DEF, netlist, Liberty
+  views and SPEF, with the release 1.1 run's sums in
+  ``flow/release_1_1.sha256``. A missing file, a missing entry, an unparsed
+  line or a different sum fails it. It failed on
+  ``tests/cases/release_1_1_wrong.sha256`` (one digit of the bank GDS's sum
+  changed), which the top's release fault ``release_base_checksum`` plants.
+  ``make release-sums BUILD=<release build>`` wrote the sums file.
+- The routed floorplan check of the top reads the spares that the ECO
+  connected from ``build/caldera_lsu/eco/spares_used.txt``, which the stage
+  writes. Those are counted and held fixed as before, but not held to the
+  free spares' tied inputs, open outputs and tied clocks; each name listed
+  must be a spare of the layout ("spares used"). With
+  ``spare_20_inv_1`` listed in place of ``spare_20_inv_0`` it failed "spare
+  ties" and "spare outputs" on ``spare_20_inv_0``, and the top's release
+  fault ``spares_used_misnamed`` plants that.
+- ``metal-eco-timing-caldera_lsu`` times the base and the ECO'd layout in
+  each mode at SS and FF with its own constraints and prints both, for the
+  run record; it fails only when a session fails.
+
+The stage itself stops on an added, removed, moved or resized cell, on a
+router marker, or on slack under the lesser of the base's and the flow's ECO
+margins (10 ps setup, 8 ps hold). The sign-off command's ``[frozen]`` check
+judges the same layout independently.
+
 MBIST-mode power and IR drop
 ----------------------------
 

@@ -228,6 +228,11 @@ specification, Register ring.
    of the interface specification names the instance of each bit.
 5. MBIST_CYCLES (0x0B) must read at most 2,999. It read 2,564 in the netlist
    simulation of the release run.
+6. Bit 3 of MBIST_CTRL (START_IGNORED) reads 1 when the last start written
+   found MBIST running and was ignored, and 0 after a start that was taken
+   and after a core reset. It is in the RTL and in the top's layout after
+   release 1.1 (Changes after release 1.1, below); the release 1.1 layout
+   reads it as 0.
 
 Afterwards the ports open again, the tile contents are undefined and every
 uniform flag is clear.
@@ -401,6 +406,29 @@ again. An ``sdff`` can then join a scan chain, which changes that chain's
 length and parity, so take both from the fixed netlist. ``dffr`` cannot join
 a chain. Its ``RESETN`` and ``SETN`` are active low and tied high, and its
 reset must come from a synchronized reset of the level.
+
+Changes after release 1.1
+-------------------------
+
+MBIST_CTRL gains read bit 3, START_IGNORED (Caldera-LSU interface
+specification, Register ring). The top's layout takes the change in the
+metal layers alone: five spare cells of cluster 20, in the spine beside the
+ring node, were rewired on the routed release 1.1 top, and no cell of the
+base layers was added, removed, moved or resized (run P13). For you this
+means:
+
+- The bank's views are those of release 1.1, byte for byte, and the top's
+  outline, pins, abstract and base layers are unchanged. Only the top's
+  metal and via layers, its netlist, SPEF and timing views change.
+- ``spare_20_sdff_0``, ``spare_20_oai21_0``, ``spare_20_aoi21_0``,
+  ``spare_20_inv_0`` and ``spare_20_ao22_0`` are in use. Cluster 20 keeps its
+  other spares, and the other 37 clusters and the banks' clusters are all
+  free. The used flip-flop is clocked from a leaf of the ``clk`` tree, so the
+  top's timing lists 75 tied spare clock pins instead of 76.
+- The new flip-flop is on no scan chain; the chains, their lengths and
+  parities are those of release 1.1.
+- These changes belong to release 1.1.1, whose release run has not yet been
+  made; until then release 1.1 is the signed-off hand-off.
 
 Hand-off
 --------
