@@ -176,6 +176,18 @@ The bench's MBIST done, seen over the ring, comes 50 ns later, since the
 checks; the March itself still takes 2,564 cycles (``bench_mbist_cycles``). All changed figures lie within the record check's
 bounds, so ``runs/signoff.csv`` was not recorded again.
 
+Project checks
+--------------
+
+On the same build the other project checks of ``make signoff`` that read the
+top passed: ``check-xprop`` (RTL and netlists), ``check-mbist-gates`` (clean,
+and the stuck cell of macro 21 setting only its flag), ``check-scan-shift``
+of the top (the chains as in release 1.1, the new flip-flop on none),
+``check-caldera_lsu`` on the base's placement, ``check-routed-caldera_lsu``
+with the five used spares listed, ``check-slvt``, ``report-port-paths``,
+``report-cells``, ``report-decap``, ``report-clock`` (spine mean 320.7 ps at
+SS, as in release 1.1) and ``check-handoff-docs``.
+
 Flat timing
 -----------
 
