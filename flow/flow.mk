@@ -136,7 +136,7 @@ endef
 picture_env = QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(FLOW_ROOT) FLOW_BLOCK=$(1) BANK_LEF=$(BANK_LEF) BANK_VIEWS=$(BANK_VIEW_DIR)
 
 define picture_rules
-.PHONY: picture-$(1) routed-picture-$(1) clock-picture-$(1) congestion-$(1)
+.PHONY: picture-$(1) routed-picture-$(1) clock-picture-$(1) eco-picture-$(1) congestion-$(1)
 picture-$(1): $($(1)_PNR)/place.odb
 	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=placed FLOW_DEF=$($(1)_PNR)/place.def \
 	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_placed.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
@@ -151,6 +151,13 @@ clock-picture-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
 	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=clock FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
 	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_clock.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
 	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_clock.png
+
+# The area of a metal-only change, with the used spare cells that the ECO stage lists
+eco-picture-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
+	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=eco FLOW_DEF=$(FLOW_BUILD)/$(1)/final/$(1).def \
+	FLOW_SPARES=$(FLOW_BUILD)/$(1)/eco/spares_used.txt FLOW_ECO_MARGIN=30 \
+	FLOW_IMAGE=$(FLOW_ROOT)/doc/images/$(1)_eco.png $(OPENROAD) -no_splash -exit $(FLOW_ROOT)/flow/common/picture.tcl
+	$(PYTHON) $(FLOW_ROOT)/flow/common/png_palette.py $(FLOW_ROOT)/doc/images/$(1)_eco.png
 
 congestion-$(1): $($(1)_PNR)/clock.odb
 	mkdir -p $(FLOW_BUILD)/$(1)/pnr && cd $(FLOW_BUILD)/$(1)/pnr && $(call picture_env,$(1)) FLOW_PICTURE=congestion FLOW_DEF=$($(1)_PNR)/clock.def \

@@ -28,6 +28,56 @@ if {$::env(FLOW_PICTURE) in {placed routed}} {
     exit
 }
 
+# Draw the area of a metal-only change on the routed block: the spare cells that it used, the nets on their pins,
+# and the other spare cells of the area, at a scale where single wires show
+if {$::env(FLOW_PICTURE) eq "eco"} {
+    set used [split [string trim [read [set spares_file [open $::env(FLOW_SPARES)]]]] "\n"]
+    close $spares_file
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    set box {}
+    foreach name $used {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts stderr "picture: used spare cell $name is not in $::env(FLOW_DEF)"
+            exit 1
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [$net getName]
+            }
+        }
+        set b [$inst getBBox]
+        set box [expr {$box eq "" ? [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] :
+            [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+                  [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]}]
+    }
+    # The view reaches the fix's farthest driver or load, about 30 um from the cluster
+    set margin [expr {$::env(FLOW_ECO_MARGIN) * $dbu}]
+    set ::eco_area [list [expr {([lindex $box 0] - $margin) / double($dbu)}] [expr {([lindex $box 1] - $margin) / double($dbu)}] \
+        [expr {([lindex $box 2] + $margin) / double($dbu)}] [expr {([lindex $box 3] + $margin) / double($dbu)}]]
+    set ::eco_used $used
+    set ::eco_nets [lsort -unique $nets]
+    set ::picture_image $::env(FLOW_IMAGE)
+    puts "picture: [llength $used] used spare cells, [llength $::eco_nets] nets on their pins, area $::eco_area um"
+    gui::show {
+        # Only the highlighted nets are drawn, since the area's other wiring would hide them
+        gui::set_display_controls "Nets/*" visible false
+        select -type Inst -name "spare_*" -highlight 2
+        foreach name $::eco_used {
+            select -type Inst -name $name -highlight 0
+        }
+        foreach name $::eco_nets {
+            select -type Net -name $name -highlight 1
+        }
+        gui::clear_selections
+        save_image -area $::eco_area -resolution 0.05 $::picture_image
+    } false
+    puts "picture: $::env(FLOW_IMAGE)"
+    exit
+}
+
 # Draw the routed clock nets alone over the cells
 if {$::env(FLOW_PICTURE) eq "clock"} {
     save_image -resolution $picture_resolution \
