@@ -140,9 +140,12 @@ file. The bank's sign-off was then run on the same build (``SIGNOFF PASS
 lsu_bank: 28 passed``, ``lock`` not applicable outside the project's
 checkout, figures equal to release 1.1's but for the bench's MBIST done),
 and ``signoff run signoff/caldera_lsu.toml --only levels`` passed (1 of 1).
-The top's whole run was not repeated, so no single run of the top has
-ended ``SIGNOFF PASS`` on this change yet; the release run of release 1.1.1
-will be that run.
+The top's whole run was not repeated on this build, so no single run of the
+top ended ``SIGNOFF PASS`` on this change here. The release run of release
+1.1.1 (commit ``836a0ff``, the run record Release 1.1.1) was that run: there
+the top's sign-off passed whole (31 checks, ``frozen`` and ``levels``
+among them) on a layout whose DEF and GDS are the same bytes as this
+build's.
 
 The one surviving mutant is the one that release 1.1 also kept (survivor
 107, the reset of ``order_ticket_valid`` in a bank's interlock, equivalent

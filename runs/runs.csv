@@ -31,3 +31,5 @@ release 1.0.1,caldera_lsu,signoff,0.0424,0.0000,0.0048,0,0,70413,6724
 release 1.1,lsu_bank,signoff,0.0452,0.0000,0.0037,0,0,8916,3298
 release 1.1,caldera_lsu,signoff,0.0074,0.0000,0.0069,0,0,70442,6753
 P13 metal ECO on release 1.1,caldera_lsu,signoff slack,0.0050,0.0000,0.0069,0,0,70442,6753
+release 1.1.1,lsu_bank,signoff,0.0452,0.0000,0.0037,0,0,8916,3298
+release 1.1.1,caldera_lsu,signoff,0.0050,0.0000,0.0069,0,0,70442,6753
