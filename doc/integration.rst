@@ -13,8 +13,11 @@ Every figure names the run that made it. Run P11 is the layout of release
 1.0, with the clock pin on the west edge. Release 1.1 keeps its outline,
 floorplan and pins, and rebuilds both levels with spare cells, decap fill,
 scan chains restitched after the clock tree and no root buffer ahead of the
-top's clock entry (run P12). The clock, port, power and timing figures below
-therefore come from the release 1.1 layout (README, Release 1.1).
+top's clock entry (run P12). Release 1.1.1 changes the top in the metal
+layers alone (run P13; Changes in release 1.1.1, below). The clock and port
+figures below come from the release 1.1 layout, whose base layers release
+1.1.1 keeps (README, Release 1.1), and the power and timing figures from the
+release 1.1.1 run (README, Release 1.1.1).
 
 Outline and layers
 ------------------
@@ -230,9 +233,9 @@ specification, Register ring.
    simulation of the release run.
 6. Bit 3 of MBIST_CTRL (START_IGNORED) reads 1 when the last start written
    found MBIST running and was ignored, and 0 after a start that was taken
-   and after a core reset. It is in the RTL and in the top's layout after
-   release 1.1 (Changes after release 1.1, below); the release 1.1 layout
-   reads it as 0.
+   and after a core reset. It is in the RTL and in the top's layout from
+   release 1.1.1 on (Changes in release 1.1.1, below); the release 1.1
+   layout reads it as 0.
 
 Afterwards the ports open again, the tile contents are undefined and every
 uniform flag is clear.
@@ -293,10 +296,10 @@ its Liberty power. The top's figures include its four banks.
 Level Mode     Power (mW) Worst drop Run
                           (%)
 ===== ======== ========== ========== ==========================================
-bank  func     56.9       0.552      release 1.1, sign-off of lsu_bank
-top   func     245.4      1.424      release 1.1, sign-off of caldera_lsu
-bank  mbist    53.5       0.476      release 1.1, MBIST-mode configuration
-top   mbist    216.2      1.322      release 1.1, MBIST-mode configuration
+bank  func     56.9       0.552      release 1.1.1, sign-off of lsu_bank
+top   func     245.4      1.424      release 1.1.1, sign-off of caldera_lsu
+bank  mbist    53.5       0.475      release 1.1.1, MBIST-mode configuration
+top   mbist    216.1      1.322      release 1.1.1, MBIST-mode configuration
 ===== ======== ========== ========== ==========================================
 
 Both levels together drop at most 1.98% in functional mode and 1.80% in
@@ -337,12 +340,12 @@ as the mode SDC files. Paths between the spine and the banks split the cycle
 as described in Bank port budgets, Split of the cycle, and take nothing from
 your share.
 
-The sign-off of release 1.1 gave these worst slacks over all modes:
+The sign-off of release 1.1.1 gave these worst slacks over all modes:
 
 =========== =========== ========== ============================================
 Level       Setup (ps)  Hold (ps)  Worst setup path
 =========== =========== ========== ============================================
-caldera_lsu +7.4 (SS)   +6.9 (FF)  ``rast_release_valid`` into
+caldera_lsu +5.0 (SS)   +6.9 (FF)  ``rast_release_valid`` into
                                    ``u_raster_port.release_quad_q[2]``
 lsu_bank    +45.2 (SS)  +3.7 (FF)
 =========== =========== ========== ============================================
@@ -407,11 +410,11 @@ length and parity, so take both from the fixed netlist. ``dffr`` cannot join
 a chain. Its ``RESETN`` and ``SETN`` are active low and tied high, and its
 reset must come from a synchronized reset of the level.
 
-Changes after release 1.1
--------------------------
+Changes in release 1.1.1
+------------------------
 
 MBIST_CTRL gains read bit 3, START_IGNORED (Caldera-LSU interface
-specification, Register ring). The top's layout takes the change in the
+specification, Ring registers). The top's layout takes the change in the
 metal layers alone: five spare cells of cluster 20, in the spine beside the
 ring node, were rewired on the routed release 1.1 top, and no cell of the
 base layers was added, removed, moved or resized (run P13). For you this
@@ -427,8 +430,17 @@ means:
   top's timing lists 75 tied spare clock pins instead of 76.
 - The new flip-flop is on no scan chain; the chains, their lengths and
   parities are those of release 1.1.
-- These changes belong to release 1.1.1, whose release run has not yet been
-  made; until then release 1.1 is the signed-off hand-off.
+- The top's worst setup slack fell from 7.4 to 5.0 ps on every input path
+  alike, because the timer's reference register for the input budgets moved
+  once the used flip-flop was clocked; your share of each port's budget is
+  unchanged. Hold, power and drop are those of release 1.1 to within 0.05
+  mW and 0.001 points.
+- The sign-off of release 1.1.1 passed at both levels, with the top's
+  ``[frozen]`` check holding its base layers, placement, pins and outline to
+  release 1.1's (README, Release 1.1.1). Replace the top's GDS, netlist,
+  SPEF and timing views with release 1.1.1's. The top's abstract is the
+  same bytes as release 1.1's in the release 1.1.1 build, and the bank's
+  views stay.
 
 Hand-off
 --------
