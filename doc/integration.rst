@@ -126,16 +126,30 @@ clocked no earlier than the block's mean arrival less your shortest path to
 the pin. An output holds as long as your capturing register is clocked no
 later than that mean plus your shortest path from the pin.
 
-=============== ============ ============ ===================== =============
-Inputs          Hold at FF   Hold at FF   Outputs               Hold at FF
-                (ps), 1.1    (ps), 1.0.1                        (ps), 1.1
-=============== ============ ============ ===================== =============
-``req_*``       11.5         11.1         ``req_ready``         94.6
-``ring_in_*``   9.5          11.2         ``ring_out_*``        49.9
-``rast_*``      16.1         12.5         ``rast_*``            64.0
-``tile_*``      32.0         19.9         ``tile_*``            63.2
-                                          ``ret_*``             62.3
-=============== ============ ============ ===================== =============
+=============== ========= ========= ================ ========= =========
+Inputs          Hold at   Hold at   Outputs          Hold at   Hold at
+                FF (ps),  FF (ps),                   FF (ps),  FF (ps),
+                1.1.1     1.1                        1.1.1     1.1
+=============== ========= ========= ================ ========= =========
+``req_*``       12.3      11.5      ``req_ready``    95.3      94.6
+``ring_in_*``   9.5       9.5       ``ring_out_*``   49.9      49.9
+``rast_*``      16.9      16.1      ``rast_*``       56.5      64.0
+``tile_*``      32.8      32.0      ``tile_*``       67.5      63.2
+                                    ``ret_*``        58.3      62.3
+=============== ========= ========= ================ ========= =========
+
+The release 1.1.1 figures come from ``make report-port-paths
+PORT_PATHS_MODE=func`` on the release 1.1.1 build, after its release run
+(run record Release 1.1.1); the same command gave the release 1.1 figures on
+the release 1.1 build. The paths are the same in both. The budgets of the
+``clk`` ports count from a reference register at the block's mean clock
+arrival, which is another register in release 1.1.1, since the used spare
+flip-flop joined the tree. Every ``clk`` input gained 0.8 ps. An output's
+hold also takes the clock reconvergence credit of the clock path that its
+register shares with the reference register, which differs from port to
+port, so the outputs moved by -7.5 to +4.3 ps. The data arrival of the
+``rast_*`` output path, for one, is 240.8 ps in both. Release 1.0.1's inputs held by 11.1 (``req_*``), 11.2
+(``ring_in_*``), 12.5 (``rast_*``) and 19.9 ps (``tile_*``).
 
 The Liberty view of each corner gives clock tree paths from ``clk`` of 233.6
 to 327.6 ps at SS and 142.7 to 197.3 ps at FF at zero input slew (release

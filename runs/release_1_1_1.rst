@@ -175,3 +175,32 @@ survived.
 The top's DRC ran the deck on 190 of the die's 946 windows and left 170,188
 markers unjudged in 16 rules that the sign-off command names as broken by
 stock blocks too (170,180 in release 1.1).
+
+After the release run
+---------------------
+
+These ran on the release build once every release step had ended, with the
+checkout still at commit ``836a0ff``; they are no part of the release's
+verdicts.
+
+``make report-port-paths PORT_PATHS_MODE=func PORT_PATHS='req_* req_ready
+ring_in_* ring_out_* rast_* tile_* ret_*'`` timed every port group's hold at
+FF, and the same command on the release 1.1 build gave the release 1.1
+figures of the integration guide's table (Caldera-LSU integration guide,
+Clocks). The paths are the same in both builds. Every ``clk`` input holds
+0.8 ps more (``req_*`` 12.3, ``rast_*`` 16.9, ``tile_*`` 32.8 ps;
+``ring_in_*`` 9.5 ps as before), and the outputs moved by -7.5 to +4.3 ps
+(``rast_*`` 64.0 to 56.5 ps, ``ret_*`` 62.3 to 58.3, ``tile_*`` 63.2 to
+67.5, ``req_ready`` 94.6 to 95.3, ``ring_out_*`` 49.9 as before): the
+reference register of the port budgets changed from
+``u_return.g_gather[0].gather_q[21]`` to
+``u_return.g_queue[3].g_slot[1].entry_q[143]`` at FF, and an output's hold
+takes the clock reconvergence credit of the clock path that its register
+shares with the reference (16.1 ps before and 7.9 ps after on the
+``rast_ticket[4]`` path, whose data arrival stayed 240.8 ps).
+
+The sign-off DRC samples windows of the die. The bank's DRC was run again
+with three other draws (``signoff run signoff/lsu_bank.toml --only drc
+--seed N -j 2``, N = 2, 3, 4), each on 36 windows, and passed each time;
+with the release run's draw they covered 73 of the bank's 171 windows,
+counted by the windows' positions in the clipped GDS files.
