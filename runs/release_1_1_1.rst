@@ -199,8 +199,12 @@ takes the clock reconvergence credit of the clock path that its register
 shares with the reference (16.1 ps before and 7.9 ps after on the
 ``rast_ticket[4]`` path, whose data arrival stayed 240.8 ps).
 
-The sign-off DRC samples windows of the die. The bank's DRC was run again
-with three other draws (``signoff run signoff/lsu_bank.toml --only drc
---seed N -j 2``, N = 2, 3, 4), each on 36 windows, and passed each time;
-with the release run's draw they covered 73 of the bank's 171 windows,
-counted by the windows' positions in the clipped GDS files.
+The sign-off DRC samples windows of the die. It was run again on other
+draws (``signoff run signoff/LEVEL.toml --only drc --seed N``): the bank's
+with N = 2 to 6 on 2 cores each, 36 windows a draw, and the top's with N = 2
+to 5 on 4 or 5 cores, 190 windows a draw. Every draw passed (``PASS  drc  3
+of 3 items``). With the release run's draws they covered 84 of the bank's
+171 windows and 386 of the top's 946, counted by the windows' positions in
+the clipped GDS files; the markers of rules that stock blocks break too
+numbered 17,647 to 18,530 a bank draw and 167,410 to 169,784 a top draw, in
+13 rules in the bank and 16 or 17 at the top, and were not judged.
