@@ -293,7 +293,9 @@ mbist    ``clk`` 1.0 ns, ``ring_clk``   ``scan_en`` 0, ``scan_mode`` 0,
          5.0 ns                         BIST-active register at 1
 ======== ============================== ======================================
 
-Clock gating uses ``clock_gate`` with its test enable on ``scan_en``. Full scan
+Clock gating uses ``clock_gate`` with its test enable on ``scan_en``, except
+the gate in front of each macro, whose test enable is tied low because no scan
+chain passes a macro. Full scan
 uses SDFH flip-flops in chains of at most 300, and each bank's chains enter
 and leave on its spine edge. The top has ``K = 104`` chains: ``[16*b +: 16]``
 are bank ``b``'s own 16 chains and ``[103:64]`` are the spine's 40 (39 on
@@ -307,19 +309,46 @@ The sizes below come from the final layouts of commit ``cbfcdd4`` (sign-off
 runs of run P9). The floorplan, the pin plan, the power grid and the bump
 sites are in the Caldera-LSU floorplan document, which derives the outlines.
 
-================================ ============== ================
-Item                             ``lsu_bank``   ``caldera_lsu``
-================================ ============== ================
-Cells at synthesis               15,570         22,673
-Cells placed (no fill or taps)   21,040         44,762
-Standard-cell area (um2)         3,518          7,080
-Macro area (um2)                 5,618 (8)      4 banks
-Outline (um)                     85.59 x 186.03 211.2 x 420.4
-Die area (um2)                   15,922         88,784
-Utilization at the floorplan     54%            80%
-================================ ============== ================
+=.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 40
 
-The bank's width was derived from its measured cell area at 54% starting
-utilization and has been fixed since RTL freeze, and the die from the bank, a 40 um spine, a 24 um north band and
-a 16 um south band. The four banks and the spine hold 128,922 placed cells.
+   * - Cause
+     - Expected saving, top at SS (mW)
+     - Fix
+     - Cost and risk
+   * - Macro clocks toggle in idle cycles
+     - 63.0
+     - A clock gate in front of each macro, enabled by its chip enable
+     - 8 gates a bank. The macro clock moves behind its gate, so the macro margin is checked again. The function is unchanged, because a macro ignores an edge without ``ce_in``.
+   * - Raster inputs padded for hold on the shared enable mux
+     - about 0.1
+     - Clock gates on the raster port's quad and cover registers
+     - Two gates. The valid then times to a gate's enable instead of a D pin.
+   * - Repair buffers on the return and crossbar data
+     - at most 2
+     - Not taken
+     - Their switching is mostly the wire to and from the banks, which stays. Fewer or larger buffers trade slew and setup at the bank pins.
+   * - Write data and collar muxes toggling on reads
+     - under 0.5
+     - Not taken
+     - A hold gate on 64 bits of each of 32 macros costs more area than the pins draw, since the macro charges its data pins almost nothing.
+   * - Lane and return registers with no valid request
+     - under 1
+     - Not taken
+     - 83% of the bank's and 94% of the spine's flip-flops already sit behind gates.
+   * - Clock tree drive and threshold
+     - under 1
+     - Not taken
+     - The LVT tree keeps the derated skew that the port budgets need.
+   * - Hold buffers
+     - about 0.5
+     - Only the raster ones
+     - The rest protect the port hold at FF against the derated clocks.
+   * - Threshold of cells off the critical paths
+     - under 0.5
+     - Not taken
+     - Leakage outside the macros is 0.8 mW in all.
 
+The scan links from the die corners are repair buffers too, but scan nets hold
+still in functional mode, so they draw only leakage there.

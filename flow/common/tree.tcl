@@ -19,81 +19,9 @@ proc detach_macro_clocks {master_name pin_name} {
     return $detached
 }
 
-# Return the register clock pins that a clock net reaches through buffers of the tree
-proc clock_register_pins {net} {
-    set pins {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend pins $iterm
-            }
-        }
-    }
-    return $pins
-}
-
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Drive each detached clock pin from a buffer of its own, beside the pin and beside the leaf buffer of its nearest register
-# A buffer on the leaf buffer's input net clocks the macro with its registers, where the builder's own macro tree clocked it
-# far earlier, and keeps a long wire off the registers' leaf.
-proc attach_macro_clocks {detached buffer_master} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer_master]
-    set unit [$block getDbUnitsPerMicron]
-    foreach item $detached {
-        lassign $item inst pin_name net
-        set iterm [$inst findITerm $pin_name]
-        lassign [pin_centre $iterm] x y
-        set best ""
-        set best_distance 0
-        foreach register [clock_register_pins $net] {
-            lassign [pin_centre $register] rx ry
-            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $register
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            error "clock: no register below [$net getName] for [$inst getName]/$pin_name"
-        }
-
-        # Take the input net of the leaf buffer, or the leaf itself where the register hangs on the root
-        set feed [$best getNet]
-        set driver [$feed getFirstOutput]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set feed [[[$driver getInst] findITerm A] getNet]
-        }
-
-        set name [$inst getName]_clock_buffer
-        set buffer [odb::dbInst_create $block $master $name]
-        set pin_net [odb::dbNet_create $block ${name}_out]
-        $pin_net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $pin_net
-        $iterm connect $pin_net
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        puts [format "clock: %s/%s from %s through %s, nearest register %.1f um away" [$inst getName] $pin_name \
-            [$feed getName] $name [expr {$best_distance / double($unit)}]]
-    }
 }
 
 # Print the clock arrival at each block's clock pin beside the mean arrival at the level's own registers

@@ -7,14 +7,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Estimate clock wires on M5, since the kit's default clock resistance is nearly three times that layer's
 set_wire_rc -clock -layer M5
 
-# Build the register tree with the macros off it, copying clock gates whose registers lie far apart and sizing them,
-# in RVT and LVT only, then clock each macro beside its nearest leaf
-set macro_clocks [detach_macro_clocks $kit_macro clk]
+# Build the tree, copying clock gates whose registers lie far apart and sizing them, in RVT and LVT only
+# Each macro hangs on a clock gate of its own, which the tree reaches as it does the registers' gates.
 unset_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clone_clock_gates \
     {*}$::env(PNR_CTS_ARGS)
 set_dont_use {ICG*}
-attach_macro_clocks $macro_clocks $macro_clock_buffer
 detailed_placement
 report_clock_skew
 

@@ -41,7 +41,6 @@ set flow_corners {slow fast}
 # Clock tree, in ps, of LVT buffers, whose shorter delay leaves less to the derates on paths that part in the tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set macro_clock_buffer BUFx4_ASAP7_75t_R
 
 # Keep 10 ps of setup in hand, since sign-off read the port paths a few ps worse than the flow
 set setup_margin 10
