@@ -54,8 +54,8 @@ set spare_reach 30
 # The resets carry set_max_delay instead of an input delay, which check_setup still lists with their first stages
 set bounded_inputs {rst_n ring_rst_n *_reset_sync.u_sync.meta_q*/D}
 
-# Registers stay off SLVT, as in synthesis
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_SL}
+# Registers stay off SLVT, as in synthesis, and the clock inverters off data paths
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* CKINV* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_SL}
 
 # Corners of every stage from the clock tree on
 set flow_corners {slow fast}

@@ -32,8 +32,8 @@ set port_buffer BUFx4_ASAP7_75t_L
 set spare_pitch {30 23.25}
 set spare_reach 30
 
-# Registers stay off SLVT, as in synthesis
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_SL}
+# Registers stay off SLVT, as in synthesis, and the clock inverters off data paths
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* CKINV* ICG* DFF* DHL* DLL* SDF*_ASAP7_75t_SL}
 
 # Corners of every stage from the clock tree on
 set flow_corners {slow fast}
