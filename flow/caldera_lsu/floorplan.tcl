@@ -44,19 +44,10 @@ foreach {name row column orientation} $bank_plan {
 tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Put the clock on the west edge in the channel between the west banks, about 85 um from the spine's centre
-set clock_pin_y [expr {$south_band + $bank_height + $bank_gap / 2}]
-place_pin -pin_name clk -layer $pin_layers_across -location [list 0 $clock_pin_y] -force_to_die_boundary
-
-# Put request, return and raster ports on the north edge, raster at its west end, the rest south
-# Space the pins apart, so that the wide buses spread along their edges instead of crowding the spine.
-lassign $raster_pin_span raster_low raster_high
-set north_low [expr {$raster_high + 4}]
-set north_high [expr {$die_width - 2}]
-set_io_pin_constraint -pin_names [get_ports rast_*] -region top:$raster_low-$raster_high
-set_io_pin_constraint -pin_names [get_ports {req_* ret_*}] -region top:$north_low-$north_high
-set_io_pin_constraint -pin_names [get_ports {tile_* ring_* scan_* rst_n ring_clk ring_rst_n}] -region bottom:*
-place_pins -hor_layers $pin_layers_across -ver_layers $pin_layers_up -min_distance $pin_spacing
+# Place the pins where release 1.1.1 put them, so that the chip keeps its abstract
+# The pin plan (clock on the west edge between the west banks, raster, request and return on the north edge, the
+# rest on the south edge) was placed by the pin placer up to that release, whose choice follows the netlist.
+place_table_pins [file join $flow_root flow abstracts caldera_lsu.txt]
 
 report_stage floorplan
 save_stage floorplan

@@ -12,10 +12,6 @@ set north_band_rows 89
 set macro_halo_x 1.0
 set macro_halo_y 4.1
 set tap_distance 25
-set raster_pin_span {2 40}
-set pin_layers_across M4
-set pin_layers_up {M5 M7}
-set pin_spacing 0.25
 
 # Bank orientations, so that every bank's lane pins face the die centre
 set bank_plan {

@@ -7,6 +7,7 @@ source [file join $flow_root flow common parasitics.tcl]
 source [file join $flow_root flow common grid.tcl]
 source [file join $flow_root flow common tree.tcl]
 source [file join $flow_root flow common spares.tcl]
+source [file join $flow_root flow common pins.tcl]
 source [file join $flow_root flow $::env(FLOW_BLOCK) setup.tcl]
 
 # Take the block's own script of the stage, else the shared one

@@ -78,24 +78,10 @@ foreach name [lsort -dictionary $macros] {
 tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Spread the scan ports along the spine edge, one pair a strip of the core
-for {set bit 0} {$bit < $scan_chains} {incr bit} {
-    set y [expr {($bit + 0.5) * $core_height / $scan_chains}]
-    place_pin -pin_name "scan_in\[$bit\]" -layer $pin_layer -location [list 0 [expr {$y - 0.48}]] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$bit\]" -layer $pin_layer -location [list 0 [expr {$y + 0.48}]] -force_to_die_boundary
-}
-
-# Put the clock at the middle of the spine edge
-place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$core_height / 2}]] -force_to_die_boundary
-
-# Put the lanes at the south end and everything else north of them
-lassign $lane_pin_span lane_low lane_high
-lassign $other_pin_span other_low other_high
-set lane_ports [get_ports {lane_in_* lane_out_*}]
-set other_ports [get_ports {order_* bist_* rst_n scan_en}]
-set_io_pin_constraint -pin_names $lane_ports -region left:$lane_low-$lane_high
-set_io_pin_constraint -pin_names $other_ports -region left:$other_low-$other_high
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Place the pins where release 1.1.1 put them, so that the top keeps its bank abstract
+# The pin plan (scan pairs spread along the spine edge, the clock at its middle, the lanes at the south end and the
+# rest north of them) was placed by the pin placer up to that release, whose choice follows the netlist.
+place_table_pins [file join $flow_root flow abstracts lsu_bank.txt]
 
 report_stage floorplan
 save_stage floorplan

@@ -14,9 +14,6 @@ set macro_row_gap 6.0
 set macro_halo_x 1.0
 set macro_halo_y 3.0
 set tap_distance 25
-set pin_layer M4
-set lane_pin_span {2 80}
-set other_pin_span {84 184}
 set scan_chains 16
 
 # Power grid
