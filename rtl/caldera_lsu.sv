@@ -305,6 +305,7 @@ module caldera_lsu (
     .port_rst_n          (port_rst_n),
     .rst_n               (core_rst_n),
     .port_close          (port_close),
+    .scan_en             (scan_en),
     .rast_issue_valid    (rast_issue_valid),
     .rast_issue_ready    (rast_issue_ready),
     .rast_issue_quad     (rast_issue_quad),

@@ -4,6 +4,7 @@ module raster_port (
   input  logic        port_rst_n,
   input  logic        rst_n,
   input  logic        port_close,
+  input  logic        scan_en,
 
   input  logic        rast_issue_valid,
   output logic        rast_issue_ready,
@@ -56,6 +57,8 @@ module raster_port (
   logic                   release_valid_q;
   logic [7:0]             release_quad_q;
   logic [3:0]             release_cover_q;
+  logic                   issue_clk;
+  logic                   release_clk;
 
   // Register the issue and split it over the covered banks
   assign accept = rast_issue_valid & rast_issue_ready;
@@ -68,11 +71,19 @@ module raster_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      issue_quad_q <= rast_issue_quad;
-      issue_cover_q <= rast_issue_cover;
-    end
+  // Clock the port's quad and cover registers only on an accepted issue or a release
+  // Their inputs then reach the flip-flops without an enable mux, so the hold delay that the direct input paths need
+  // stays off the valid, which times against the gate's enable.
+  clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issue_quad_q <= rast_issue_quad;
+    issue_cover_q <= rast_issue_cover;
   end
 
   assign issue_sent = issue_cover_q & {4{issue_valid_q}};
@@ -213,11 +224,16 @@ module raster_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rast_release_valid) begin
-      release_quad_q <= rast_release_quad;
-      release_cover_q <= rast_release_cover;
-    end
+  clock_gate u_release_gate (
+    .clk       (clk),
+    .enable    (rast_release_valid),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    release_quad_q <= rast_release_quad;
+    release_cover_q <= rast_release_cover;
   end
 
   assign order_release_valid = release_cover_q & {4{release_valid_q}};
