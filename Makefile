@@ -10,6 +10,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include tools/power.mk
 
 # Model checks of the interlock, outside CI
 model:
@@ -53,7 +54,8 @@ ci-layout:
 PROJECT_CHECKS = check-lsu_bank check-caldera_lsu check-routed-lsu_bank check-routed-caldera_lsu check-xprop check-mbist-gates check-slvt check-flat-timing report-port-paths \
                  check-scan-shift-lsu_bank check-scan-shift-caldera_lsu check-macro-margin-lsu_bank \
                  report-cells-lsu_bank report-cells-caldera_lsu report-decap-lsu_bank report-decap-caldera_lsu \
-                 report-clock-lsu_bank report-clock-caldera_lsu check-release-base metal-eco-timing-caldera_lsu
+                 report-clock-lsu_bank report-clock-caldera_lsu check-abstract-lsu_bank check-abstract-caldera_lsu \
+                 report-power-lsu_bank report-power-caldera_lsu
 
 check-scan-shift-%:
 	$(MAKE) check-scan-shift BLOCK=$*

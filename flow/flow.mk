@@ -76,9 +76,9 @@ caldera_lsu_LEFS := $(KIT_LEFS) $(BANK_LEF)
 lsu_bank_BLOCK_GDS :=
 caldera_lsu_BLOCK_GDS := $(BANK_GDS)
 
-# Where a level's final layout comes from: the last stage of its own flow, or for the top, by default, the metal-only
-# ECO on the release 1.1 base (flow/eco.mk). TOP_FROM_BASE=0 builds the top from its own stages instead.
-TOP_FROM_BASE ?= 1
+# Where a level's final layout comes from: the last stage of its own flow, or for the top with TOP_FROM_BASE=1, a
+# metal-only ECO on the release 1.1 base (flow/eco.mk)
+TOP_FROM_BASE ?= 0
 BASE_DIR := $(FLOW_BUILD)/base
 BASE_BUILD := $(BASE_DIR)/build
 # Folder of the stages that a level's final layout was placed and clocked in: for the top from the base, the base's

@@ -10,11 +10,11 @@ synth = "build/caldera_lsu/synth/caldera_lsu.v"
 def = "build/caldera_lsu/final/caldera_lsu.def"
 gds = "build/caldera_lsu/final/caldera_lsu.gds"
 
-# The final top is the routed release 1.1 top with a functional change made in the metal layers alone, by rewiring
-# spare cells (metal-only ECO, flow/eco.mk). The release 1.1 top is rebuilt from its own commit as the start.
-[frozen]
-start = "build/base/build/caldera_lsu/final/caldera_lsu.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+# Functional power at SS over the workload: release 1.1.1 gave 245.4 mW, of which 133.4 mW is above the macros' fixed
+# allowance, and this release takes 10% of that part off
+[[goal]]
+figure = "power_mw"
+max = 232.0
 
 [[mode]]
 name = "func"
@@ -200,26 +200,11 @@ needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank
          "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
 release = true
 
-# A checksum that differs from the release 1.1 run's: the base or the bank is then not release 1.1's
+# A top pin moved off its released place: the chip would then see another abstract
 [[fault]]
-name = "release_base_checksum"
-build = "cp --remove-destination tests/cases/release_1_1_wrong.sha256 flow/release_1_1.sha256"
-command = "make check-release-base"
-says = "RELEASE FILES FAIL"
-needs = ["build/base/build/lsu_bank/final/lsu_bank.gds", "build/base/build/lsu_bank/views/lsu_bank.lef",
-         "build/base/build/caldera_lsu/final/caldera_lsu.def", "build/base/build/caldera_lsu/final/caldera_lsu.gds",
-         "build/base/build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.gds",
-         "build/lsu_bank/views/lsu_bank.lef", "build/lsu_bank/final/lsu_bank.def", "build/lsu_bank/final/lsu_bank.v",
-         "build/lsu_bank/views/lsu_bank_SS.lib", "build/lsu_bank/views/lsu_bank_TT.lib", "build/lsu_bank/views/lsu_bank_FF.lib",
-         "build/lsu_bank/views/lsu_bank_SS.spef", "build/lsu_bank/views/lsu_bank_TT.spef", "build/lsu_bank/views/lsu_bank_FF.spef"]
-release = true
-
-# The routed floorplan check told of another spare than the ECO connected: the used one then reads as a free spare
-# with a load on its output
-[[fault]]
-name = "spares_used_misnamed"
-build = "sed -i 's/^spare_20_inv_0$/spare_20_inv_1/' build/caldera_lsu/eco/spares_used.txt"
-command = '''sh -c "make -o \"`pwd`/build/caldera_lsu/final/caldera_lsu.def\" check-routed-caldera_lsu"'''
-says = "FAIL  spare outputs"
-needs = ["build/caldera_lsu/final/caldera_lsu.def", "build/caldera_lsu/eco/spares_used.txt", "build/lsu_bank/views/lsu_bank.lef"]
+name = "abstract_pin_moved"
+build = "sed -i '0,/RECT  0 206.256/s//RECT  0 206.300/' build/caldera_lsu/views/caldera_lsu.lef"
+command = "make check-abstract-caldera_lsu"
+says = "ABSTRACT FAIL"
+needs = ["build/caldera_lsu/views/caldera_lsu.lef"]
 release = true
