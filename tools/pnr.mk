@@ -6,3 +6,7 @@ PNR_LOG = -log
 
 # Bound the clock tree's skew, which the tree builder otherwise spends on timing, and build it of buffers alone
 export PNR_CTS_ARGS = -max_skew 25 -no_inverters
+
+# Keep the top's setup repair on global routes to the cells of failing paths. Its default ends by sizing every
+# cell of the design, which for three failing ends inserted 11,658 buffers and resized 22,988 cells there.
+export PNR_ROUTE_SETUP_ARGS_caldera_lsu = -few_cells
