@@ -30,10 +30,10 @@ FLOW_SCAN := $(sort $(wildcard $(FLOW_ROOT)/scripts/scan_*.tcl))
 flow_inputs = $(FLOW_COMMON) $(FLOW_SCAN) $(FLOW_ROOT)/flow/$(1)/setup.tcl $(FLOW_ROOT)/flow/abstracts/$(1).txt $($(1)_VIEWS) \
 	$(sort $(wildcard $(FLOW_ROOT)/constraints/$(1)/*))
 
-# Replace a sum only when the content of the inputs changed, so that its date tells make the truth
+# Replace a sum only when the content of the inputs or the tool's options changed, so that its date tells make the truth
 define write_sum
 	@mkdir -p $(@D)
-	@{ echo '$(PNR) $(PNR_CTS_ARGS)'; sha256sum $(1) | sed 's|$(FLOW_ROOT)/||; s|$(FLOW_BUILD)/||'; } > $@.new
+	@{ echo '$(strip $(PNR) $(PNR_CTS_ARGS) $(2))'; sha256sum $(1) | sed 's|$(FLOW_ROOT)/||; s|$(FLOW_BUILD)/||'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; echo "$(@F): inputs unchanged"; \
 	else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
@@ -53,7 +53,7 @@ stage_script = $(firstword $(wildcard $(FLOW_ROOT)/flow/$(1)/$(2).tcl) $(FLOW_RO
 # One stage of one block: $(1) block, $(2) stage, $(3) what it starts from
 define stage_rules
 $(FLOW_BUILD)/$(1)/pnr/$(2).sum: $(3) FORCE
-	$$(call write_sum,$(3) $(call stage_script,$(1),$(2)) $(call flow_inputs,$(1)))
+	$$(call write_sum,$(3) $(call stage_script,$(1),$(2)) $(call flow_inputs,$(1)),$(PNR_ROUTE_SETUP_ARGS_$(1)))
 
 $(FLOW_BUILD)/$(1)/pnr/$(2).odb: $(FLOW_BUILD)/$(1)/pnr/$(2).sum
 	rm -f $$@

@@ -13,9 +13,13 @@ estimate_parasitics -global_routing
 report_stage global_route_start
 
 # Repair on the global routes in the block's order, then route the changed nets again
+set setup_options {}
+if {[info exists ::env(PNR_ROUTE_SETUP_ARGS_$::env(FLOW_BLOCK))]} {
+    set setup_options $::env(PNR_ROUTE_SETUP_ARGS_$::env(FLOW_BLOCK))
+}
 foreach kind $route_repairs {
     if {$kind eq "setup"} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     } else {
         repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
     }
