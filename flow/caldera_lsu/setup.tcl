@@ -90,6 +90,9 @@ set route_hold_margin 0
 set eco_setup_margin 10
 set eco_hold_margin 8
 
+# Buffer that the ECO puts after the driver of a net over its slew limit
+set slew_buffer BUFx4_ASAP7_75t_R
+
 # Setup slack that the global route must reach before detailed routing, in ps
 set route_slack_floor -50
 

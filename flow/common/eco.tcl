@@ -11,8 +11,9 @@ global_route -start_incremental
 extract_routed eco_start
 report_stage eco_start
 set before [list [worst_slack -max] [worst_slack -min]]
-puts [format "eco: starting at setup %.1f ps, hold %.1f ps" {*}$before]
-if {[lindex $before 0] >= $eco_setup_margin && [lindex $before 1] >= $eco_hold_margin} {
+set slew_misses [sta::max_slew_violation_count]
+puts [format "eco: starting at setup %.1f ps, hold %.1f ps, %d pins over their slew limit" {*}$before $slew_misses]
+if {[lindex $before 0] >= $eco_setup_margin && [lindex $before 1] >= $eco_hold_margin && $slew_misses == 0} {
     puts "eco: timing met with the margin, the routed database stays"
     keep_stage route eco
     return
@@ -22,6 +23,25 @@ if {[lindex $before 0] >= $eco_setup_margin && [lindex $before 1] >= $eco_hold_m
 set block [ord::get_db_block]
 set pins_before [net_pin_signatures $block]
 set locked [lock_placed_cells $block]
+# Buffer each net whose loads see a slew over the limit, after its driver
+# A cone that the route stage's repair rebuilt can leave a weak driver on a long wire. A full design repair here
+# buffered thousands of nets by the estimates of unrouted wires and cost 127 ps of setup, so only these nets change.
+if {$slew_misses > 0} {
+    with_output_to_variable slew_text {report_check_types -max_slew -violators}
+    set slew_nets {}
+    foreach line [split $slew_text \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+            if {$net ni $slew_nets} {
+                lappend slew_nets $net
+            }
+        }
+    }
+    foreach net $slew_nets {
+        set buffer [insert_buffer -buffer_cell $slew_buffer -net $net -buffer_name slew_buffer]
+        puts "eco: $net buffered by [get_full_name $buffer] for slew"
+    }
+}
 if {[lindex $before 0] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
@@ -63,8 +83,9 @@ extract_routed eco
 report_stage eco
 set after [list [worst_slack -max] [worst_slack -min]]
 set markers [count_drc_markers $drc_file]
-puts [format "eco: ending at setup %.1f ps, hold %.1f ps, %d router markers" {*}$after $markers]
-if {$markers > 0 || [lindex $after 0] < min(0.0, [lindex $before 0]) - 0.5 \
+set slew_after [sta::max_slew_violation_count]
+puts [format "eco: ending at setup %.1f ps, hold %.1f ps, %d router markers, %d pins over their slew limit" {*}$after $markers $slew_after]
+if {$markers > 0 || $slew_after > $slew_misses || [lindex $after 0] < min(0.0, [lindex $before 0]) - 0.5 \
     || [lindex $after 1] < min(0.0, [lindex $before 1]) - 0.5} {
     puts "eco: the round made things worse, the routed database stays"
     keep_stage route eco

@@ -63,6 +63,9 @@ set route_hold_margin 5
 set eco_setup_margin 10
 set eco_hold_margin 5
 
+# Buffer that the ECO puts after the driver of a net over its slew limit
+set slew_buffer BUFx4_ASAP7_75t_R
+
 # Setup slack that the global route must reach before detailed routing, in ps
 set route_slack_floor -50
 
