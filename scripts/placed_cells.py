@@ -16,7 +16,7 @@ KINDS = [
     ("clock", "master", r"^ICG"),
     ("hold", "name", r"^hold\d"),
     ("port buffer", "name", r"^(input\d|output\d|port_)"),
-    ("repair buffer", "name", r"^(rebuffer\d|load_slew\d|max_length\d|remap\d|split\d|wire\d)"),
+    ("repair buffer", "name", r"^(rebuffer\d|load_slew\d|max_length\d|remap\d|split\d|wire\d|slew_buffer\d)"),
     ("scan flip-flop", "master", r"^SDF"),
     ("other flip-flop", "master", r"^(DFF|ASYNC_DFF|DHL|DLL)"),
 ]

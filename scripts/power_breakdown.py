@@ -20,8 +20,8 @@ GROUP_RULES = [
     ("tie cells", "cell", r"^TIE(HI|LO)"),
     ("clock buffers and inverters", "clock tree", None),
     ("hold buffers", "name", r"^hold\d+$"),
-    ("port buffers", "name", r"^(input|output)\d+$"),
-    ("repair buffers", "name", r"^(rebuffer|split|wire|max_cap|max_length|load_slew|clkgate_enable)\d+$"),
+    ("port buffers", "name", r"^((input|output)\d+|port_\w+)$"),
+    ("repair buffers", "name", r"^(rebuffer|split|wire|max_cap|max_length|load_slew|clkgate_enable|slew_buffer)\d+$"),
     ("repair logic", "name", r"^remap\d+$"),
     ("combinational logic", "name", r"^_\d+_$"),
 ]
