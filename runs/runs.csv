@@ -33,3 +33,7 @@ release 1.1,caldera_lsu,signoff,0.0074,0.0000,0.0069,0,0,70442,6753
 P13 metal ECO on release 1.1,caldera_lsu,signoff slack,0.0050,0.0000,0.0069,0,0,70442,6753
 release 1.1.1,lsu_bank,signoff,0.0452,0.0000,0.0037,0,0,8916,3298
 release 1.1.1,caldera_lsu,signoff,0.0050,0.0000,0.0069,0,0,70442,6753
+P14 rebuild with the placer's pins,caldera_lsu,eco,0.0364,0.0000,0.0081,0,,70407,6718
+P14 rebuild with release pins and full route repair,caldera_lsu,eco,0.0110,0.0000,0.0083,0,,71305,7616
+P14 power recovery,lsu_bank,signoff,0.0178,0.0000,0.0051,0,0,9002,3384
+P14 power recovery,caldera_lsu,signoff,0.0172,0.0000,0.0021,0,0,70316,6627
