@@ -570,7 +570,7 @@ Each check was also seen to fail on a bad input:
 Layout reports
 --------------
 
-Three reports of each level's final layout run in ``make signoff`` and fail
+Four reports of each level's final layout run in ``make signoff`` and fail
 only when they cannot read their inputs:
 
 - ``report-cells-<level>`` counts the placed cells of the final DEF by kind
@@ -589,6 +589,28 @@ only when they cannot read their inputs:
   and late, at SS and FF, with the constraints' driver and with an ideal edge,
   and the hold and clock buffers.
 
+- ``report-power-<level>`` breaks down the functional power of the final
+  layout at SS and at TT, each corner in a session of its own, with the
+  layout's extraction and the workload activity that the sign-off's power
+  check wrote (``build/signoff/<level>/activity``), so it runs after the
+  sign-off. It gives each instance's power, groups every instance by a
+  naming rule (an instance that matches none stops it), attributes the
+  instances to the RTL units, splits the clock pins of flip-flops and macros
+  off by timing each register again with its other pins idle, and lists
+  every clock gate's enable activity. Its SS Liberty total must lie within
+  2% of the sign-off's. It failed on ``tests/cases/power_activity_partial.tcl``
+  (an activity file of three pins) and, before the rules knew them, on the
+  rebuilt top's port and slew buffers.
+
+The abstract check ``check-abstract-<level>`` (``scripts/check_abstract.py``)
+holds a level's built abstract to a table of release 1.1.1's in
+``flow/abstracts``: the outline, every pin in order, and each pin's direction,
+use, layer and rectangles. Obstructions are not compared. The floorplan
+stages place the pins from the same tables. It failed on an abstract with the
+clock pin moved by 44 nm, which the top's release fault ``abstract_pin_moved``
+plants. ``make abstract-reference-<level> BUILD=<release build>`` writes a
+table.
+
 The decap report fails on ``tests/cases/decap_unknown.def`` (a master not in
 the table), ``tests/cases/decap_none.def`` (no decap) and
 ``tests/cases/decap_truncated.def`` (a cut COMPONENTS section), and passes on
@@ -598,8 +620,9 @@ COMPONENTS section.
 Metal-only change
 -----------------
 
-Since the top's final layout is the metal-only ECO on the release 1.1 base,
-three more steps run in ``make signoff``:
+Release 1.1.1 made the top's final layout by a metal-only ECO on the release
+1.1 base. Since release 1.2 the top is built from its own stages, and these
+steps run only with ``TOP_FROM_BASE=1`` and by hand:
 
 - ``check-release-base`` (``scripts/check_release_files.py``) compares the
   SHA-256 sum of the rebuilt base's bank GDS and abstract and top DEF, GDS
@@ -699,6 +722,7 @@ mbist_wrong_flag_expected   caldera_lsu check-mbist-gates          macro 20 expe
 slvt_heavy_layout           caldera_lsu check-slvt                 ``slvt_heavy.def`` over the top's final DEF
 flat_tight_uncertainty      caldera_lsu check-flat-timing          the setup uncertainty of ``flat_tight.sdc`` added
                                                                    to the functional SDC
+abstract_pin_moved          caldera_lsu check-abstract-caldera_lsu the clock pin of the top's abstract moved by 44 nm
 =========================== =========== ========================== ==================================================
 
 The margin of 150 ps listed above no longer fails on the release build,

@@ -352,3 +352,7 @@ sites are in the Caldera-LSU floorplan document, which derives the outlines.
 
 The scan links from the die corners are repair buffers too, but scan nets hold
 still in functional mode, so they draw only leakage there.
+
+Run P14 measured the two fixes taken. The macro gates brought a bank from
+56.88 to 41.65 mW and the top from 245.42 to 184.07 mW at SS, and the raster
+gates took the release valid's setup at SS from 5.8 to 61.5 ps.
