@@ -103,6 +103,11 @@ Ports                                      Place on the west edge (from south)
 The lane pins lie at the south end of the edge in the bank's own frame. After
 mirroring they face the crossbar at the die centre in every quadrant.
 
+Up to release 1.1.1 the pin placer chose each pin's place inside these
+spans, and its choice follows the netlist. Since release 1.2 the floorplan
+places every pin of both levels at its release 1.1.1 place, from the tables
+in ``flow/abstracts``, so that the abstracts stay the same.
+
 Bank power grid
 ~~~~~~~~~~~~~~~
 
@@ -188,14 +193,14 @@ spine edge is not the cause, since no register is more than 93 um above or
 below it. With LVT buffers and gate copies (run P11) the registers lie 189 to
 217 ps behind the pin, and the bank holds 190 clock buffers instead of 622.
 
-The macros' clock pins are taken off the net while the tree is built, since
-the tree builder would otherwise give them a tree of their own and clock them
-far earlier than the registers. Each macro then gets a ``BUFx4`` of its own
-beside its clock pin, fed from the input net of the leaf buffer of its
-nearest register, so that it is clocked with the registers and its wire
-stays off their leaf. The macros' clock pins load these buffers heavily, and
-they lie 250 to 273 ps behind the bank's clock pin (run P11), after the
-registers, which the macro margin check covers.
+Since release 1.2 each macro is clocked through a clock gate of its own,
+opened by its chip enable (run P14), and the tree reaches these gates as it
+reaches the registers' gates. Up to release 1.1.1 the macros' clock pins were
+taken off the net while the tree was built, since the tree builder would
+otherwise give them a tree of their own and clock them far earlier than the
+registers, and each macro got a ``BUFx4`` of its own fed from the input net
+of its nearest register's leaf buffer. In release 1.2 the bank's registers
+and macros lie 211.9 to 226.0 ps behind the bank's clock pin at SS.
 
 Setup and hold are repaired after the tree at the slow and the fast corner
 together, with 10 ps of setup and 5 ps of hold in hand, at ends that miss the
