@@ -304,10 +304,11 @@ def clock(config, name, mode):
 # Macro-to-BIST map
 
 def macro_of(modules):
-    """Master and instance name of the macro inside tile_ram."""
-    found = re.findall(r"\b(\w+)\s+(\w+)\s*\(\s*\.", modules["tile_ram"])
+    """Master and instance name of the macro inside tile_ram, the one instance of no RTL module."""
+    found = [(master, name) for master, name in re.findall(r"\b(\w+)\s+(\w+)\s*\(\s*\.", modules["tile_ram"])
+             if master not in modules]
     if len(found) != 1:
-        raise ValueError(f"tile_ram holds {len(found)} instances, not one macro")
+        raise ValueError(f"tile_ram holds {len(found)} instances of no RTL module, not one macro")
     return found[0]
 
 
