@@ -14,10 +14,10 @@ Every figure names the run that made it. Run P11 is the layout of release
 floorplan and pins, and rebuilds both levels with spare cells, decap fill,
 scan chains restitched after the clock tree and no root buffer ahead of the
 top's clock entry (run P12). Release 1.1.1 changes the top in the metal
-layers alone (run P13; Changes in release 1.1.1, below). The clock and port
-figures below come from the release 1.1 layout, whose base layers release
-1.1.1 keeps (README, Release 1.1), and the power and timing figures from the
-release 1.1.1 run (README, Release 1.1.1).
+layers alone (run P13). Release 1.2 rebuilds both levels for lower power at
+the same outlines, pins and pin order, so the abstracts are those of release
+1.1.1 (run P14; Changes in release 1.2, below). The figures below come from
+the release 1.2 build (README, Release 1.2) unless a row names another.
 
 Outline and layers
 ------------------
@@ -79,12 +79,12 @@ the middle of the 8.088 um channel between ``u_bank2`` and ``u_bank0``
 where the block's own tree begins (Caldera-LSU floorplan, Top clock trees).
 
 The table gives the arrival of the rising edge at the register clock pins,
-counted from the pin. It was timed on the final layout of release 1.1 with the
+counted from the pin. It was timed on the final layout of release 1.2 with the
 extracted parasitics of each corner, the functional constraints and
 propagated clocks. Early arrivals carry the constraints' derate of 0.95 and
 late arrivals that of 1.05. The banks' registers are their clock pin's late
 arrival plus the mean of the bank view's early and late clock tree paths
-(188.7 ps at SS, 112.0 ps at FF). The first two rows use the driver that the
+(176.5 ps at SS, 109.3 ps at FF). The first two rows use the driver that the
 constraints put on every input (``BUFx4_ASAP7_75t_R``, which gives the pin a
 slew of 68.9 ps at SS and 31.1 ps at FF), and the last two an ideal edge.
 
@@ -93,32 +93,31 @@ Corner Driver   Spine, early Spine, late Spine, late Bank pins,    Bank
                 min (ps)     mean (ps)   max (ps)    late (ps)     registers,
                                                                    mean (ps)
 ====== ======== ============ =========== =========== ============= ===========
-SS     BUFx4    262.4        320.7       330.5       133.8 to      322.5 to
-                                                     136.9         325.6
-FF     BUFx4    151.2        184.2       193.9       76.8 to 80.0  188.8 to
-                                                                   191.9
-SS     ideal    221.9        274.9       284.7       88.0 to 91.1  276.7 to
-                                                                   279.9
-FF     ideal    135.5        166.7       176.4       59.4 to 62.6  171.4 to
-                                                                   174.5
+SS     BUFx4    276.1        331.4       338.5       131.6 to      308.1 to
+                                                     143.9         320.3
+FF     BUFx4    157.1        193.3       204.2       75.9 to 86.7  185.2 to
+                                                                   195.9
+SS     ideal    235.5        285.5       292.6       85.7 to 98.1  262.2 to
+                                                                   274.6
+FF     ideal    141.6        175.9       186.8       58.6 to 69.4  167.8 to
+                                                                   178.6
 ====== ======== ============ =========== =========== ============= ===========
 
 Every port budget counts from the mean late arrival at the block's registers
 (Bank port budgets, Split of the cycle). Treat the clock pin as one sink whose
-insertion delay is that mean, 320.7 ps at SS and 184.2 ps at FF with the
+insertion delay is that mean, 331.4 ps at SS and 193.3 ps at FF with the
 constraints' driver, so that your registers on the far side of each port are
 clocked with the block's. With a driver of your own, time the block's Liberty
-view, which carries the tree in its arcs. The banks' registers lie 1.8 to
-4.9 ps behind the spine's mean at SS and 4.6 to 7.7 ps behind at FF, so no
-port needs a clock of its own. In release 1.0.1 the spine's mean was 343.4
-and 200.9 ps. The flow now removes the tree builder's root buffer ahead of
-the entry buffer, which took about 23 ps at SS and 17 ps at FF off it.
+view, which carries the tree in its arcs. The banks' registers lie 11.0 to
+23.3 ps ahead of the spine's mean at SS and from 8.1 ps ahead to 2.7 ps
+behind at FF. No port needs a clock of its own, since these are paths inside
+the block. In release 1.1.1 the spine's mean was 320.7 and 184.2 ps, and the
+banks lay 1.8 to 7.7 ps behind it.
 
 The block's delay does not scale between the corners as your tree does, so
-balance at one corner and time the other. The spine's delay grows 1.74
-times from FF to SS and the banks' 1.71 times, so a tree of yours balanced to
-the block at SS that grows 1.6 times misses the block's mean by about 16 ps
-at FF. The inputs hold at FF by the margins below, which are all the skew
+balance at one corner and time the other. The spine's delay grows 1.71
+times from FF to SS, so a tree of yours balanced to the block at SS that
+grows 1.6 times misses the block's mean by about 13 ps at FF. The inputs hold at FF by the margins below, which are all the skew
 that your side of each port may take (``make report-port-paths`` in the
 functional mode, timed with the banks' views as sign-off times them). Every
 port has a minimum delay of 0. An input therefore holds as long as your launching register is
@@ -129,31 +128,27 @@ later than that mean plus your shortest path from the pin.
 =============== ========= ========= ================ ========= =========
 Inputs          Hold at   Hold at   Outputs          Hold at   Hold at
                 FF (ps),  FF (ps),                   FF (ps),  FF (ps),
-                1.1.1     1.1                        1.1.1     1.1
+                1.2       1.1.1                      1.2       1.1.1
 =============== ========= ========= ================ ========= =========
-``req_*``       12.3      11.5      ``req_ready``    95.3      94.6
-``ring_in_*``   9.5       9.5       ``ring_out_*``   49.9      49.9
-``rast_*``      16.9      16.1      ``rast_*``       56.5      64.0
-``tile_*``      32.8      32.0      ``tile_*``       67.5      63.2
-                                    ``ret_*``        58.3      62.3
+``req_*``       5.4       12.3      ``req_ready``    93.5      95.3
+``ring_in_*``   10.9      9.5       ``ring_out_*``   47.8      49.9
+``rast_*``      6.6       16.9      ``rast_*``       84.4      56.5
+``tile_*``      37.9      32.8      ``tile_*``       91.2      67.5
+                                    ``ret_*``        88.9      58.3
 =============== ========= ========= ================ ========= =========
 
-The release 1.1.1 figures come from ``make report-port-paths
-PORT_PATHS_MODE=func`` on the release 1.1.1 build, after its release run
-(run record Release 1.1.1); the same command gave the release 1.1 figures on
-the release 1.1 build. The paths are the same in both. The budgets of the
-``clk`` ports count from a reference register at the block's mean clock
-arrival, which is another register in release 1.1.1, since the used spare
-flip-flop joined the tree. Every ``clk`` input gained 0.8 ps. An output's
-hold also takes the clock reconvergence credit of the clock path that its
-register shares with the reference register, which differs from port to
-port, so the outputs moved by -7.5 to +4.3 ps. The data arrival of the
-``rast_*`` output path, for one, is 240.8 ps in both. Release 1.0.1's inputs held by 11.1 (``req_*``), 11.2
-(``ring_in_*``), 12.5 (``rast_*``) and 19.9 ps (``tile_*``).
+The release 1.2 figures come from ``make report-port-paths
+PORT_PATHS_MODE=func`` on the release 1.2 build, and the release 1.1.1
+figures from the same command on the release 1.1.1 build. The inputs of
+``req_*`` and ``rast_*`` leave you less skew than before. The raster port's
+quad and cover registers lost the hold padding that their enable mux carried
+(run P14, Raster input). The request inputs end with less hold in the
+sign-off's timing than in the layout flow's, whose ECO stage keeps 8 ps in
+hand by its own reference register. Every port has a minimum delay of 0.
 
-The Liberty view of each corner gives clock tree paths from ``clk`` of 233.6
-to 327.6 ps at SS and 142.7 to 197.3 ps at FF at zero input slew (release
-1.1).
+In release 1.1 the Liberty view of each corner gave clock tree paths from
+``clk`` of 233.6 to 327.6 ps at SS and 142.7 to 197.3 ps at FF at zero input
+slew; they were not measured again for release 1.2.
 They span the bank registers through the bank view's own early and late
 extremes, so a tool that balances by them sees a wider window than the table
 above.
@@ -310,17 +305,21 @@ its Liberty power. The top's figures include its four banks.
 Level Mode     Power (mW) Worst drop Run
                           (%)
 ===== ======== ========== ========== ==========================================
-bank  func     56.9       0.552      release 1.1.1, sign-off of lsu_bank
-top   func     245.4      1.424      release 1.1.1, sign-off of caldera_lsu
-bank  mbist    53.5       0.475      release 1.1.1, MBIST-mode configuration
-top   mbist    216.1      1.322      release 1.1.1, MBIST-mode configuration
+bank  func     41.7       0.516      release 1.2, sign-off of lsu_bank
+top   func     184.1      1.293      release 1.2, sign-off of caldera_lsu
+bank  mbist    53.2       0.472      release 1.2, MBIST-mode configuration
+top   mbist    215.9      1.317      release 1.2, MBIST-mode configuration
 ===== ======== ========== ========== ==========================================
 
-Both levels together drop at most 1.98% in functional mode and 1.80% in
-MBIST mode. The decap cells that fill the free sites since release 1.1 add
-about 0.089 nF a bank and 0.229 nF in the top between the rails; the
-sign-off power figures do not count their leakage (about 0.28 and 0.72 uW at
-TT).
+In release 1.1.1 the functional power was 56.9 mW a bank and 245.4 mW at
+the top. Release 1.2 clocks each macro only in the cycles that enable it,
+since the macro's view charges 1.345 pJ on every clock edge. With the
+workload's activity a bank draws 43.2 mW and the top 194.8 mW at TT (run
+P14). Both levels together drop at most 1.81% in functional mode and
+1.79% in MBIST mode. The decap cells that fill the free sites add
+about 0.089 nF a bank and 0.229 nF in the top between the rails (release
+1.1.1), and the sign-off power figures do not count their leakage (about
+0.28 and 0.72 uW at TT).
 
 Port budgets
 ------------
@@ -354,18 +353,19 @@ as the mode SDC files. Paths between the spine and the banks split the cycle
 as described in Bank port budgets, Split of the cycle, and take nothing from
 your share.
 
-The sign-off of release 1.1.1 gave these worst slacks over all modes:
+The sign-off of release 1.2 gave these worst slacks over all modes:
 
 =========== =========== ========== ============================================
-Level       Setup (ps)  Hold (ps)  Worst setup path
+Level       Setup (ps)  Hold (ps)  Worst path
 =========== =========== ========== ============================================
-caldera_lsu +5.0 (SS)   +6.9 (FF)  ``rast_release_valid`` into
-                                   ``u_raster_port.release_quad_q[2]``
-lsu_bank    +45.2 (SS)  +3.7 (FF)
+caldera_lsu +17.2 (SS)  +2.1 (FF)  setup from ``u_return.read_ptr_q[3][4]`` to
+                                   ``u_return.g_ret[3].lane_data_q[40]``, hold
+                                   from ``req_data[71]``
+lsu_bank    +17.8 (SS)  +5.1 (FF)
 =========== =========== ========== ============================================
 
-The raster inputs keep the least margin, so keep your raster paths within
-their 650 ps.
+The request inputs keep the least hold, so clock your request registers no
+earlier than the block's mean arrival less 5.4 ps plus your shortest path.
 
 Spare cells
 -----------
@@ -423,6 +423,31 @@ again. An ``sdff`` can then join a scan chain, which changes that chain's
 length and parity, so take both from the fixed netlist. ``dffr`` cannot join
 a chain. Its ``RESETN`` and ``SETN`` are active low and tied high, and its
 reset must come from a synchronized reset of the level.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 rebuilds both levels from the RTL for lower power (run P14). The
+function, the testbench and the ports are unchanged. For you this means:
+
+- The outlines, the pins and their order are those of release 1.1.1:
+  ``make check-abstract-BLOCK`` holds each level's abstract to release
+  1.1.1's outline and pin shapes, and passes at both levels. The obstructions
+  inside the outline change.
+- Every view of both levels changes: GDS, netlists, Liberty, SPEF and the
+  abstracts' obstructions. Replace them all.
+- Each tile macro is clocked through a clock gate of its own, opened by the
+  macro's chip enable. The functional power falls from 56.9 to 41.7 mW a
+  bank and from 245.4 to 184.1 mW at the top, at SS.
+- The raster port's quad and cover registers sit behind clock gates. The
+  raster inputs hold at FF by 6.6 ps and the request inputs by 5.4 ps, less
+  than in release 1.1.1 (Clocks, above).
+- The spine's mean clock arrival moved from 320.7 to 331.4 ps at SS and from
+  184.2 to 193.3 ps at FF. Balance your tree to the new figures.
+- The flip-flop of START_IGNORED is on a scan chain. The top has 10,381 scan
+  flip-flops in its 104 chains, the longest of 286.
+- The spare cells are all free again, since release 1.1.1's metal-only
+  change is now part of the synthesized top.
 
 Changes in release 1.1.1
 ------------------------
