@@ -37,3 +37,5 @@ P14 rebuild with the placer's pins,caldera_lsu,eco,0.0364,0.0000,0.0081,0,,70407
 P14 rebuild with release pins and full route repair,caldera_lsu,eco,0.0110,0.0000,0.0083,0,,71305,7616
 P14 power recovery,lsu_bank,signoff,0.0178,0.0000,0.0051,0,0,9002,3384
 P14 power recovery,caldera_lsu,signoff,0.0172,0.0000,0.0021,0,0,70316,6627
+release 1.2,lsu_bank,signoff,0.0178,0.0000,0.0051,0,0,9002,3384
+release 1.2,caldera_lsu,signoff,0.0172,0.0000,0.0021,0,0,70316,6627
