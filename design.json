@@ -81,7 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/caldera_lsu/func.sdc"
+      "constraints/caldera_lsu/func_1000.sdc"
     ]
   },
   "goal": {

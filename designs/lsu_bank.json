@@ -67,7 +67,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/lsu_bank/func.sdc"
+      "constraints/lsu_bank/func_1000.sdc"
     ]
   },
   "goal": {

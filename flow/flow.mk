@@ -10,6 +10,9 @@ KLAYOUT ?= klayout
 PYTHON ?= python3
 KIT_DIR ?= /opt/orfs/flow/platforms/asap7
 
+# The speed grade whose constraints the layout is built with, in MHz: 1100, the faster of the two, so that one layout serves both
+FLOW_GRADE ?= 1100
+
 lsu_bank_NETLIST ?= $(FLOW_BUILD)/lsu_bank/synth/lsu_bank.v
 caldera_lsu_NETLIST ?= $(FLOW_BUILD)/caldera_lsu/synth/caldera_lsu.v
 lsu_bank_STAGES := floorplan pdn place clock global_route route eco
@@ -33,7 +36,7 @@ flow_inputs = $(FLOW_COMMON) $(FLOW_SCAN) $(FLOW_ROOT)/flow/$(1)/setup.tcl $(FLO
 # Replace a sum only when the content of the inputs or the tool's options changed, so that its date tells make the truth
 define write_sum
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(PNR) $(PNR_CTS_ARGS) $(2))'; sha256sum $(1) | sed 's|$(FLOW_ROOT)/||; s|$(FLOW_BUILD)/||'; } > $@.new
+	@{ echo '$(strip $(PNR) $(PNR_CTS_ARGS) $(2)) grade $(FLOW_GRADE)'; sha256sum $(1) | sed 's|$(FLOW_ROOT)/||; s|$(FLOW_BUILD)/||'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; echo "$(@F): inputs unchanged"; \
 	else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
@@ -41,7 +44,7 @@ endef
 # Run one script of a block: $(1) block, $(2) script, $(3) log name, $(4) more settings
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/pnr/logs
-	cd $(FLOW_BUILD)/$(1)/pnr && FLOW_ROOT=$(FLOW_ROOT) FLOW_BLOCK=$(1) FLOW_STAGE=$(2) \
+	cd $(FLOW_BUILD)/$(1)/pnr && FLOW_ROOT=$(FLOW_ROOT) FLOW_BLOCK=$(1) FLOW_STAGE=$(2) FLOW_GRADE=$(FLOW_GRADE) \
 	FLOW_OUT=$(FLOW_BUILD)/$(1)/pnr FLOW_NETLIST=$($(1)_NETLIST) \
 	BANK_LEF=$(BANK_LEF) BANK_VIEWS=$(BANK_VIEW_DIR) $(4) \
 	$(PNR) $(PNR_LOG) logs/$(3).log $(FLOW_ROOT)/flow/common/run.tcl

@@ -2,7 +2,8 @@
 
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_BLOCKS := lsu_bank caldera_lsu
-HANDOFF_MODES := func shift mbist
+# Constraints of each mode, func and mbist at each speed grade
+HANDOFF_MODES := func_1000 mbist_1000 func_1100 mbist_1100 shift
 INTERFACE_DOC ?= $(FLOW_ROOT)/doc/interface.rst
 BUDGETS_DOC ?= $(FLOW_ROOT)/doc/budgets.rst
 INTEGRATION_DOC ?= $(FLOW_ROOT)/doc/integration.rst

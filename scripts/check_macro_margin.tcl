@@ -32,7 +32,7 @@ if {[info exists ::env(CHECK_DEF)]} {
 }
 
 # Apply the functional constraints as written, scan held off
-read_sdc [file join $flow_root constraints $block_name func.sdc]
+read_sdc [mode_sdc $flow_root $block_name func [session_grade]]
 if {[info exists ::env(CHECK_PROPAGATED)] && $::env(CHECK_PROPAGATED)} {
     set_propagated_clock [all_clocks]
     puts "macro margin: propagated clocks"

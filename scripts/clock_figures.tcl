@@ -25,7 +25,7 @@ if {[info exists ::env(CHECK_IDEAL)] && $::env(CHECK_IDEAL)} {
     set driving_cell ""
     set driver "ideal edge"
 }
-read_sdc [file join $flow_root constraints $flow_block func.sdc]
+read_sdc [mode_sdc $flow_root $flow_block func [session_grade]]
 set_propagated_clock [all_clocks]
 set_kit_layers_rc
 read_spef_checked [file join $views ${flow_block}_$tag.spef]

@@ -188,7 +188,7 @@ if {[catch {
 
     # Constrain the mode as sign-off does, with the clock tree built
     set ::clock_tree_built 1
-    set sdc_file [file join $flow_root constraints caldera_lsu $mode.sdc]
+    set sdc_file [mode_sdc $flow_root caldera_lsu $mode [session_grade]]
     if {[info exists ::env(CHECK_SDC)]} {
         set sdc_file $::env(CHECK_SDC)
     }

@@ -23,7 +23,7 @@ require_annotation [file join $views ${flow_block}_$tag.spef]
 
 # Constrain the mode as sign-off does, with the clock tree built
 set ::clock_tree_built 1
-read_sdc [file join $flow_root constraints $flow_block $mode.sdc]
+read_sdc [mode_sdc $flow_root $flow_block $mode [session_grade]]
 set_propagated_clock [all_clocks]
 
 # Report the worst setup and hold path through the ports of each pattern, inputs and outputs apart,

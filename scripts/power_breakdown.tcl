@@ -16,7 +16,7 @@ if {$flow_block eq "caldera_lsu"} {
 }
 read_kit_libs $corner $block_libs
 read_db $::env(CHECK_DB)
-read_sdc [file join $flow_root constraints $flow_block func.sdc]
+read_sdc [mode_sdc $flow_root $flow_block func [session_grade]]
 set_propagated_clock [all_clocks]
 set_kit_layers_rc
 read_spef_checked $spef

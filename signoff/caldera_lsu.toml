@@ -18,7 +18,7 @@ max = 232.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/caldera_lsu/func.sdc"]
+sdc = ["constraints/caldera_lsu/func_1000.sdc"]
 
 [[mode]]
 name = "shift"
@@ -26,7 +26,7 @@ sdc = ["constraints/caldera_lsu/shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/caldera_lsu/mbist.sdc"]
+sdc = ["constraints/caldera_lsu/mbist_1000.sdc"]
 
 # Port budgets in shift mode, as in functional mode
 [[timing.port]]
@@ -171,8 +171,8 @@ release = true
 # The tight case sources the functional SDC, so only its uncertainty is added to that file.
 [[fault]]
 name = "flat_tight_uncertainty"
-build = '''sh -c "grep '^set_clock_uncertainty' tests/cases/flat_tight.sdc | cat constraints/caldera_lsu/func.sdc - > constraints/caldera_lsu/func.sdc.new && mv constraints/caldera_lsu/func.sdc.new constraints/caldera_lsu/func.sdc"'''
-command = "make check-flat-timing CHECK_BUILD=build/faults"
+build = '''sh -c "grep '^set_clock_uncertainty' tests/cases/flat_tight.sdc | cat constraints/caldera_lsu/func_1000.sdc - > constraints/caldera_lsu/func_1000.sdc.new && mv constraints/caldera_lsu/func_1000.sdc.new constraints/caldera_lsu/func_1000.sdc"'''
+command = "make check-flat-timing GRADE=1000 CHECK_BUILD=build/faults"
 says = "FLAT TIMING FAIL"
 needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v",
          "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",
@@ -182,7 +182,7 @@ release = true
 [[fault]]
 name = "flat_clock_gate_cut"
 build = "sh -c 'python3 tests/cases/flat_cut_gate.py build/caldera_lsu/final/caldera_lsu.v -o build/caldera_lsu/final/caldera_lsu.cut.v && mv build/caldera_lsu/final/caldera_lsu.cut.v build/caldera_lsu/final/caldera_lsu.v'"
-command = "make check-flat-timing CHECK_BUILD=build/faults"
+command = "make check-flat-timing GRADE=1000 CHECK_BUILD=build/faults"
 says = "FLAT TIMING FAIL"
 needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v",
          "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",
@@ -193,7 +193,7 @@ release = true
 [[fault]]
 name = "flat_net_named_as_driver"
 build = "python3 tests/cases/flat_net_named_as_driver.py build/caldera_lsu/final/caldera_lsu.v build/caldera_lsu/views/caldera_lsu_SS.spef build/caldera_lsu/views/caldera_lsu_FF.spef"
-command = "make check-flat-timing CHECK_BUILD=build/faults"
+command = "make check-flat-timing GRADE=1000 CHECK_BUILD=build/faults"
 says = "nets carry the name of a cell"
 needs = ["build/caldera_lsu/final/caldera_lsu.v", "build/lsu_bank/final/lsu_bank.v",
          "build/caldera_lsu/views/caldera_lsu_SS.spef", "build/caldera_lsu/views/caldera_lsu_FF.spef",

@@ -8,7 +8,7 @@ gds = "build/lsu_bank/final/lsu_bank.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lsu_bank/func.sdc"]
+sdc = ["constraints/lsu_bank/func_1000.sdc"]
 
 [[mode]]
 name = "shift"
@@ -16,7 +16,7 @@ sdc = ["constraints/lsu_bank/shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/lsu_bank/mbist.sdc"]
+sdc = ["constraints/lsu_bank/mbist_1000.sdc"]
 
 # Port budgets of the bank (Bank port budgets, Split of the cycle)
 [[timing.port]]

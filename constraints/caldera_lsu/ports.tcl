@@ -15,31 +15,38 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Each port group keeps its share of the clk period that the mode file names in budget_period
+# (request 45%, return 50%, tile port 40%, raster 65%: 450, 500, 400 and 650 ps at 1.0 GHz, 409, 455, 364 and 591 ps at 909 ps)
+set request_budget [expr {0.45 * $budget_period}]
+set return_budget [expr {0.50 * $budget_period}]
+set tile_budget [expr {0.40 * $budget_period}]
+set raster_budget [expr {0.65 * $budget_period}]
+
 # Request from load-store issue
 set request_inputs [get_ports -filter "direction == input" req_*]
-set_input_delay {*}$core -max 450 $request_inputs
+set_input_delay {*}$core -max $request_budget $request_inputs
 set_input_delay {*}$core -min 0 $request_inputs
-set_output_delay {*}$core -max 450 [get_ports req_ready]
+set_output_delay {*}$core -max $request_budget [get_ports req_ready]
 set_output_delay {*}$core -min 0 [get_ports req_ready]
 
 # Return to the register file
-set_output_delay {*}$core -max 500 [get_ports ret_*]
+set_output_delay {*}$core -max $return_budget [get_ports ret_*]
 set_output_delay {*}$core -min 0 [get_ports ret_*]
 
 # Rasterizer issue, tickets and release
 set raster_inputs [get_ports -filter "direction == input" rast_*]
 set raster_outputs [get_ports -filter "direction == output" rast_*]
-set_input_delay {*}$core -max 650 $raster_inputs
+set_input_delay {*}$core -max $raster_budget $raster_inputs
 set_input_delay {*}$core -min 0 $raster_inputs
-set_output_delay {*}$core -max 650 $raster_outputs
+set_output_delay {*}$core -max $raster_budget $raster_outputs
 set_output_delay {*}$core -min 0 $raster_outputs
 
 # Tile port to L2
 set tile_inputs [get_ports -filter "direction == input" tile_*]
 set tile_outputs [get_ports -filter "direction == output" tile_*]
-set_input_delay {*}$core -max 400 $tile_inputs
+set_input_delay {*}$core -max $tile_budget $tile_inputs
 set_input_delay {*}$core -min 0 $tile_inputs
-set_output_delay {*}$core -max 400 $tile_outputs
+set_output_delay {*}$core -max $tile_budget $tile_outputs
 set_output_delay {*}$core -min 0 $tile_outputs
 
 # Register ring

@@ -1,6 +1,8 @@
-# caldera_lsu scan shift mode
+# caldera_lsu scan shift mode, both grades
 
 set clk_period 10000
+# Functional port budgets as at the 1.0 GHz grade, with the scan ports at their share of the shift clock
+set budget_period 1000
 set ring_period 10000
 source [file join [file dirname [info script]] clocks.tcl]
 

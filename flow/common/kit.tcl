@@ -68,3 +68,23 @@ proc make_kit_tracks {} {
     global kit_dir
     source [file join $kit_dir openRoad make_tracks.tcl]
 }
+
+# Constraints of one mode of a level at a speed grade (1000 or 1100, in MHz): the functional and MBIST modes have a file
+# for each grade, and the scan shift mode, at its own 10 ns clock, one file for both
+proc mode_sdc {flow_root block mode grade} {
+    if {$grade ni {1000 1100}} {
+        error "mode_sdc: no speed grade $grade, only 1000 and 1100"
+    }
+    if {$mode eq "shift"} {
+        return [file join $flow_root constraints $block shift.sdc]
+    }
+    return [file join $flow_root constraints $block ${mode}_$grade.sdc]
+}
+
+# The grade of a session: FLOW_GRADE, which each make rule passes
+proc session_grade {} {
+    if {![info exists ::env(FLOW_GRADE)]} {
+        error "FLOW_GRADE is not set: name the speed grade, 1000 or 1100"
+    }
+    return $::env(FLOW_GRADE)
+}

@@ -10,7 +10,7 @@ foreach corner $flow_corners {
 }
 read_db $::env(TIMING_DB)
 set ::clock_tree_built 1
-read_sdc [file join $flow_root constraints $flow_block $mode.sdc]
+read_sdc [mode_sdc $flow_root $flow_block $mode [session_grade]]
 set_propagated_clock [all_clocks]
 set_kit_layers_rc
 

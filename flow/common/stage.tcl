@@ -44,7 +44,7 @@ proc save_stage {stage} {
 # Read the functional SDC with scan_en free, so that the enable is buffered and shift paths get hold repair
 proc read_flow_sdc {} {
     global flow_root flow_block
-    read_sdc [file join $flow_root constraints $flow_block func.sdc]
+    read_sdc [mode_sdc $flow_root $flow_block func [session_grade]]
     unset_case_analysis [get_ports scan_en]
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]

@@ -1,6 +1,8 @@
-# caldera_lsu functional mode
+# caldera_lsu functional mode, 1.0 GHz grade (1000 ps clk)
 
 set clk_period 1000
+# Port budgets are shares of this period
+set budget_period $clk_period
 set ring_period 5000
 source [file join [file dirname [info script]] clocks.tcl]
 
