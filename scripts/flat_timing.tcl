@@ -297,6 +297,12 @@ if {[catch {
         }
     }
 
+    # List the setup ends under a bar by class, where asked (make report-timing-classes)
+    if {[info exists ::env(CHECK_CLASSES)]} {
+        source [file join $flow_root scripts timing_classes.tcl]
+        write_timing_classes $::env(CHECK_CLASSES) $banks $::env(CHECK_CLASS_BAR) $mode $tag
+    }
+
     # Write the worst paths of each kind
     set report [open $report_file w]
     puts -nonewline $report $port_texts
