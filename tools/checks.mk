@@ -5,6 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))tools.mk
 endif
 
 BLOCK ?= caldera_lsu
+# Speed grade whose constraints a timing check reads, in MHz: 1000 or 1100 (by default the one that the layout is built with)
+GRADE ?= $(FLOW_GRADE)
 OPENROAD ?= openroad
 CHECK_BUILD ?= $(BUILD)/checks
 CHECKS = $(CHECK_BUILD)/$(BLOCK)
@@ -114,7 +116,7 @@ MARGIN_SPEF ?= $(if $(filter final,$(LAYOUT_STAGE)),$(wildcard $(BUILD)/$(BLOCK)
 check-macro-margin:
 	@mkdir -p $(CHECKS)/margin
 	@echo "macro margin of $(BLOCK) on $(if $(LAYOUT_DEF),$(LAYOUT_DEF),its synthesized netlist)"
-	@FLOW_ROOT=$(CURDIR) CHECK_BLOCK=$(BLOCK) $(BANK_VIEWS) \
+	@FLOW_ROOT=$(CURDIR) FLOW_GRADE=$(GRADE) CHECK_BLOCK=$(BLOCK) $(BANK_VIEWS) \
 		$(if $(LAYOUT_DEF),CHECK_DEF=$(abspath $(LAYOUT_DEF)),CHECK_NETLIST=$(abspath $(BUILD)/$(BLOCK)/synth/$(BLOCK).v)) \
 		$(if $(filter final eco route clock,$(LAYOUT_STAGE)),CHECK_PROPAGATED=1) $(if $(MARGIN_SPEF),CHECK_SPEF=$(abspath $(MARGIN_SPEF))) \
 		$(OPENROAD) -no_splash -exit scripts/check_macro_margin.tcl > $(CHECKS)/margin/margin.log 2>&1; \
@@ -130,7 +132,7 @@ check-slvt:
 FLAT_MODES ?= func shift mbist
 FLAT_CORNERS ?= SS FF
 FLAT_STA ?= $(LAYPNR) $(LAYPNR_FLAGS)
-FLAT_CHECKS = $(CHECK_BUILD)/caldera_lsu/flat
+FLAT_CHECKS = $(CHECK_BUILD)/caldera_lsu/flat_$(GRADE)
 FLAT_TOP_NETLIST ?= $(BUILD)/caldera_lsu/final/caldera_lsu.v
 FLAT_PORTS ?= scan_in[103] scan_out[103]
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(BUILD)/lsu_bank/final/lsu_bank.v \
@@ -142,7 +144,7 @@ check-flat-timing:
 	@status=0; for mode in $(FLAT_MODES); do for tag in $(FLAT_CORNERS); do \
 		case $$tag in SS) corner=slow;; TT) corner=typical;; FF) corner=fast;; esac; \
 		echo "flat timing: $$mode mode at $$tag"; \
-		FLOW_ROOT=$(CURDIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(abspath $(FLAT_CHECKS))/$${mode}_$$tag.rpt \
+		FLOW_ROOT=$(CURDIR) FLOW_GRADE=$(GRADE) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(abspath $(FLAT_CHECKS))/$${mode}_$$tag.rpt \
 		CHECK_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) \
 		CHECK_BANK_NETLIST=$(abspath $(BUILD)/lsu_bank/final/lsu_bank.v) \
 		CHECK_TOP_SPEF=$(abspath $(BUILD)/caldera_lsu/views/caldera_lsu_$$tag.spef) \
@@ -172,7 +174,7 @@ report-port-paths:
 	$(call require_files,$(BUILD)/$(PORT_PATHS_BLOCK)/final/$(PORT_PATHS_BLOCK).odb $(BUILD)/$(PORT_PATHS_BLOCK)/views/$(PORT_PATHS_BLOCK)_$(PORT_PATHS_CORNER).spef)
 	@mkdir -p $(dir $(PORT_PATHS_LOG))
 	@case $(PORT_PATHS_CORNER) in SS) corner=slow;; TT) corner=typical;; FF) corner=fast;; esac; \
-	FLOW_ROOT=$(CURDIR) CHECK_BLOCK=$(PORT_PATHS_BLOCK) CHECK_MODE=$(PORT_PATHS_MODE) CHECK_CORNER=$$corner \
+	FLOW_ROOT=$(CURDIR) FLOW_GRADE=$(GRADE) CHECK_BLOCK=$(PORT_PATHS_BLOCK) CHECK_MODE=$(PORT_PATHS_MODE) CHECK_CORNER=$$corner \
 	CHECK_DB=$(abspath $(BUILD)/$(PORT_PATHS_BLOCK)/final/$(PORT_PATHS_BLOCK).odb) \
 	CHECK_VIEWS=$(abspath $(BUILD)/$(PORT_PATHS_BLOCK)/views) $(BANK_VIEWS) CHECK_PORTS='$(PORT_PATHS)' \
 	$(LAYPNR) $(LAYPNR_FLAGS) scripts/port_paths.tcl > $(PORT_PATHS_LOG) 2>&1; \
@@ -189,7 +191,7 @@ report-clock:
 	@mkdir -p $(dir $(CLOCK_LOG))
 	@rm -f $(CLOCK_LOG)
 	@for ideal in 0 1; do for corner in slow fast; do \
-		FLOW_ROOT=$(CURDIR) CHECK_BLOCK=$(BLOCK) CHECK_CORNER=$$corner CHECK_IDEAL=$$ideal \
+		FLOW_ROOT=$(CURDIR) FLOW_GRADE=$(GRADE) CHECK_BLOCK=$(BLOCK) CHECK_CORNER=$$corner CHECK_IDEAL=$$ideal \
 		CHECK_DB=$(abspath $(BUILD)/$(BLOCK)/final/$(BLOCK).odb) CHECK_VIEWS=$(abspath $(BUILD)/$(BLOCK)/views) $(BANK_VIEWS) \
 		$(LAYPNR) $(LAYPNR_FLAGS) scripts/clock_figures.tcl >> $(CLOCK_LOG) 2>&1 || { echo "see $(CLOCK_LOG)"; exit 1; }; \
 	done; done
@@ -204,3 +206,28 @@ report-decap:
 	@$(PYTHON) scripts/decap_figures.py $(DECAP_DEF) > $(DECAP_LOG) 2>&1; \
 	status=$$?; cat $(DECAP_LOG); \
 	if [ $$status -ne 0 ]; then echo "see $(DECAP_LOG)"; exit 1; fi
+
+# Setup ends of the flat design under a bar, by class, in the functional and MBIST modes at SS, with the worst path
+# of each class, its logic levels, routed wire and clock arrivals (scripts/timing_classes.tcl and .py)
+CLASS_BAR ?= 0
+CLASS_MODES ?= func mbist
+CLASS_OUT = $(CHECK_BUILD)/caldera_lsu/classes_$(GRADE)
+
+report-timing-classes:
+	$(call require_files,$(FLAT_INPUTS) $(BUILD)/caldera_lsu/final/caldera_lsu.def $(BUILD)/lsu_bank/final/lsu_bank.def)
+	@mkdir -p $(CLASS_OUT)
+	@for mode in $(CLASS_MODES); do \
+		echo "timing classes: $$mode mode at SS, grade $(GRADE), bar $(CLASS_BAR) ps"; \
+		FLOW_ROOT=$(CURDIR) FLOW_GRADE=$(GRADE) CHECK_MODE=$$mode CHECK_CORNER=slow CHECK_REPORT=$(abspath $(CLASS_OUT))/$${mode}_SS.rpt \
+		CHECK_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) CHECK_BANK_NETLIST=$(abspath $(BUILD)/lsu_bank/final/lsu_bank.v) \
+		CHECK_TOP_SPEF=$(abspath $(BUILD)/caldera_lsu/views/caldera_lsu_SS.spef) \
+		CHECK_BANK_SPEF=$(abspath $(BUILD)/lsu_bank/views/lsu_bank_SS.spef) CHECK_PORTS='$(FLAT_PORTS)' \
+		CHECK_CLASSES=$(abspath $(CLASS_OUT))/$${mode}_SS.tsv CHECK_CLASS_BAR=$(CLASS_BAR) \
+		$(FLAT_STA) scripts/flat_timing.tcl > $(CLASS_OUT)/$${mode}_SS.log 2>&1; \
+		if ! grep -q '^flat timing: .* classes, written to' $(CLASS_OUT)/$${mode}_SS.log; then \
+			grep -E '^flat timing: error' $(CLASS_OUT)/$${mode}_SS.log; echo "see $(CLASS_OUT)/$${mode}_SS.log"; exit 1; fi; \
+		$(PYTHON) scripts/timing_classes.py $(CLASS_OUT)/$${mode}_SS.tsv --top-def $(BUILD)/caldera_lsu/final/caldera_lsu.def \
+			--bank-def $(BUILD)/lsu_bank/final/lsu_bank.def --title "$$mode mode at SS, grade $(GRADE)" \
+			> $(CLASS_OUT)/$${mode}_SS.txt || exit 1; \
+		cat $(CLASS_OUT)/$${mode}_SS.txt; \
+	done

@@ -39,10 +39,16 @@ CLOCKS_caldera_lsu = clk ring_clk
 SCAN_HOLDS_lsu_bank = scan_en=0
 SCAN_HOLDS_caldera_lsu = scan_en=0 scan_mode=0
 
+# Speed grade of each level's synthesis. The bank's netlist at the 1.1 GHz constraints needs 85.716 um of core width at
+# the 54% starting utilization, over the outline fixed at RTL freeze (85.590 um), so the bank is synthesized at the
+# 1.0 GHz constraints and its layout repaired at the flow's grade.
+SYNTH_GRADE_lsu_bank ?= 1000
+SYNTH_GRADE_caldera_lsu ?= $(FLOW_GRADE)
+
 SYNTH_ENV = SYNTH_TOP=$* \
             SYNTH_OUT=$(abspath $(BUILD)/$*/synth) \
             SYNTH_FILES="$(SYNTH_FILES_$*)" \
-            SYNTH_SDC=constraints/$*/func.sdc \
+            SYNTH_SDC=constraints/$*/func_$(SYNTH_GRADE_$*).sdc \
             SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" \
             SYNTH_RESETS="$(SYNTH_RESETS_$*)" \
             ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) \
