@@ -92,6 +92,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
+add_corner_input_holds
 
 
 

@@ -68,6 +68,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set bank_feed_buffer BUFx12f_ASAP7_75t_L
 set bank_delay_buffer BUFx4_ASAP7_75t_L
 
+# Inputs that the repairs hold against each corner's own reference register, the sign-off's, by the chip's share of clock
+# skew at the block's pins (10 ps), on top of each repair's own hold margin; the ring chain's scan input is on ring_clk
+set input_hold_groups {clk {req_* rast_* tile_* scan_in*} ring_clk {ring_in_* scan_in[103]}}
+set input_hold_exclude {clk {scan_in[103]}}
+set input_hold_allowance 10
+
 # Margins of the repairs after the tree
 set setup_margin 0
 set hold_margin 2

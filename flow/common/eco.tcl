@@ -9,6 +9,7 @@ adjust_routing_layers $layer_adjustments
 remove_fillers
 global_route -start_incremental
 extract_routed eco_start
+add_corner_input_holds
 report_stage eco_start
 set before [list [worst_slack -max] [worst_slack -min]]
 set slew_misses [sta::max_slew_violation_count]

@@ -10,6 +10,7 @@ set congestion_file [file join $flow_out reports congestion.rpt]
 file delete -force $congestion_file
 global_route -congestion_report_file $congestion_file -allow_congestion
 estimate_parasitics -global_routing
+add_corner_input_holds
 report_stage global_route_start
 
 # Repair on the global routes in the block's order, then route the changed nets again

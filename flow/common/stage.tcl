@@ -51,6 +51,54 @@ proc read_flow_sdc {} {
     }
 }
 
+# Register that a session of one corner alone takes as the reference of the port budgets, as the sign-off does:
+# the clock pin nearest the corner's mean arrival, ties by name (the SDC's at_mean_arrival in that session)
+proc corner_reference_pin {arrivals corner} {
+    set pins [dict get $arrivals $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+# In a session of several corners, at_mean_arrival takes one reference register for all of them, and the hold repair
+# then counts the inputs' minimum delay from that register. The sign-off times each corner in a session of its own,
+# from that corner's reference register, which at FF was clocked earlier (run P14, Raster input). Give the inputs of
+# input_hold_groups (clock, port patterns, less input_hold_exclude's ports of that clock) a second minimum delay
+# against each corner's own reference, less the block's input_hold_allowance, so that the repair holds them by that
+# allowance at the sign-off's reference.
+# Call it once the parasitics are estimated or read, since the arrivals that pick the register depend on them.
+proc add_corner_input_holds {} {
+    global input_hold_groups input_hold_exclude input_hold_allowance
+    if {![info exists input_hold_groups]} {
+        return
+    }
+    foreach {clock patterns} $input_hold_groups {
+        set arrivals [::clock_arrival::sinks $clock]
+        if {[dict size $arrivals] < 2} {
+            return
+        }
+        set excluded {}
+        if {[info exists input_hold_exclude] && [dict exists $input_hold_exclude $clock]} {
+            set excluded [dict get $input_hold_exclude $clock]
+        }
+        set ports {}
+        foreach port [get_ports -filter "direction == input" $patterns] {
+            if {[get_full_name $port] ni $excluded} {
+                lappend ports $port
+            }
+        }
+        if {[llength $ports] == 0} {
+            error "input holds: no input matches $patterns"
+        }
+        foreach corner [dict keys $arrivals] {
+            set pin [corner_reference_pin $arrivals $corner]
+            set_input_delay -add_delay -min [expr {-$input_hold_allowance}] -clock $clock -reference_pin $pin $ports
+            puts [format "input holds: %d inputs of %s held by %.0f ps against %s, the reference at %s" \
+                [llength $ports] $clock $input_hold_allowance [get_full_name $pin] $corner]
+        }
+    }
+}
+
 # Stop on constraint gaps, judged with scan_en held at 0 as the functional SDC holds it
 #   accepted: ports and pins that other constraints bound, such as asynchronous resets under set_max_delay
 proc check_flow_constraints {{accepted {}}} {
