@@ -109,3 +109,12 @@ command = "make check-abstract-caldera_lsu"
 says = "ABSTRACT FAIL"
 needs = ["build/caldera_lsu/views/caldera_lsu.lef"]
 release = true
+
+# A hold bar above every input's slack, which no layout can meet
+[[fault]]
+name = "input_hold_bar_above_slack"
+build = "sed -i 's/^set hold_bar_ps 10.0/set hold_bar_ps 1000.0/' scripts/check_input_hold.tcl"
+command = "make check-input-hold CHECK_BUILD=build/faults"
+says = "INPUT HOLD FAIL"
+needs = ["build/caldera_lsu/final/caldera_lsu.odb", "build/caldera_lsu/views/caldera_lsu_FF.spef", "build/lsu_bank/views/lsu_bank_FF.lib"]
+release = true
