@@ -14,7 +14,7 @@ CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 POPPY_SIM = $(POPPY) sim $(POPPY_FLAGS) --timescale 1ns/1ps -nospecify
 
-.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing report-port-paths report-clock report-decap
+.PHONY: check-xprop check-mbist-gates check-scan-shift check-macro-margin check-slvt check-flat-timing check-input-hold report-port-paths report-clock report-decap
 
 # Latest netlist of a level: the final one where the layout flow wrote it, else the synthesized one
 final_netlist = $(wildcard $(BUILD)/$(1)/final/$(1).v)
@@ -181,6 +181,37 @@ report-port-paths:
 	status=$$?; grep -E '^port paths:|^Error' $(PORT_PATHS_LOG); \
 	if [ $$status -ne 0 ]; then echo "see $(PORT_PATHS_LOG)"; exit 1; fi; \
 	echo "paths written to $(PORT_PATHS_LOG)"
+
+# Worst hold of each input group of the top at FF against the bar of scripts/check_input_hold.tcl, one session a mode
+# INPUT_HOLD_BAR, in ps, replaces that bar for a trial run and is empty by default.
+INPUT_HOLD_MODES ?= func mbist
+INPUT_HOLD_BAR ?=
+INPUT_HOLD_CHECKS = $(CHECK_BUILD)/caldera_lsu
+
+check-input-hold:
+	$(call require_files,$(BUILD)/caldera_lsu/final/caldera_lsu.odb $(BUILD)/caldera_lsu/views/caldera_lsu_FF.spef)
+	@mkdir -p $(INPUT_HOLD_CHECKS)
+	@status=0; for mode in $(INPUT_HOLD_MODES); do \
+		log=$(INPUT_HOLD_CHECKS)/input_hold_$${mode}_FF.log; \
+		echo "input hold: running the $$mode mode at FF, grade $(GRADE), log in $$log"; \
+		FLOW_ROOT=$(CURDIR) FLOW_GRADE=$(GRADE) CHECK_BLOCK=caldera_lsu CHECK_MODE=$$mode CHECK_CORNER=fast \
+		CHECK_DB=$(abspath $(BUILD)/caldera_lsu/final/caldera_lsu.odb) CHECK_VIEWS=$(abspath $(BUILD)/caldera_lsu/views) \
+		$(BANK_VIEWS) CHECK_HOLD_BAR=$(INPUT_HOLD_BAR) \
+		$(LAYPNR) $(LAYPNR_FLAGS) scripts/check_input_hold.tcl > $$log 2>&1 || status=1; \
+		grep -E '^input hold: (.* (worst|no |under the bar|without a hold path|error)|.* bar [0-9.]* ps$$)|^Error' $$log; \
+		if ! grep -q '^INPUT HOLD PASS' $$log; then status=1; fi; \
+	done; \
+	printf '%-6s %-8s %14s %18s  %s\n' mode group "worst hold ps" "inputs under bar" result; \
+	for mode in $(INPUT_HOLD_MODES); do \
+		log=$(INPUT_HOLD_CHECKS)/input_hold_$${mode}_FF.log; \
+		set -- $$(sed -n "s/^input hold: $$mode FF figures //p" $$log); \
+		if [ $$# -eq 0 ]; then printf '%-6s %-8s %14s %18s  %s\n' $$mode - - - "fail, see $$log"; fi; \
+		while [ $$# -ge 5 ]; do \
+			printf '%-6s %-8s %14s %18s  %s\n' $$mode $$1 $$2 "$$3 of $$4" $$5; shift 5; \
+		done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "INPUT HOLD FAIL"; exit 1; fi; \
+	echo "INPUT HOLD PASS"
 
 # Clock arrivals, insertion delay and cells by kind of a routed level, at SS and FF, each with its own extraction,
 # with the constraints' clock driver and with an ideal edge
