@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
 # Hand-off documents against the built design
 import argparse
+import collections
 import fnmatch
+import os
 import pathlib
 import re
 import sys
 import tomllib
 
 LITERAL = re.compile(r"^(\d+)?'([bdhoBDHO])([0-9a-fA-F_]+)$")
+# A sign-off configuration that reads a mode's constraints, with the mode's name there and the grade in MHz
+Reader = collections.namedtuple("Reader", "name config mode grade")
 
 
 class Findings:
@@ -265,18 +269,35 @@ def sdc_port_delays(path):
     return delays
 
 
+def merge(into, other, source):
+    """Add one configuration to another as the sign-off does: tables merge, arrays of tables follow each other."""
+    for key, value in other.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge(into[key], value, source)
+        elif isinstance(value, list) and isinstance(into.get(key), list):
+            into[key] = into[key] + value
+        elif key in into and into[key] != value:
+            raise ValueError(f"{source}: {key} is already set, to another value, by an included file")
+        else:
+            into[key] = value
+    return into
+
+
 def load_signoff(path, root):
     """Read a sign-off configuration with its included files."""
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
-    merged = {"timing": {"port": [], "clock": []}}
-    for include in [config.get("include")] if isinstance(config.get("include"), str) else config.get("include", []):
-        included = load_signoff(pathlib.Path(root) / include, root)
-        for key in ("port", "clock"):
-            merged["timing"][key] += included["timing"][key]
-    for key in ("port", "clock"):
-        merged["timing"][key] += config.get("timing", {}).get(key, [])
-    return merged
+    includes = config.pop("include", [])
+    merged = {}
+    for include in [includes] if isinstance(includes, str) else includes:
+        merge(merged, load_signoff(pathlib.Path(root) / include, root), path)
+    return merge(merged, config, path)
+
+
+def grade_of(mode):
+    """Speed grade in MHz that a mode's name ends with, or None for a mode that every grade shares."""
+    match = re.search(r"_(\d+)$", mode)
+    return int(match.group(1)) if match else None
 
 
 def applies(entry, mode):
@@ -285,12 +306,21 @@ def applies(entry, mode):
 
 def toml_budgets(config, port, direction, mode):
     """Budgets of one port in one mode from [[timing.port]], as {(min|max): {ps}}."""
-    key = {"input": "input_ns", "output": "output_ns"}[direction]
     found = {"min": set(), "max": set()}
     for entry in config["timing"]["port"]:
-        if key in entry and applies(entry, mode) and fnmatch.fnmatchcase(port, entry["name"]):
-            found["min"].add(round(entry[key][0] * 1000, 3))
-            found["max"].add(round(entry[key][1] * 1000, 3))
+        if not applies(entry, mode) or not fnmatch.fnmatchcase(port, entry["name"]):
+            continue
+        # Take a share of clk, as the documents do. The sign-off takes it of the delay's own clock, which differs
+        # only for the top's ring chain ends (ring_clk).
+        if f"{direction}_ns" in entry:
+            low, high = (value * 1000 for value in entry[f"{direction}_ns"])
+        elif f"{direction}_pct" in entry:
+            period, _ = clock(config, "clk", mode)
+            low, high = (value * period / 100 for value in entry[f"{direction}_pct"])
+        else:
+            continue
+        found["min"].add(round(low, 3))
+        found["max"].add(round(high, 3))
     return found
 
 
@@ -523,65 +553,107 @@ def first(found):
     return f"{port} at " + " and ".join(f"{value:g}" for value in values) + " ps"
 
 
-def check_budgets(budgets, configs, sdcs, ports, findings):
+def ghz(grades):
+    return " and ".join(f"{grade / 1000:.1f}" for grade in sorted(grades)) + " GHz" if grades else "no grade"
+
+
+def check_budgets(budgets, readers, sdcs, ports, findings):
     print("handoff docs: port budgets")
     rows = simple_table(budgets, "Split of the cycle")
-    bank = configs["lsu_bank"]
-    period, uncertainty = clock(bank, "clk", "func")
+    text = section_text(budgets, "Split of the cycle")
+
+    # One spine budget column for each grade of the bank's configurations
+    columns = {}
+    for header in rows[0] if rows else {}:
+        match = re.fullmatch(r"Spine budget (\d+\.\d+) GHz", header)
+        if match:
+            columns[round(float(match.group(1)) * 1000)] = header
+    grades = {reader.grade: reader for pairs in readers["lsu_bank"].values() for reader in pairs}
+    if not findings.expect(rows and set(columns) == set(grades),
+                           f"'Split of the cycle' has spine budgets at {ghz(columns)}, the sign-off "
+                           f"configurations of lsu_bank at {ghz(grades)}"):
+        return
+
+    # A mode that both grades share, such as shift, takes the budgets of the grade that the document names
+    shared = re.search(r"[Ss]hift mode\b[^.]*?\b(\d+\.\d+) GHz budgets", text)
+    shared_grade = round(float(shared.group(1)) * 1000) if shared else None
+    view_grades = {view: grade_of(view) or shared_grade for view in sdcs["lsu_bank"]}
+    if not findings.expect(all(grade in columns for grade in view_grades.values()),
+                           "the budgets of shift mode in 'Split of the cycle' cannot be read"):
+        return
+
     covered = set()
     for row in rows:
         group, direction = literal(row["Group"]), {"in": "input", "out": "output"}[row["Dir"]]
-        spine, share = int(row["Spine budget"].split()[0]), int(row["Bank share"].split()[0])
-        findings.expect(spine + share == period - uncertainty,
-                        f"{group} {row['Dir']}: {spine} + {share} ps is not the {period - uncertainty:g} ps to share")
+        share = int(row["Bank share"].split()[0])
+        spine = {grade: int(row[header].split()[0]) for grade, header in columns.items()}
+        for grade, reader in grades.items():
+            period, uncertainty = clock(reader.config, "clk", "func")
+            findings.expect(spine[grade] + share == period - uncertainty,
+                            f"{group} {row['Dir']} at {grade / 1000:.1f} GHz: {spine[grade]} + {share} ps is not "
+                            f"the {period - uncertainty:g} ps to share")
         matched = [port for port, kind in ports["lsu_bank"].items()
                    if kind == direction and fnmatch.fnmatchcase(port, group)]
         if not findings.expect(matched, f"{group} {row['Dir']}: no such {direction} of lsu_bank"):
             continue
         covered.update(matched)
-        for mode, delays in sdcs["lsu_bank"].items():
-            configured, constrained = {}, {}
+        for view, delays in sdcs["lsu_bank"].items():
+            expected = spine[view_grades[view]]
+            constrained = {}
             for port in matched:
-                budget = toml_budgets(bank, port, direction, mode)
-                if budget["max"] != {spine} or budget["min"] != {0}:
-                    configured[port] = sorted(budget["min"] | budget["max"])
-                if delays.get((port, direction, "max")) != {spine} or delays.get((port, direction, "min")) != {0}:
+                if delays.get((port, direction, "max")) != {expected} or delays.get((port, direction, "min")) != {0}:
                     constrained[port] = sorted(delays.get((port, direction, "min"), set()) |
                                                delays.get((port, direction, "max"), set()))
-            findings.expect(not configured, f"{group} {row['Dir']} in {mode}: {spine} ps in the document, but "
-                            f"signoff/lsu_bank.toml gives {len(configured)} ports other budgets, {first(configured)}")
-            findings.expect(not constrained, f"{group} {row['Dir']} in {mode}: {spine} ps in the document, but the "
-                            f"{mode} constraints give {len(constrained)} ports other delays, {first(constrained)}")
+            findings.expect(not constrained, f"{group} {row['Dir']} in {view}: {expected} ps in the document, but the "
+                            f"{view} constraints give {len(constrained)} ports other delays, {first(constrained)}")
+            for reader in readers["lsu_bank"][view]:
+                budget, configured = spine[reader.grade], {}
+                for port in matched:
+                    found = toml_budgets(reader.config, port, direction, reader.mode)
+                    if found["max"] != {budget} or found["min"] != {0}:
+                        configured[port] = sorted(found["min"] | found["max"])
+                findings.expect(not configured, f"{group} {row['Dir']} in {view}: {budget} ps in the document, but "
+                                f"{reader.name} gives {len(configured)} ports other budgets in mode {reader.mode}, "
+                                f"{first(configured)}")
 
     # Every budgeted port but the scan ends belongs to a row
-    budgeted = {port for (port, _, _) in next(iter(sdcs["lsu_bank"].values()))}
+    budgeted = {port for delays in sdcs["lsu_bank"].values() for (port, _, _) in delays}
     missing = sorted(port for port in budgeted - covered if not port.startswith("scan_"))
     findings.expect(not missing, f"ports of lsu_bank with a budget but no row: {missing}")
 
     # Scan ends at a share of the clock period
     text = section_text(budgets, "Scan ports")
     bank_share = re.search(r"timed in every mode at (\d+)% of the clock period", text)
-    stated = re.search(r"([\d,]+) ps at the (\d+) ns shift clock and ([\d,]+) ps at full speed", text)
+    stated = re.search(r"([\d,]+) ps at the (\d+) ns shift clock", text)
+    at_grade = {round(float(speed) * 1000): float(figure.replace(",", ""))
+                for figure, speed in re.findall(r"([\d,.]+) ps at (\d+\.\d+) GHz", text)}
     top_share = re.search(r"top level times its own scan ports at (\d+)% of the period", text)
-    if not findings.expect(bank_share and stated and top_share, "the scan budgets in 'Scan ports' cannot be read"):
+    if not findings.expect(bank_share and stated and set(at_grade) == set(grades) and top_share,
+                           "the scan budgets in 'Scan ports' cannot be read"):
         return
-    shift_period, _ = clock(bank, "clk", "shift")
-    findings.expect(int(stated.group(2)) * 1000 == shift_period, f"the shift clock is {shift_period:g} ps")
-    for figure, mode in ((stated.group(1), "shift"), (stated.group(3), "func")):
-        findings.expect(int(figure.replace(",", "")) == int(bank_share.group(1)) * clock(bank, "clk", mode)[0] / 100,
-                        f"scan budget of {figure} ps in {mode} mode is not {bank_share.group(1)}% of the period")
+    for grade, reader in grades.items():
+        shift_period, _ = clock(reader.config, "clk", "shift")
+        findings.expect(int(stated.group(2)) * 1000 == shift_period,
+                        f"the shift clock is {shift_period:g} ps in {reader.name}")
+        for figure, mode, name in ((float(stated.group(1).replace(",", "")), "shift", "the shift clock"),
+                                   (at_grade[grade], "func", f"{grade / 1000:.1f} GHz")):
+            period, _ = clock(reader.config, "clk", mode)
+            findings.expect(figure == round(int(bank_share.group(1)) * period / 100, 3),
+                            f"scan budget of {figure:g} ps at {name} is not {bank_share.group(1)}% of {period:g} ps")
     for block, share in (("lsu_bank", bank_share), ("caldera_lsu", top_share)):
-        for mode, delays in sdcs[block].items():
-            budget = int(share.group(1)) * clock(configs[block], "clk", mode)[0] / 100
-            for port, direction in ports[block].items():
-                if not fnmatch.fnmatchcase(port, "scan_in*" if direction == "input" else "scan_out*"):
-                    continue
-                findings.expect(toml_budgets(configs[block], port, direction, mode)["max"] == {budget},
-                                f"{block} {port} in {mode}: not {budget:g} ps in signoff/{block}.toml")
-                findings.expect(delays.get((port, direction, "max")) == {budget},
-                                f"{block} {port} in {mode}: {sorted(delays.get((port, direction, 'max'), []))} ps "
-                                f"in the constraints, {budget:g} ps in the document")
-    print(f"handoff docs: {len(rows)} budget rows over {len(covered)} bank ports, scan ends of both levels")
+        for view, delays in sdcs[block].items():
+            for reader in readers[block][view]:
+                budget = round(int(share.group(1)) * clock(reader.config, "clk", reader.mode)[0] / 100, 3)
+                for port, direction in ports[block].items():
+                    if not fnmatch.fnmatchcase(port, "scan_in*" if direction == "input" else "scan_out*"):
+                        continue
+                    findings.expect(toml_budgets(reader.config, port, direction, reader.mode)["max"] == {budget},
+                                    f"{block} {port} in {view}: not {budget:g} ps in {reader.name}")
+                    findings.expect(delays.get((port, direction, "max")) == {budget},
+                                    f"{block} {port} in {view}: {sorted(delays.get((port, direction, 'max'), []))} "
+                                    f"ps in the constraints, {budget:g} ps in the document")
+    print(f"handoff docs: {len(rows)} budget rows at {len(columns)} grades over {len(covered)} bank ports, "
+          f"scan ends of both levels")
 
 
 def main():
@@ -590,7 +662,10 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--budgets", default="doc/budgets.rst")
     parser.add_argument("--build", required=True, help="build folder with final/ and views/ of both levels")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift", "mbist"])
+    parser.add_argument("--modes", nargs="+", required=True,
+                        help="modes of the SDC views, a grade in MHz after those that differ by grade (func_1100)")
+    parser.add_argument("--signoff-config", nargs="+", required=True, type=pathlib.Path,
+                        help="sign-off configurations of both levels at every grade")
     args = parser.parse_args()
 
     root = pathlib.Path(args.root)
@@ -613,19 +688,45 @@ def main():
             bank = build / "lsu_bank" / "final" / f"lsu_bank.{extension}"
             print(f"handoff docs: reading {top} and {bank}")
             layout[kind] = (reader(top, {"lsu_bank"}), reader(bank, {macro_master}))
-        configs, sdcs, ports = {}, {}, {}
+        configs = {}
+        for path in args.signoff_config:
+            name = os.path.relpath(path, root)
+            print(f"handoff docs: reading {name}")
+            configs[name] = load_signoff(path, root)
+
+        # Pair each view with the configurations that read its constraints, and each configuration with its grade
+        sdcs, ports, modes = {}, {}, {}
         for block in ("lsu_bank", "caldera_lsu"):
-            configs[block] = load_signoff(root / "signoff" / f"{block}.toml", root)
             ports[block] = netlist_ports(build / block / "final" / f"{block}.v", block)
-            sdcs[block] = {}
+            sdcs[block], modes[block] = {}, {}
             for mode in args.modes:
                 path = build / block / "views" / f"{block}_{mode}.sdc"
                 print(f"handoff docs: reading {path}")
                 sdcs[block][mode] = sdc_port_delays(path)
+                source = f"constraints/{block}/{mode}.sdc"
+                modes[block][mode] = [(name, entry["name"]) for name, config in configs.items()
+                                      for entry in config.get("mode", []) if source in entry.get("sdc", [])]
+                if not modes[block][mode]:
+                    raise ValueError(f"no sign-off configuration reads {source}")
+        grades = {}
+        for block in modes:
+            for mode, pairs in modes[block].items():
+                for name, _ in pairs:
+                    grades.setdefault(name, set()).update({grade_of(mode)} - {None})
+        for name, found in grades.items():
+            if len(found) != 1:
+                raise ValueError(f"{name} reads the constraints of grades {sorted(found)}, not of one")
+        readers = {block: {mode: [Reader(name, configs[name], signoff_mode, *grades[name])
+                                  for name, signoff_mode in pairs] for mode, pairs in modes[block].items()}
+                   for block in modes}
+        for block in readers:
+            for mode, pairs in readers[block].items():
+                print(f"handoff docs: {block}_{mode}.sdc is " +
+                      ", ".join(f"{reader.mode} of {reader.name}" for reader in pairs))
 
         check_macro_map(interface, modules, layout, findings)
         check_ring_registers(interface, modules, findings)
-        check_budgets(budgets, configs, sdcs, ports, findings)
+        check_budgets(budgets, readers, sdcs, ports, findings)
     except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"handoff docs: cannot run: {error}")
         print("HANDOFF DOCS FAIL")

@@ -50,10 +50,33 @@ def relative(path, bases):
     return "absolute", str(path.resolve())
 
 
-def signoff_paths(config_path, build):
-    """Files that a sign-off configuration names, as {resolved path: [key, ...]}, and its [files] gds."""
+def read_config(config_path, root):
+    """A sign-off configuration with its included files, tables merged and arrays of tables joined."""
     with open(config_path, "rb") as handle:
         config = tomllib.load(handle)
+    includes = config.pop("include", [])
+    merged = {}
+    for include in [includes] if isinstance(includes, str) else includes:
+        for key, value in read_config(root / include, root).items():
+            if isinstance(value, dict):
+                merged.setdefault(key, {}).update(value)
+            elif isinstance(value, list):
+                merged.setdefault(key, []).extend(value)
+            else:
+                merged[key] = value
+    for key, value in config.items():
+        if isinstance(value, dict) and isinstance(merged.get(key), dict):
+            merged[key].update(value)
+        elif isinstance(value, list) and isinstance(merged.get(key), list):
+            merged[key].extend(value)
+        else:
+            merged[key] = value
+    return merged
+
+
+def signoff_paths(config_path, build, root):
+    """Files that a sign-off configuration names, as {resolved path: [key, ...]}, and its [files] gds."""
+    config = read_config(config_path, root)
     named = {}
 
     def add(value, key):
@@ -134,7 +157,7 @@ def main():
         if entry["from"] == "build":
             by_source[(args.build / entry["source"]).resolve()] = entry
     for config in args.signoff_config:
-        named, gds = signoff_paths(config, args.build)
+        named, gds = signoff_paths(config, args.build, args.root)
         for path, keys in named.items():
             if path in by_source:
                 by_source[path]["signoff"] = sorted(set(by_source[path].get("signoff", []) + keys))

@@ -53,11 +53,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Scan ports at 20% of the clk period (181.8 ps), in ns, since the ring chain's ends count from ring_clk
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_pct = [0, 20]
-output_pct = [0, 20]
+input_ns = [0.0, 0.1818]
+output_ns = [0.0, 0.1818]
 
 # Bad inputs of the flat timing check at this grade
 # The tight case sources the functional SDC, so only its uncertainty is added to that file.
