@@ -4,8 +4,8 @@ Release 1.0 run
 The release run built both levels from a clean checkout into an empty build
 folder, ran the sign-off command on each level in its functional and its
 MBIST-mode configuration, ran the project's own checks, and ran the release
-bars of both levels beside the sign-off runs. The README (Release 1.0) gives
-the commit of each run. The last lines of the four sign-off runs::
+bars of both levels beside the sign-off runs. Verdicts, below, gives the
+commit of each run. The last lines of the four sign-off runs::
 
     SIGNOFF PASS lsu_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS lsu_bank: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
@@ -33,3 +33,33 @@ with the banks' power missing (14.2 mW for the whole top), because the bank
 run that the recording read had judged an earlier GDS of the same layout.
 They were recorded again from a run that counted each bank with its own
 run's 55.66 mW.
+
+Verdicts
+--------
+
+Release 1.0 is commit ``6af1c8d``. From a clean checkout into an empty build
+folder, the layout of both levels was built and the steps of ``make signoff``
+ran on it, with each level's sign-off beside its release run.
+
+============================================ ============================== =========
+Run                                          Verdict                        Commit
+============================================ ============================== =========
+Sign-off of ``lsu_bank``                     SIGNOFF PASS, 28 passed        55d63b2
+Release run of ``lsu_bank`` (``--release``)  SIGNOFF PASS, 29 passed,       6af1c8d
+                                             3 release faults caught
+Sign-off of ``caldera_lsu``                  SIGNOFF PASS, 29 passed        6af1c8d
+Release run of ``caldera_lsu``               SIGNOFF PASS, 30 passed,       6af1c8d
+                                             6 release faults caught
+MBIST-mode power and IR, bank / top          pass / pass                    55d63b2 /
+                                                                            6af1c8d
+The project's 11 own checks                  all pass                       6af1c8d
+Flat timing reports added to the hand-off    pass, after the hand-off was   6af1c8d
+                                             written again at 6af1c8d
+============================================ ============================== =========
+
+The build started at commit ``7fb016a``, and the checkout was moved to the
+later commits before each run. The commits in between change only documents,
+the recorded sign-off figures (``runs/signoff.csv``) and the top's clock pin
+in the project's floorplan check, so no stage of the layout ran again. The
+bank's own sign-off is the run of commit ``55d63b2``, whose files differ from
+the release commit only there.

@@ -219,3 +219,32 @@ The name was corrected at ``f7c9189``, both configurations were run on the
 same layout and passed, and the release run was started again from a fresh
 checkout. ``make ci`` at ``026e5f1`` took 10 min 56 s from an empty build
 folder and an empty ``HOME``, beside the first attempt's layout build.
+
+Verdicts
+--------
+
+Release 1.0.1 is commit ``f7c9189``. ``make signoff`` ran once, as one
+command, from a clean checkout of that commit beside the locked limits into
+an empty build folder, and the checkout stayed at that commit until every run
+had ended. The release runs of both levels started from the same build once
+its layout, and for the top the bank's sign-off, existed.
+
+============================================ ==============================
+Run                                          Verdict
+============================================ ==============================
+Sign-off of ``lsu_bank``                     SIGNOFF PASS, 29 passed
+                                             (``lock`` included)
+Release run of ``lsu_bank`` (``--release``)  SIGNOFF PASS, 30 passed,
+                                             3 release faults caught
+Sign-off of ``caldera_lsu``                  SIGNOFF PASS, 30 passed
+Release run of ``caldera_lsu``               SIGNOFF PASS, 31 passed,
+                                             7 release faults caught
+MBIST-mode power and IR, bank / top          power and IR pass in both,
+                                             LVS in the bank
+The project's 12 own checks                  all pass
+Flat timing reports added to the hand-off    pass
+============================================ ==============================
+
+Release 1.0.1 changes no RTL, floorplan, pin or bank layout of release 1.0,
+and it gives each area column of the run table one meaning. ``make signoff``
+took 1 h 49 min on 4 threads, with the two release runs beside it.

@@ -124,3 +124,36 @@ A first release run at commit ``e2a5813`` was stopped about three minutes in:
 the merged GDS carried the time of its writing, so that a rebuilt bank could
 not be compared with the release's byte for byte. Commit ``2cf0503`` writes it
 without time stamps; two merges of the same layout then gave the same bytes.
+
+Verdicts
+--------
+
+Release 1.1 is commit ``2cf0503``. ``make signoff`` ran once, as one command,
+from a clean checkout of that commit beside the locked limits into an empty
+build folder, and the checkout stayed at that commit until every run had
+ended. The release runs of both levels started from the same build once its
+layout, and for the top the bank's sign-off, existed.
+
+============================================ ==============================
+Run                                          Verdict
+============================================ ==============================
+Sign-off of ``lsu_bank``                     SIGNOFF PASS, 29 passed
+                                             (``lock`` included)
+Release run of ``lsu_bank`` (``--release``)  SIGNOFF PASS, 30 passed,
+                                             3 release faults caught
+Sign-off of ``caldera_lsu``                  SIGNOFF PASS, 30 passed
+Release run of ``caldera_lsu``               SIGNOFF PASS, 31 passed,
+                                             7 release faults caught
+MBIST-mode power and IR, bank / top          power and IR pass in both,
+                                             LVS in the bank
+The project's 12 own checks                  all pass
+The project's 6 layout reports               all pass
+Flat timing reports added to the hand-off    pass
+============================================ ==============================
+
+The spare cell clusters are fixed in the rows before global placement, the
+decap cells fill the free sites ahead of the filler cells, the scan chains
+are restitched by clock leaf after the clock tree (review, C5), and the
+spine's tree is driven from its entry buffer without a second root stage
+(review, C7). ``make signoff`` took 1 h 52 min on 4 threads, with the two
+release runs beside it.

@@ -208,3 +208,47 @@ of 3 items``). With the release run's draws they covered 84 of the bank's
 the clipped GDS files; the markers of rules that stock blocks break too
 numbered 17,647 to 18,530 a bank draw and 167,410 to 169,784 a top draw, in
 13 rules in the bank and 16 or 17 at the top, and were not judged.
+
+Verdicts
+--------
+
+Release 1.1.1 is commit ``836a0ff``. ``make signoff`` ran once, as one
+command, from a fresh clone of that commit with its history, beside the
+locked limits, into an empty build folder, and the checkout stayed at that
+commit until every run had ended. The release runs of both levels started
+from the same build once its layout, and for the top the bank's sign-off,
+existed.
+
+============================================ ==============================
+Run                                          Verdict
+============================================ ==============================
+Sign-off of ``lsu_bank``                     SIGNOFF PASS, 29 passed
+                                             (``lock`` included)
+Release run of ``lsu_bank`` (``--release``)  SIGNOFF PASS, 30 passed,
+                                             3 release faults caught
+Sign-off of ``caldera_lsu``                  SIGNOFF PASS, 31 passed
+                                             (``frozen`` included)
+Release run of ``caldera_lsu``               SIGNOFF PASS, 32 passed,
+                                             9 release faults caught
+MBIST-mode power and IR, bank / top          power and IR pass in both,
+                                             LVS in the bank
+The project's 13 own checks                  all pass
+The project's 6 layout reports               all pass
+The ECO's timing report                      pass
+Flat timing reports added to the hand-off    pass
+============================================ ==============================
+
+START_IGNORED was added to the Caldera-LSU interface specification and to the
+testbench as well as to the ring node's RTL. The metal-only change rewired
+the five spare cells of cluster 20 and changed the pins of 13 nets, and the
+router redrew 18. ``make signoff`` took 2 h 19 min on 4 threads, with the two
+release runs beside it.
+
+.. image:: ../doc/images/caldera_lsu_eco.png
+   :width: 320px
+   :alt: The spine around cluster 20 with the five used spare cells and the thirteen nets on their pins
+
+The picture shows 63 x 61 um of the spine around cluster 20 (``make
+eco-picture-caldera_lsu``): the five used spares (green), the nets on their
+pins alone (yellow) and the other spare cells (cyan). The bank at the left is
+``u_bank2``.
