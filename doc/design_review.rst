@@ -50,7 +50,7 @@ The plan was reviewed against the requirements before design work, by working co
    * - R10. The size ceiling is twice the estimate, so it fires only at three times the planned size.
      - medium
      - None. The ceiling is wide on purpose, and the outline follows the measured area at 54% utilization.
-     - Floorplan check in CI. Cell counts in the README.
+     - Floorplan check in CI. Cell counts in the run records of the releases.
    * - S1. Four one-lane stores of different tags park in the four banks and are released together, which owes four returns in one cycle. Eight such quads owe 32 returns in 8 cycles.
      - high
      - Covered by the fix of R3. A bank replays a lane only with a result slot credit, so the banks wait while the return port drains their queues.

@@ -17,7 +17,7 @@ top's clock entry (run P12). Release 1.1.1 changes the top in the metal
 layers alone (run P13). Release 1.2 rebuilds both levels for lower power at
 the same outlines, pins and pin order, so the abstracts are those of release
 1.1.1 (run P14; Changes in release 1.2, below). The figures below come from
-the release 1.2 build (README, Release 1.2) unless a row names another.
+the release 1.2 build (run record Release 1.2) unless a row names another.
 
 Outline and layers
 ------------------
@@ -476,7 +476,7 @@ means:
   mW and 0.001 points.
 - The sign-off of release 1.1.1 passed at both levels, with the top's
   ``[frozen]`` check holding its base layers, placement, pins and outline to
-  release 1.1's (README, Release 1.1.1). Replace the top's GDS, netlist,
+  release 1.1's (run record Release 1.1.1). Replace the top's GDS, netlist,
   SPEF and timing views with release 1.1.1's. The top's abstract is the
   same bytes as release 1.1's in the release 1.1.1 build, and the bank's
   views stay.

@@ -309,7 +309,35 @@ The sizes below come from the final layouts of commit ``cbfcdd4`` (sign-off
 runs of run P9). The floorplan, the pin plan, the power grid and the bump
 sites are in the Caldera-LSU floorplan document, which derives the outlines.
 
-=.. list-table::
+================================ ============== ================
+Item                             ``lsu_bank``   ``caldera_lsu``
+================================ ============== ================
+Cells at synthesis               15,570         22,673
+Cells placed (no fill or taps)   21,040         44,762
+Standard-cell area (um2)         3,518          7,080
+Macro area (um2)                 5,618 (8)      4 banks
+Outline (um)                     85.59 x 186.03 211.2 x 420.4
+Die area (um2)                   15,922         88,784
+Utilization at the floorplan     54%            80%
+================================ ============== ================
+
+The bank's width was derived from its measured cell area at 54% starting
+utilization and has been fixed since RTL freeze, and the die from the bank, a
+40 um spine, a 24 um north band and a 16 um south band. The four banks and the
+spine hold 128,922 placed cells.
+
+Power
+-----
+
+At SS the release 1.1.1 layout drew 56.88 mW a bank and 245.42 mW in the
+top, of which the macros' fixed allowance is 8 x 3.5 mW a bank. The power
+breakdown of run P14 split the rest by group: the macros' clock pins drew
+21.5 of a bank's 29.0 mW of Liberty power, because every macro was clocked
+on every edge, and the spine's largest group was its repair buffers (6.9 of
+18.2 mW). The table gives each cause, its expected saving and whether it was
+taken.
+
+.. list-table::
    :header-rows: 1
    :widths: 22 14 24 40
 

@@ -24,7 +24,7 @@ following changes, and is the layout of release 1.1.
   built, so the pin drives the entry buffer through the trunk.
 
 The "after" figures come from the release run of release 1.1 (commit
-``2cf0503``, README, Release 1.1). Its sign-off figures were recorded in
+``2cf0503``, run record Release 1.1). Its sign-off figures were recorded in
 ``runs/signoff.csv`` from a build of commit ``e2a5813`` before the release
 run, and the release commit changes only the GDS writer. The "before" figures come from
 the release run of release 1.0.1 (commit ``f7c9189``). Cells, clock

@@ -137,7 +137,7 @@ The top's TT figure counts each bank at its own TT breakdown (the
 breakdown's TT total adds the banks at their SS sign-off power). The goal
 asks for 10% of the 133.4 mW above the macros' allowance, 13.4 mW. The top
 fell by 61.4 mW, of which 60.9 mW comes from the four banks and 0.45 mW from
-the spine. The MBIST-mode figures are those of the release 1.2 run (README,
+the spine. The MBIST-mode figures are those of the release 1.2 run (run record
 Release 1.2).
 
 Raster input
