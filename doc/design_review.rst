@@ -295,3 +295,39 @@ C10   Handled.
 C11   Run record corrected. The clock stage's skew report still counts the
       bank pins.
 ===== ===========================================================================
+
+1.1 GHz speed grade review
+--------------------------
+
+The job of a 1.1 GHz speed grade on the release 1.2 layout was read against
+the requirements and the sign-off command's documentation before the work.
+Its five findings are numbered S1 to S5 within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. With the 1.1 GHz items pending, a release run of a 1.1 GHz configuration fails on any open item, and an open bank opens the top's ``levels`` check.
+     - high
+     - If the grade is missed, its items are listed under the 1.1 GHz configurations' full names, and the release runs go to the two 1.0 GHz configurations alone.
+     - Run record Release 1.3, which gives each configuration's verdict.
+   * - S2. The 1.1 GHz top reads the 1.0 GHz bank's sign-off, so ``levels`` passes on the wrong bank and each bank counts its power at 3.5 mW a macro. The testbench runs at 1.0 ns unless told.
+     - high
+     - ``caldera_lsu_1100`` and its MBIST-mode configuration read ``lsu_bank_1100``'s runs, and the power workloads of the grade pass ``+period_ns=0.909``. All four configurations are recorded.
+     - Sign-off of ``caldera_lsu_1100``, whose ``levels`` item names the 1.1 GHz bank run (run record Release 1.3).
+   * - S3. Nothing holds the inputs to the chip's 10 ps of skew. The sign-off holds a port to 0, and release 1.2 passed with the request inputs at 5.4 ps.
+     - high
+     - The flow repairs input hold against each corner's own reference register with a 10 ps allowance, and ``make signoff`` runs ``check-input-hold`` with a 10 ps bar on every input group at FF.
+     - ``check-input-hold`` in the release run; it failed on the release 1.2 layout and on the fault ``input_hold_bar_above_slack``.
+   * - S4. A grade that cannot be met spoils the 1.0 GHz layout: built with 909 ps constraints, every path stays under repair, as in run P14, where an unbounded repair added 11,658 buffers.
+     - medium
+     - If the grade is missed, the release layout is built at the shortest period at which both levels close flat.
+     - Run P15, which gives that period and its worst path.
+   * - S5. Release 1.2 no longer passes ``lock`` from its own commit, which lacks the new limits files.
+     - medium
+     - The README's note on rebuilding release 1.2 copies the locked files in first.
+     - README, Building.
