@@ -206,9 +206,9 @@ Modes
 ============ =========== ============= =========== ============ ===========================
 Mode         ``scan_en`` ``scan_mode`` ``clk``     ``ring_clk`` Entered by
 ============ =========== ============= =========== ============ ===========================
-``func``     0           0             1.0 GHz     200 MHz      release of the resets
+``func``     0           0             1.0/1.1 GHz 200 MHz      release of the resets
 ``shift``    1           1             100 MHz     100 MHz      the two pins, resets high
-``mbist``    0           0             1.0 GHz     200 MHz      a write over the ring
+``mbist``    0           0             1.0/1.1 GHz 200 MHz      a write over the ring
 ============ =========== ============= =========== ============ ===========================
 
 ``scan_en`` and ``scan_mode`` are static in every mode and carry no timing.

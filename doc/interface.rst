@@ -119,7 +119,7 @@ ring_in_valid   1     in  flit from the previous node (``ring_clk``)
 ring_in_data    16    in  flit
 ring_out_valid  1     out flit to the next node (``ring_clk``)
 ring_out_data   16    out flit
-clk             1     in  core clock, 1.0 GHz
+clk             1     in  core clock, 1.0 or 1.1 GHz by speed grade
 rst_n           1     in  core reset, active low
 ring_clk        1     in  ring clock, 200 MHz, asynchronous to ``clk``
 ring_rst_n      1     in  ring reset, active low

@@ -5,7 +5,7 @@ Caldera-LSU is the tile-memory load-store unit of one shader core. It holds a
 32x32-pixel tile at 4x MSAA, 128 bits a sample (64 KB), in 32 macros of 256x64
 (``fakeram_256x64``) spread over four identical bank partitions. It serves
 quad-wide per-sample loads and stores at one conflict-free quad a cycle at
-1.0 GHz, and orders them against the rasterizer's fragments pixel by pixel.
+1.0 GHz, or at 1.1 GHz in the faster speed grade, and orders them against the rasterizer's fragments pixel by pixel.
 This document is the specification of the implementation: levels, pipeline,
 clocks, the link between the spine and the banks, the floorplan and the main
 sizes and margins. What is seen at the ports and registers is given in the
@@ -19,7 +19,7 @@ Item                           Name
 ============================== ===========================================
 Top level                      ``caldera_lsu``
 Hardened partition, 4 copies   ``lsu_bank`` as ``u_bank0`` to ``u_bank3``
-Core clock, 1.0 GHz            ``clk``, reset ``rst_n``
+Core clock, 1.0 or 1.1 GHz     ``clk``, reset ``rst_n``
 Ring clock, 200 MHz            ``ring_clk``, reset ``ring_rst_n``
 Modes                          ``func``, ``shift``, ``mbist``
 Sizing parameter               ``REPLAY_DEPTH`` in ``lsu_bank``, 10
@@ -286,11 +286,11 @@ the request is high.
 ======== ============================== ======================================
 Mode     Clocks                         Case analysis
 ======== ============================== ======================================
-func     ``clk`` 1.0 ns, ``ring_clk``   ``scan_en`` 0, ``scan_mode`` 0
-         5.0 ns
+func     ``clk`` 1.0 or 0.909 ns,       ``scan_en`` 0, ``scan_mode`` 0
+         ``ring_clk`` 5.0 ns
 shift    both 10 ns                     ``scan_en`` 1, ``scan_mode`` 1
-mbist    ``clk`` 1.0 ns, ``ring_clk``   ``scan_en`` 0, ``scan_mode`` 0,
-         5.0 ns                         BIST-active register at 1
+mbist    ``clk`` 1.0 or 0.909 ns,       ``scan_en`` 0, ``scan_mode`` 0,
+         ``ring_clk`` 5.0 ns            BIST-active register at 1
 ======== ============================== ======================================
 
 Clock gating uses ``clock_gate`` with its test enable on ``scan_en``, except
@@ -384,3 +384,63 @@ still in functional mode, so they draw only leakage there.
 Run P14 measured the two fixes taken. The macro gates brought a bank from
 56.88 to 41.65 mW and the top from 245.42 to 184.07 mW at SS, and the raster
 gates took the release valid's setup at SS from 5.8 to 61.5 ps.
+
+1.1 GHz speed grade
+-------------------
+
+The faster bin runs ``clk`` at 909 ps, and every port keeps its share of the
+cycle. One layout is signed off at both grades, so it is built with the
+909 ps constraints. Timed at 909 ps, the release 1.2 layout failed by 73.3 ps
+flat at SS, with 4,324 failing ends (run P15, Before). The table gives each
+class with its cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 34 38
+
+   * - Class
+     - Ends, worst
+     - Cause
+     - Fix, cost and risk
+   * - Inside a bank
+     - 3,733, -42.3 ps
+     - Logic depth: the replay queue's select chain runs 24 levels (810 ps of cells). The bank's port paths count from a reference register clocked 32 ps after the gated input-buffer registers, and carry four hold buffers.
+     - The bank is repaired at 909 ps from placement on. Its netlist stays synthesized at 1.0 GHz, because the 909 ps netlist needs 85.716 um of core width at 54% and the outline is fixed at RTL freeze. Cost: 510 more repair buffers a bank and SLVT from 3.4% to 7.2%.
+   * - Spine to spine
+     - 315, -73.3 ps
+     - All in return assembly. Each bit of a result queue's read pointer selects 148 bits in 8 slots, so the select runs through four rebuffers with fanouts of 15 to 18 (10 of the path's 15 levels). The capturing register sits behind a clock gate and is clocked 48 ps before the launching one.
+     - Synthesis and every repair at 909 ps. A copy of the read pointer for each 32-bit part of the head was tried and not kept: the 160 more flip-flops crowded the return assembly, and global routing overflowed on 44 gcell edges at -43.1 ps.
+   * - Clock-gate enables
+     - 13 spine and 172 bank, -43.8 ps
+     - An enable ends at the gate, which is clocked ahead of its registers by its own subtree (about 77 ps in the spine). In the spine the enables come from the same read pointers.
+     - Repair at 909 ps. Gates sit among their registers already, since the tree builder copies them.
+   * - Spine to bank and bank to spine
+     - 56, -42.6 ps
+     - The spine's share of a path across the bank pins falls from 720 to 629 ps, since the bank keeps its share in picoseconds (Bank port budgets, Split of the cycle).
+     - The top is repaired against the bank's views at 909 ps.
+   * - Port groups
+     - 35, -33.3 ps (return)
+     - Each budget shrinks with the period: return 500 to 455 ps, tile 400 to 364 ps, raster 650 to 591 ps.
+     - Repair at the new budgets.
+   * - Macro in and out
+     - none
+     - The macro pins had 187.9 ps of margin at 1.0 GHz.
+     - None. At 909 ps they keep 173.5 ps out and 223.5 ps in (run P15).
+
+The spine's registers lie about 331 ps behind the clock pin at SS. The part
+of that insertion that launch and capture do not share takes the late derate
+at launch and the early one at capture, 5% each. On the worst path before
+the fix the two arrivals differed by 48 ps, of which the reconvergence credit
+returned the trunk's 16 ps. A shallower tree was not tried, because
+the tree was rebuilt in run P11 and the clock checks of the sign-off pass
+with it. Skew between banks and spine is left as it is: the banks are fed
+from the trunk and delayed to meet the spine's mean, and after the fix no
+path across the bank pins is within 30 ps of failing in the flat check. The repairs' own
+threshold swaps keep the SLVT share at 6.3% in the top and 7.2% in a bank,
+well under the 35% limit.
+
+The fixes cost hold buffers too. The inputs are now repaired against each
+corner's own reference register with the chip's 10 ps allowance, which took
+the top's hold buffers from 687 to 1,832 and the request inputs' hold at FF
+from 5.4 to 18.1 ps. The top's functional power at 1.0 GHz stays under its
+232.0 mW goal, and run P15 gives both grades' power by group.
