@@ -1,11 +1,12 @@
 include = ["signoff/lsu_bank_1100.limits.toml", "signoff/lsu_bank.common.toml", "signoff/lsu_bank_1100.timing.toml"]
 
-# Power and IR drop over the March at the 1.1 GHz grade's clock
-# The window runs from the MBIST start written over the ring to the done seen there, 2,400 ns around the 2,560-cycle March at 909 ps.
-# The run's stuck macro bit acts from 4,000 to 6,700 ns, on its second March, so this first March is clean.
-# Run with --only power,ir,lvs: the top takes a bank's power only from a run that has judged the bank's GDS.
+# Power and IR drop over the first March of the ring run at the 1.1 GHz grade's clock
+# The mbist run cannot serve at 909 ps: its end sweep places a second start by fixed 1 ns offsets after a ring_clk edge,
+# which at 909 ps land one to three cycles early, so the run fails there although its Marches pass. The ring run passes
+# and holds two whole Marches. In it the BIST-active register is high from 1,788 to 4,121 ns at 909 ps (a simulation
+# of the RTL with that register printed), so the window lies inside the first March.
 [power]
 mode = "mbist"
-workload = "test=mbist,ram_fault=u_bank0.u_ram0.u_macro,ram_fault_bit=9,ram_fault_ns=4000_6700 +period_ns=0.909"
-from_ns = "mbist_start_ns"
-to_ns = "mbist_done_ns"
+workload = "test=ring +period_ns=0.909"
+from_ns = 1790
+to_ns = 4120
