@@ -259,6 +259,6 @@ report-timing-classes:
 			grep -E '^flat timing: error' $(CLASS_OUT)/$${mode}_SS.log; echo "see $(CLASS_OUT)/$${mode}_SS.log"; exit 1; fi; \
 		$(PYTHON) scripts/timing_classes.py $(CLASS_OUT)/$${mode}_SS.tsv --top-def $(BUILD)/caldera_lsu/final/caldera_lsu.def \
 			--bank-def $(BUILD)/lsu_bank/final/lsu_bank.def --title "$$mode mode at SS, grade $(GRADE)" \
-			> $(CLASS_OUT)/$${mode}_SS.txt || exit 1; \
+			> $(CLASS_OUT)/$${mode}_SS.txt || { cat $(CLASS_OUT)/$${mode}_SS.txt; exit 1; }; \
 		cat $(CLASS_OUT)/$${mode}_SS.txt; \
 	done
