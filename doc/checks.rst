@@ -2,10 +2,11 @@ Caldera-LSU project checks
 ==========================
 
 Sign-off covers the testbench, timing of each level, layout and the physical
-decks. Six short checks of the project cover what it does not: unknown
+decks. Seven short checks of the project cover what it does not: unknown
 control outputs after reset, MBIST in netlist simulation, scan shift through
-every chain, the setup margin at the SRAM pins, the SLVT share and timing of
-the whole chip with the banks flat. Each check prints its progress, ends with
+every chain, the setup margin at the SRAM pins, the SLVT share, timing of
+the whole chip with the banks flat, and the hold of the top's inputs against
+the chip's clock skew. Each check prints its progress, ends with
 a line ``NAME PASS`` or ``NAME FAIL``, and exits non-zero when it fails or
 cannot run.
 
@@ -15,6 +16,38 @@ Running the checks
 Every check is a make target that takes ``BUILD`` (where synthesis and the
 layout flow wrote their results) and ``BLOCK``. Results go to
 ``$(CHECK_BUILD)/<block>/``, which defaults to ``$(BUILD)/checks``.
+
+One layout serves two speed grades, 1.0 GHz (``clk`` at 1,000 ps) and
+1.1 GHz (909 ps). The layout flow builds it with the constraints of the grade
+in ``FLOW_GRADE``, which is 1100 unless you set it. Each level has a
+functional and an MBIST mode file for each grade (``func_1000.sdc``,
+``mbist_1000.sdc``, ``func_1100.sdc`` and ``mbist_1100.sdc`` under
+``constraints/<level>/``) and one ``shift.sdc`` for both. The checks and
+reports that time the design read one grade's constraints, which you choose
+with ``GRADE`` (1000 or 1100, by default ``FLOW_GRADE``). Their results lie
+under ``$(CHECK_BUILD)``:
+
+======================= ================== ==========================================
+Target                  Modes              Results
+======================= ================== ==========================================
+check-flat-timing       func, shift, mbist ``caldera_lsu/flat_<grade>/``
+check-macro-margin      func               ``<block>/margin/margin.log``
+check-input-hold        func, mbist        ``caldera_lsu/input_hold_<mode>_FF.log``
+report-port-paths       shift by default   ``<block>/port_paths_<mode>_<corner>.log``
+report-clock            func               ``<block>/clock_figures.log``
+report-power            func               ``<block>/power_<grade>/``
+report-timing-classes   func, mbist        ``caldera_lsu/classes_<grade>/``
+======================= ================== ==========================================
+
+Only the flat timing, power and class results carry the grade in their
+names, so a run of another of these targets at the other grade overwrites
+its log.
+
+``make signoff`` runs ``check-flat-timing``, ``check-macro-margin`` on the
+bank and ``report-power`` on both levels once at each grade, and
+``report-timing-classes`` at 1.1 GHz with a bar of 30 ps. It runs the input
+hold check, the port path report and the clock report once, at
+``FLOW_GRADE``.
 
 Each check reads the latest result of a level. Where the layout flow has
 written ``final/<block>.v`` and ``final/<block>.def``, the checks use those,
@@ -38,7 +71,9 @@ a folder of your own:
    make check-macro-margin BUILD=$F CHECK_BUILD=$C BLOCK=lsu_bank
    make check-slvt         BUILD=$F CHECK_BUILD=$C BLOCK=lsu_bank
    make check-slvt         BUILD=$F CHECK_BUILD=$C BLOCK=caldera_lsu
-   make check-flat-timing  BUILD=$F CHECK_BUILD=$C
+   make check-flat-timing  BUILD=$F CHECK_BUILD=$C GRADE=1000
+   make check-flat-timing  BUILD=$F CHECK_BUILD=$C GRADE=1100
+   make check-input-hold   BUILD=$F CHECK_BUILD=$C
 
 The floorplan check (``check-lsu_bank`` and ``check-caldera_lsu``) belongs
 to the layout flow. Its rule depends on ``pnr/place.odb``, and make would
@@ -147,17 +182,28 @@ and leave on its spine edge is judged by the floorplan check.
 Macro margin check
 ------------------
 
-``check-macro-margin`` runs ``scripts/check_macro_margin.tcl`` in OpenROAD on
-the latest layout of the block (``final``, ``eco``, ``route``, ``clock`` or
-``place``), or on its synthesized netlist without wires when no layout
-exists. It reads the slow-corner Liberty and the functional SDC, takes wire
-parasitics from the final layout's ``views/<block>_SS.spef`` (or from a SPEF
-given as ``MARGIN_SPEF``, else from the placement), and propagates the
-clocks once the tree is built. For every ``fakeram_256x64`` instance it
-reports the worst setup slack of the paths that end at its inputs and of the
-paths that start at it. A slack below 40 ps, or a macro with no constrained
-path on either side, fails, with the full path printed. Run it on
-``lsu_bank``, because at the top the macros sit inside the bank abstracts.
+``check-macro-margin`` runs ``scripts/check_macro_margin.tcl`` in OpenROAD
+on the latest layout of the block (``final``, ``eco``, ``route``, ``clock``
+or ``place``), or on its synthesized netlist without wires when no layout
+exists. It reads the slow-corner Liberty and the functional SDC of the grade
+(``func_1000.sdc`` or ``func_1100.sdc``), takes wire parasitics from the
+final layout's ``views/<block>_SS.spef`` (or from a SPEF given as
+``MARGIN_SPEF``, else from the placement), and propagates the clocks once
+the tree is built. For every ``fakeram_256x64`` instance it reports the
+worst setup slack of the paths that end at its inputs and of the paths that
+start at it. A slack below 40 ps, or a macro with no constrained path on
+either side, fails, with the full path printed. Run it on ``lsu_bank``,
+because at the top the macros sit inside the bank abstracts.
+
+On the layout of run P15 the worst macro slacks were these (run record P15,
+Figures):
+
+======= ================= ==================
+Grade   Out of the macros Into the macros
+======= ================= ==================
+1.0 GHz 264.5 ps          314.5 ps
+1.1 GHz 173.5 ps          223.5 ps
+======= ================= ==================
 
 SLVT check
 ----------
@@ -184,8 +230,9 @@ latencies. Each session:
    ``-path u_bank3``, and stops on a SPEF node that names no pin
    (``STA-1652``) or on a net that carries the full name of a cell (see
    Parasitics below),
-4. reads the mode's SDC from ``constraints/caldera_lsu`` with the clock tree
-   marked as built, and propagates every clock,
+4. reads the mode's SDC of the grade from ``constraints/caldera_lsu``
+   (``func_<grade>.sdc``, ``mbist_<grade>.sdc`` or ``shift.sdc``) with the
+   clock tree marked as built, and propagates every clock,
 5. leaves open for timing every clock gate whose ``ENA`` or ``SE`` the mode
    holds at 1 (see Clock gates in shift mode below),
 6. counts the register clock pins without a clock and the unconstrained
@@ -236,15 +283,16 @@ The port budgets in the SDC refer to the mean clock arrival of the
 registers. Flat, that mean includes the bank registers, so the top's port
 slacks can differ by a few picoseconds from those of sign-off.
 
-The target ends with a table of the six sessions and writes the logs and
-path reports to ``$(CHECK_BUILD)/caldera_lsu/flat/``. Set ``FLAT_MODES`` or
-``FLAT_CORNERS`` to run fewer sessions, and ``CHECK_SDC`` to time another
-SDC in their place. The layout tool runs each session in about 7 seconds
-(see ``tools/``). The script holds OpenSTA commands only, and
-``FLAT_STA="sta -no_splash -exit"`` runs it in OpenSTA, which took 4.4
-minutes and 4.2 GB for one session. ``FLAT_TOP_NETLIST`` times another top
-netlist in place of ``final/caldera_lsu.v``, for example a copy whose clock
-gate has lost its clock:
+The target ends with a table of the six sessions and writes the logs and path
+reports to ``$(CHECK_BUILD)/caldera_lsu/flat_<grade>/`` (``flat_1000`` or
+``flat_1100``), so the results of both grades stand side by side. Set
+``FLAT_MODES`` or ``FLAT_CORNERS`` to run fewer sessions, and ``CHECK_SDC`` to
+time another SDC in place of the grade's. The layout tool runs each session in
+about 7 seconds (see ``tools/``). The script holds OpenSTA commands only, and
+``FLAT_STA="sta -no_splash -exit"`` runs it in OpenSTA, which took 4.4 minutes
+and 4.2 GB for one session. ``FLAT_TOP_NETLIST`` times another top netlist in
+place of ``final/caldera_lsu.v``, for example a copy whose clock gate has lost
+its clock:
 
 .. code-block:: sh
 
@@ -309,10 +357,10 @@ Every step of the project that reads a SPEF reads it through
 ``require_annotation`` that every driver with a load is annotated. These
 steps are the flow's extraction after routing and after the ECO, the timing
 views of both levels, the flat timing check, the macro margin check, the
-port path report and the clock figures. Each one stops when the timer warns
-that a SPEF node names no pin (``STA-1652``), when a net carries the full
-name of a cell, and, where annotation is required, when a driver with a load
-has no parasitics.
+input hold check, the port path report, the clock figures and the power
+breakdown. Each one stops when the timer warns that a SPEF node names no pin
+(``STA-1652``), when a net carries the full name of a cell, and, where
+annotation is required, when a driver with a load has no parasitics.
 
 The sign-off timer reads the nodes of a net named after a cell
 (``spine_clock_entry`` driving a net ``spine_clock_entry``) as that cell's
@@ -334,6 +382,46 @@ spine's entry net is planted as the release fault ``flat_net_named_as_driver``:
      $F/caldera_lsu/views/caldera_lsu_SS.spef $F/caldera_lsu/views/caldera_lsu_FF.spef
    make check-flat-timing BUILD=$F CHECK_BUILD=$C
 
+Setup ends by class
+-------------------
+
+``make report-timing-classes`` lists every setup end of the flat design
+under a bar by class, which shows where a layout misses a grade and why. It
+runs the flat timing session in the functional and MBIST modes at SS
+(``CLASS_MODES``) with ``CHECK_CLASSES`` set, so that
+``scripts/flat_timing.tcl`` sources ``scripts/timing_classes.tcl``. That
+script writes each end whose slack lies under ``CLASS_BAR`` (0 ps by
+default) with its class, and the full worst path of each class. The classes
+are the input and output port groups (request, return, tile, raster, ring
+and scan), register paths inside the spine, inside a bank, from spine to
+bank, from bank to spine and between banks, paths out of and into the
+macros, and clock-gate enables in the spine and in a bank.
+
+``scripts/timing_classes.py`` then gives each class its count of ends and
+their total negative slack, and for its worst path the logic levels (with
+the buffers and inverters among them), the routed wire taken from the final
+DEFs of both levels, and the clock arrivals, late at launch and early at
+capture. The table and the lists go to
+``$(CHECK_BUILD)/caldera_lsu/classes_<grade>/`` as ``<mode>_SS.txt``,
+``.tsv`` and ``.rpt``.
+
+Negative slack does not fail the report. It fails when the session writes
+no class list, and the table fails on a line it cannot parse, on a class
+without a worst path and on a net of a worst path that neither DEF routes.
+While it was being written, the table met a DEF line that it misread, and it
+stopped there with an error instead of giving a wrong figure.
+
+============================ ========= ===== ======= ========
+Layout                       Bar       Ends  Classes Worst
+============================ ========= ===== ======= ========
+Release 1.2 build, 1.1 GHz   0 ps      4,324 11      -73.3 ps
+Run P15, 1.1 GHz             30 ps     22    3       +5.7 ps
+============================ ========= ===== ======= ========
+
+Both modes gave the same list. The classes of both runs are in the run
+record P15 (Before and After). ``make signoff`` runs the report with
+``GRADE=1100 CLASS_BAR=30``.
+
 Port path report
 ----------------
 
@@ -343,8 +431,68 @@ sign-off times the level. By default it times ``scan_in[103]`` and
 ``scan_out[103]`` of ``caldera_lsu`` in shift mode at FF and writes the
 paths to ``$(CHECK_BUILD)/caldera_lsu/port_paths_shift_FF.log``. Set
 ``PORT_PATHS``, ``PORT_PATHS_BLOCK``, ``PORT_PATHS_MODE`` and
-``PORT_PATHS_CORNER`` for others. It fails when a port has no setup or no
-hold path.
+``PORT_PATHS_CORNER`` for others, and ``GRADE`` for the constraints of the
+other grade. It fails when a port has no setup or no hold path.
+
+Input hold check
+----------------
+
+Every input of the top has a minimum delay of 0, so sign-off accepts any
+input whose hold slack is not negative. The chip's clock reaches the
+block's pins with skew of its own, and the chip's share of that skew is
+10 ps. ``check-input-hold`` holds each input group of ``caldera_lsu`` to
+that bar. It times the top as sign-off does: one session a mode (``func``
+and ``mbist``) at FF, on the final database with the FF extraction from
+``views/``, the banks as their timing views, and the mode's SDC of the grade
+with the clock tree marked as built and every clock propagated.
+
+========= ============== ======
+Group     Ports          Inputs
+========= ============== ======
+request   ``req_*``      561
+raster    ``rast_*``     26
+tile      ``tile_*``     270
+ring      ``ring_in_*``  17
+scan      ``scan_in*``   104
+========= ============== ======
+
+Each group is judged by its worst hold path. The inputs whose own worst
+hold slack lies under the bar are counted, and the log names the first ten. A group fails when its
+worst slack is under the bar, when no input matches its pattern, or when
+any of its inputs has no hold path, since that input would go unchecked.
+The session stops with an error when the ports' own worst slack differs from
+the group's worst path by more than 0.05 ps, because the count would then be
+wrong. ``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay`` and
+have no hold check, so the log lists them as such and they are not judged.
+
+.. code-block:: sh
+
+   make check-input-hold BUILD=$F CHECK_BUILD=$C
+   make check-input-hold BUILD=$F CHECK_BUILD=$C/bar5 INPUT_HOLD_BAR=5.0
+
+The target ends with a table of each mode and group (worst hold, inputs
+under the bar, result), and each log holds the full hold path of each
+group's worst input. ``INPUT_HOLD_BAR`` (ps) tries another bar, and
+``INPUT_HOLD_MODES`` runs fewer modes. Functional and MBIST mode gave the
+same figures on both layouts:
+
+========= ======================== ==================
+Group     Release 1.2 build        Run P15
+========= ======================== ==================
+request   5.4 ps, 218 under 10 ps  18.1 ps
+raster    6.6 ps, 11 under 10 ps   19.8 ps
+tile      37.9 ps                  35.0 ps
+ring      10.9 ps                  25.6 ps
+scan      14.2 ps                  21.4 ps
+========= ======================== ==================
+
+On the release 1.2 build the check failed on the request and raster inputs,
+in both modes. The worst paths run from ``req_data[71]`` into
+``u_req_intake.skid_q[71]`` and from ``rast_issue_quad[4]`` into
+``u_raster_port.issue_quad_q[4]``. With ``INPUT_HOLD_BAR=5.0`` the same
+build passed. The layout of run P15, which release 1.3 uses, passes with no
+input under the bar. The check was also seen to fail on the release fault
+``input_hold_bar_above_slack``, which raises the bar to 1,000 ps.
 
 Hand-off check
 --------------
@@ -354,20 +502,25 @@ Hand-off check
 built design. It runs the layout flow as far as the views need it, so on a
 build that you must not write into, work in a copy, as described below.
 
-============================ =================== =============================================
-File                         Step                Contents
-============================ =================== =============================================
-``<block>/<block>.gds``      ``gds-<block>``     layout, the top with the four banks merged
-``<block>/<block>.v``        last layout stage   final netlist
-``<block>/<block>.lef``      ``views-<block>``   abstract
-``<block>/<block>_SS.lib``   ``views-<block>``   timing view of each corner (SS, TT, FF)
-``<block>/<block>_SS.spef``  ``views-<block>``   parasitics of each corner
-``<block>/<block>_func.sdc`` ``sdc-<block>``     constraints of each mode (func, shift, mbist)
-``flat_timing/func_SS.rpt``  ``handoff-reports`` flat timing of each mode and corner
-``doc/interface.rst``        copied              with ``doc/budgets.rst``
-============================ =================== =============================================
+=================================== =================== ================================================
+File                                Step                Contents
+=================================== =================== ================================================
+``<block>/<block>.gds``             ``gds-<block>``     layout, the top with the four banks merged
+``<block>/<block>.v``               last layout stage   final netlist
+``<block>/<block>.lef``             ``views-<block>``   abstract
+``<block>/<block>_SS.lib``          ``views-<block>``   timing view of each corner (SS, TT, FF)
+``<block>/<block>_SS.spef``         ``views-<block>``   parasitics of each corner
+``<block>/<block>_func_1000.sdc``   ``sdc-<block>``     constraints of each view (``func_1000``,
+                                                        ``mbist_1000``, ``func_1100``, ``mbist_1100``,
+                                                        ``shift``)
+``flat_timing_1000/func_SS.rpt``    ``handoff-reports`` flat timing of each mode and corner, at each
+                                                        grade (``flat_timing_1000``,
+                                                        ``flat_timing_1100``)
+``doc/interface.rst``               copied              with ``doc/budgets.rst`` and
+                                                        ``doc/integration.rst``
+=================================== =================== ================================================
 
-Each mode's SDC is written from ``constraints/<block>/<mode>.sdc`` in a
+Each view's SDC is written from ``constraints/<block>/<view>.sdc`` in a
 slow-corner session of its own, because the timer cannot drop a mode that it
 has read. The session reads the final database and the slow SPEF, marks the
 clock tree as built and propagates the clocks, so the port budgets refer to
@@ -379,22 +532,31 @@ handed over.
 checkout was clean and which paths differed, and for each file the make step
 and script that wrote it, its source, size and SHA-256. ``SHA256SUMS`` holds
 the same hashes for ``sha256sum -c``. Files that a sign-off configuration
-names carry its key, such as ``caldera_lsu.toml [files] gds``, and the
-hand-off fails when the ``[files] gds`` of either level is not in it.
+names carry its key, such as ``caldera_lsu.toml [files] gds``. The hand-off
+reads the four configurations of the two levels at both grades
+(``lsu_bank``, ``lsu_bank_1100``, ``caldera_lsu`` and ``caldera_lsu_1100``)
+with their included files, and fails when the ``[files] gds`` of any of them
+is not in it.
 
 The flat timing reports exist only after the project's checks, which run
-after the hand-off in ``make signoff``. Add them afterwards with
-``make handoff-reports``. It copies the report of every mode and corner of
-``FLAT_MODES`` and ``FLAT_CORNERS``, and it fails when a session's log has no
-pass line, when a report is older than the netlists and SPEFs that it timed,
-or when a handed-off file differs from the file that sign-off hashed in
-``build/signoff/<block>/report.json`` (``SIGNOFF_REPORTS``). It also refuses
-to add to a hand-off that was written at another commit or with other
-changes in the checkout.
+after the hand-off in ``make signoff``. Add them afterwards with ``make
+handoff-reports``, once ``check-flat-timing`` has run at both grades. It
+copies the report of every mode and corner of ``FLAT_MODES`` and
+``FLAT_CORNERS`` from ``flat_1000`` and ``flat_1100``, and it fails when a
+session's log at either grade has no pass line, when a report is older than
+the netlists and SPEFs that it timed, or when a handed-off file differs from
+the file that sign-off hashed in the report of any of the four
+configurations (``build/signoff/<configuration>/report.json``,
+``SIGNOFF_REPORTS``). It also refuses to add to a hand-off that was written
+at another commit or with other changes in the checkout.
 
 ``make check-handoff-docs`` runs ``scripts/check_handoff_docs.py`` on its
 own. Like the other checks, it has no make prerequisites and reads the final
-DEFs and netlists and the mode SDCs under ``views/``. It compares:
+DEFs and netlists, the view SDCs under ``views/`` and the four sign-off
+configurations with their included files. It pairs each view with the
+configurations and modes that read the same constraints file, the shift
+view with those of both grades, and it stops when a configuration reads the
+constraints of two grades. It compares:
 
 =========================== =================================================
 Document item               Held against
@@ -417,16 +579,19 @@ Ring registers: access,     the write decodes (R/W where one exists), the
 bits and the ID             read expression of every bit position that the
                             contents name, the clear of each bank's error
                             flag, and the constant of ID
-Bank port budgets           spine budget and bank share adding up to the
-                            clock period less the setup uncertainty, then
-                            every bank port of the group and direction in
-                            ``signoff/lsu_bank.toml`` ``[[timing.port]]``
-                            (with its included limits) and in the SDC of each
-                            mode, with 0 as the minimum. Every budgeted bank
-                            port but the scan ends must belong to a row.
+Bank port budgets           the spine budget of each grade's column and the
+                            bank share adding up to that grade's clock
+                            period less the setup uncertainty, then every
+                            bank port of the group and direction in the SDC
+                            of each view at the view's grade (the shift view
+                            at the grade that the document gives it), and in
+                            ``[[timing.port]]`` of each configuration that
+                            reads the view at the configuration's grade, with
+                            0 as the minimum. Every budgeted bank port but
+                            the scan ends must belong to a row.
 Scan ports                  30% of the ``clk`` period at the bank and 20% at
-                            the top in each mode, in the sign-off
-                            configuration and the SDC of each level
+                            the top in each mode, in each configuration and
+                            each view SDC of the level
 =========================== =================================================
 
 The constraints are read as the timer applied them to the final netlist's
@@ -456,14 +621,17 @@ leave the final layout and the GDS alone:
    make handoff BUILD=$B -o $PWD/flow/common/merge_gds.py \
      $(for block in lsu_bank caldera_lsu; do for extension in odb def v; do
        echo -o $B/$block/final/$block.$extension; done; done)
-   make check-flat-timing handoff-reports BUILD=$B
+   make check-flat-timing BUILD=$B GRADE=1000
+   make check-flat-timing BUILD=$B GRADE=1100
+   make handoff-reports BUILD=$B
 
-On the release build this rewrote the LEF, Liberty and SPEF of both levels
-byte for byte, wrote the six mode SDCs, and the document check passed with
-611 items. ``handoff-reports`` refused the release's flat reports as older
-than the rewritten SPEFs, and after ``check-flat-timing`` it added the six
-reports. Sign-off's hashes matched the top GDS, and the bank GDS, LEF and
-three Liberty views. The hand-off holds 32 files, 680 MB.
+Before the 1.1 GHz grade, on the release build this rewrote the LEF, Liberty
+and SPEF of both levels byte for byte, wrote the six mode SDCs, and the
+document check passed with 611 items. ``handoff-reports`` refused the
+release's flat reports as older than the rewritten SPEFs, and after
+``check-flat-timing`` it added the six reports. Sign-off's hashes matched the
+top GDS, and the bank GDS, LEF and three Liberty views. The hand-off holds 32
+files, 680 MB.
 
 The hand-off check was seen to fail on bad input:
 
@@ -474,8 +642,11 @@ The hand-off check was seen to fail on bad input:
 - ``tests/cases/handoff_interface_address.patch`` moves MBIST_CYCLES to
   0x0D (0x0B in the RTL).
 - ``tests/cases/handoff_budgets_order.patch`` gives the ``order_*`` inputs
-  720 ps (700 ps in the configuration and the constraints, in all three
-  modes).
+  720 ps at 1.0 GHz and a bank share of 250 ps (700 and 270 ps in the
+  configuration and the constraints). On run P15's build the check finds
+  seven mismatches: the 1.1 GHz split (609 + 250 ps is not the 879 ps to
+  share) and the constraints and configuration of the func, mbist and shift
+  modes.
 - ``make handoff`` with the wrong address stops before it writes the
   hand-off folder.
 - ``handoff-reports`` with a copy of the top's ``report.json`` whose GDS
@@ -495,7 +666,7 @@ Results
 
 These runs used the final build at
 ``/var/cache/caldera/work/pnr2/build_final``, with the checks at commit
-``0e878ec``.
+``0e878ec``, when the constraints had the 1.0 GHz grade only.
 
 ===================== ================================ ==========================
 Check                 Input                            Result
@@ -542,6 +713,8 @@ Each session found 28,684 register clock pins. The worst setup path in
 ``u_bank1``, from ``u_pipe.lane_out_data[40]`` to the scan input of
 ``u_pipe.lane_out_data[43]``. OpenSTA passed all six sessions with the same
 counts, the same hold within 0.1 ps, and 10.2 ps of setup in ``func`` at SS.
+The flat figures of run P15's layout at both grades are in the run record
+P15 (Figures).
 
 The floorplan check runs on the placement (``check-<block>``) and on the
 final DEF (``check-routed-<block>``), and ``make signoff`` runs both. It reads
@@ -558,11 +731,11 @@ Each check was also seen to fail on a bad input:
 - Macro margin: the bank final layout with ``CHECK_MARGIN_PS=150``
   (``u_ram5`` at 137.8 ps fails), and the top, which holds no macro.
 - SLVT: ``tests/cases/slvt_heavy.def``, with 40% SLVT cells.
-- Flat timing: ``CHECK_SDC=tests/cases/flat_tight.sdc``, which adds setup
-  uncertainty (``func`` at SS fails with -45.2 ps), a bank SPEF with its
-  first 20 nets removed (20 drivers without parasitics in each bank), a
-  missing bank SPEF (a read error), and a top netlist from
-  ``tests/cases/flat_cut_gate.py``, whose clock gate
+- Flat timing: ``CHECK_SDC=tests/cases/flat_tight.sdc``, which adds 100 ps
+  of setup uncertainty to the 1.0 GHz functional SDC (``func`` at SS fails
+  with -45.2 ps), a bank SPEF with its first 20 nets removed (20 drivers
+  without parasitics in each bank), a missing bank SPEF (a read error), and
+  a top netlist from ``tests/cases/flat_cut_gate.py``, whose clock gate
   ``u_req_intake.u_main_gate.u_icg`` has its ``CLK`` unconnected (all six
   sessions fail with 560 registers without a clock and 1,452 unconstrained
   endpoints).
@@ -586,19 +759,20 @@ only when they cannot read their inputs:
   point. The extraction exists at typical only, so the SS and FF figures use
   typical parasitics, which add 35 to 42% to the capacitance.
 - ``report-clock-<level>`` gives the clock arrivals at the registers, early
-  and late, at SS and FF, with the constraints' driver and with an ideal edge,
-  and the hold and clock buffers.
-
+  and late, at SS and FF, with the driver of the grade's functional
+  constraints and with an ideal edge, and the hold and clock buffers.
 - ``report-power-<level>`` breaks down the functional power of the final
   layout at SS and at TT, each corner in a session of its own, with the
   layout's extraction and the workload activity that the sign-off's power
-  check wrote (``build/signoff/<level>/activity``), so it runs after the
-  sign-off. It gives each instance's power, groups every instance by a
-  naming rule (an instance that matches none stops it), attributes the
+  check of the grade wrote (``build/signoff/<level>/activity`` at 1.0 GHz,
+  ``build/signoff/<level>_1100/activity`` at 1.1 GHz), so it runs after that
+  sign-off. It reads the grade's functional constraints and limits and writes
+  to ``power_<grade>``. It gives each instance's power, groups every instance
+  by a naming rule (an instance that matches none stops it), attributes the
   instances to the RTL units, splits the clock pins of flip-flops and macros
-  off by timing each register again with its other pins idle, and lists
-  every clock gate's enable activity. Its SS Liberty total must lie within
-  2% of the sign-off's. It failed on ``tests/cases/power_activity_partial.tcl``
+  off by timing each register again with its other pins idle, and lists every
+  clock gate's enable activity. Its SS Liberty total must lie within 2% of
+  that sign-off run's. It failed on ``tests/cases/power_activity_partial.tcl``
   (an activity file of three pins) and, before the rules knew them, on the
   rebuilt top's port and slew buffers.
 
@@ -631,7 +805,8 @@ steps run only with ``TOP_FROM_BASE=1`` and by hand:
   ``flow/release_1_1.sha256``. A missing file, a missing entry, an unparsed
   line or a different sum fails it. It failed on
   ``tests/cases/release_1_1_wrong.sha256`` (one digit of the bank GDS's sum
-  changed), which the top's release fault ``release_base_checksum`` plants.
+  changed), which the top's release fault ``release_base_checksum`` planted
+  until release 1.2 removed it from the configuration.
   ``make release-sums BUILD=<release build>`` wrote the sums file.
 - The routed floorplan check of the top reads the spares that the ECO
   connected from ``build/caldera_lsu/eco/spares_used.txt``, which the stage
@@ -639,8 +814,8 @@ steps run only with ``TOP_FROM_BASE=1`` and by hand:
   free spares' tied inputs, open outputs and tied clocks; each name listed
   must be a spare of the layout ("spares used"). With
   ``spare_20_inv_1`` listed in place of ``spare_20_inv_0`` it failed "spare
-  ties" and "spare outputs" on ``spare_20_inv_0``, and the top's release
-  fault ``spares_used_misnamed`` plants that.
+  ties" and "spare outputs" on ``spare_20_inv_0``, which the top's release
+  fault ``spares_used_misnamed`` planted until release 1.2.
 - ``metal-eco-timing-caldera_lsu`` times the base and the ECO'd layout in
   each mode at SS and FF with its own constraints and prints both, for the
   run record; it fails only when a session fails.
@@ -656,34 +831,51 @@ MBIST-mode power and IR drop
 The static IR limits hold in MBIST mode as in functional mode: 1.0% of the
 supply inside the bank and 2.0% from the bumps to the bank pins, 3% in all.
 Sign-off measures power and drop on the functional workload only, so
-``make signoff`` runs each level a second time with only its power and IR
-checks:
+``make signoff`` runs each level again at both grades, side by side, with
+only its power and IR checks:
 
 .. code-block:: sh
 
    signoff run signoff/lsu_bank_mbist.toml --only power,ir,lvs -j 4 \
      --out build/signoff/lsu_bank_mbist
+   signoff run signoff/lsu_bank_1100_mbist.toml --only power,ir,lvs -j 4 \
+     --out build/signoff/lsu_bank_1100_mbist
    signoff run signoff/caldera_lsu_mbist.toml --only power,ir -j 4 \
      -D bank_run=build/signoff/lsu_bank_mbist --out build/signoff/caldera_lsu_mbist
+   signoff run signoff/caldera_lsu_1100_mbist.toml --only power,ir -j 4 \
+     --out build/signoff/caldera_lsu_1100_mbist
 
-Each of these configurations includes the level's own, so limits, modes and
-macros stay those of the level. Power is taken in the ``mbist`` mode from the
-activity of the bench's ``mbist`` run, counted over its first March only,
-between the FIGURE lines ``mbist_start_ns`` and ``mbist_done_ns`` that the
-run prints (257 and 2872 ns, the start written over the ring and the done
-seen there, around the 2,560 cycles in which ``bist_ce`` of ``u_mbist`` is
-high). The run's stuck macro bit acts only in its second March, so the
-window sees a passing March. The configurations name the run by its whole
-name, plusargs included, so change them together with ``tb/runs.txt``. Every macro counts with the 3.5 mW of the bank's
-limits on top of its Liberty power, as in functional mode.
+Each of these configurations includes the level's own files at its grade, so
+limits, modes and macros stay those of the level and grade. At 1.0 GHz power
+is taken in the ``mbist`` mode from the activity of the bench's ``mbist`` run,
+counted over its first March only, between the FIGURE lines ``mbist_start_ns``
+and ``mbist_done_ns`` that the run prints (257 and 2872 ns, the start written
+over the ring and the done seen there, around the 2,560 cycles in which
+``bist_ce`` of ``u_mbist`` is high). The run's stuck macro bit acts only in
+its second March, so the window sees a passing March. The configurations name
+the run by its whole name, plusargs included, so change them together with
+``tb/runs.txt``.
 
-At the top, each bank counts with the power of the bank run that
-``bank_run`` names, which is the functional run unless ``-D`` gives another.
-The top accepts a bank run only if it has judged the bank's GDS, so the
-bank's MBIST run includes ``lvs`` (about a minute).
+At 1.1 GHz the ``mbist`` run cannot serve. Its end sweep places a second
+start at fixed 1 ns offsets after a ``ring_clk`` edge, which at 909 ps land
+one to three cycles early, so the run fails although its Marches pass, and
+sign-off takes activity only from a passing run. The 1.1 GHz configurations
+take the bench's ``ring`` run at ``+period_ns=0.909`` instead, from 1,790 to
+4,120 ns. That run holds two whole Marches, and the window lies inside the
+first, in which the BIST-active register is high from 1,788 to 4,121 ns.
 
-On the release build the two runs gave these figures, beside those of the
-release sign-off:
+Every macro counts with the power of the grade's bank limits on top of its
+Liberty power, as in functional mode: 3.5 mW at 1.0 GHz and 3.85 mW at
+1.1 GHz, the same energy for each access.
+
+At the top, each bank counts with the power of the bank run that ``bank_run``
+names. At 1.0 GHz that is the functional run unless ``-D`` gives another, and
+the 1.1 GHz MBIST configuration names ``build/signoff/lsu_bank_1100_mbist``
+itself. The top accepts a bank run only if it has judged the bank's GDS, so
+the bank's MBIST run includes ``lvs`` (about a minute).
+
+On the release build the 1.0 GHz runs gave these figures, beside those of
+the release sign-off:
 
 ===== ===== ========== ============ ============
 Level Mode  Power (mW) VDD drop (%) VSS drop (%)
@@ -699,11 +891,25 @@ mode). The March enables all 32 macros in every cycle, as the functional
 workload does, while the spine and the bank logic are nearly idle, so MBIST
 mode is the lighter one. At the top the banks give 214.7 mW of the 216.3 mW.
 
+Run P15 gave these figures for its bank at SS (run record P15, Figures). The
+MBIST-mode run at 1.0 GHz was not part of it.
+
+======= ===== ========== ===========
+Grade   Mode  Power (mW) IR drop (%)
+======= ===== ========== ===========
+1.0 GHz func  41.98      0.544
+1.1 GHz func  46.04      0.598
+1.1 GHz mbist 59.56      0.570
+======= ===== ========== ===========
+
+At 1.1 GHz the bank draws more in MBIST mode than on the functional
+workload, unlike the release build at 1.0 GHz above.
+
 Bad inputs as release faults
 ----------------------------
 
 Every bad input above is entered as a ``[[fault]]`` of the level's sign-off
-configuration, with ``release = true``. ``signoff run --release`` plants each
+configurations, with ``release = true``. ``signoff run --release`` plants each
 one in a copy of the project and its build, and runs the project check there
 and on a clean copy. The fault passes only when the clean copy passes and the
 planted one fails and prints the given line. Runs without ``--release`` leave
@@ -714,20 +920,36 @@ Fault                       Level       Check                      Planted input
 =========================== =========== ========================== ==================================================
 routed_wire_on_m7           lsu_bank    check-routed-lsu_bank      the first M6 segment of a signal net in the final
                                                                    DEF moved to M7
-macro_margin_above_slack    lsu_bank    check-macro-margin         a margin of 1,000 ps, a whole clock period
+macro_margin_above_slack    lsu_bank    check-macro-margin         a margin of 1,000 ps, at least a whole clock period
 scan_gate_test_tied_low     lsu_bank    check-scan-shift           ``scan_small_tied_gate.v`` over ``scan_small.v``
 reset_leaves_ticket_valid   caldera_lsu check-xprop                the reset of ``rast_ticket_valid`` holds its value
 mbist_stuck_cell_unexpected caldera_lsu check-mbist-gates          a stuck cell in macro 21 in the clean run
 mbist_wrong_flag_expected   caldera_lsu check-mbist-gates          macro 20 expected in the fault run
 slvt_heavy_layout           caldera_lsu check-slvt                 ``slvt_heavy.def`` over the top's final DEF
 flat_tight_uncertainty      caldera_lsu check-flat-timing          the setup uncertainty of ``flat_tight.sdc`` added
-                                                                   to the functional SDC
+                                                                   to the grade's functional SDC (``func_1000.sdc``
+                                                                   or ``func_1100.sdc``)
+flat_clock_gate_cut         caldera_lsu check-flat-timing          the top's final netlist from ``flat_cut_gate.py``
+flat_net_named_as_driver    caldera_lsu check-flat-timing          the spine's entry net named after the cell that
+                                                                   drives it, in the top's final netlist and SPEFs
 abstract_pin_moved          caldera_lsu check-abstract-caldera_lsu the clock pin of the top's abstract moved by 44 nm
+input_hold_bar_above_slack  caldera_lsu check-input-hold           a hold bar of 1,000 ps, above every input's slack
 =========================== =========== ========================== ==================================================
 
+The faults of the flat timing check are entered once for each grade, in
+``signoff/caldera_lsu.toml`` with ``GRADE=1000`` and in
+``signoff/caldera_lsu_1100.timing.toml`` with ``GRADE=1100``, so each
+grade's release run times its own constraints. The other faults sit in the
+level's common file (``signoff/lsu_bank.common.toml`` or
+``signoff/caldera_lsu.common.toml``) and run in the release runs of both
+grades.
+
 The margin of 150 ps listed above no longer fails on the release build,
-whose worst macro slack is 202.2 ps, so the fault uses a whole period. The
-reset fault is the first bad input of the reset check.
+whose worst macro slack is 202.2 ps, nor at 1.1 GHz on the layout of run
+P15 (173.5 ps), so the fault uses 1,000 ps, at least a whole period at
+either grade. Like the input hold fault, it sits in a common file and runs
+at ``FLOW_GRADE`` in the release runs of both grades. The reset fault is the
+first bad input of the reset check.
 
 When you add a fault, keep to these rules:
 
@@ -754,6 +976,10 @@ run, run a copy of the configuration without its release lines:
    grep -v '^release = true' signoff/caldera_lsu.toml > signoff/caldera_lsu_try.toml
    signoff run signoff/caldera_lsu_try.toml --only faults -j 4 --out build/signoff/faults_try
    rm signoff/caldera_lsu_try.toml
+
+The copy drops only its own release lines, so it tries the three flat
+timing faults at 1.0 GHz. The faults of the files that it includes keep
+``release = true`` and stay out of such a run.
 
 On the release build the three bank faults took 66 s and the five top
 faults 71 s, and each clean copy passed and each planted one failed.

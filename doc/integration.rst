@@ -16,8 +16,13 @@ scan chains restitched after the clock tree and no root buffer ahead of the
 top's clock entry (run P12). Release 1.1.1 changes the top in the metal
 layers alone (run P13). Release 1.2 rebuilds both levels for lower power at
 the same outlines, pins and pin order, so the abstracts are those of release
-1.1.1 (run P14; Changes in release 1.2, below). The figures below come from
-the release 1.2 build (run record Release 1.2) unless a row names another.
+1.1.1 (run P14). Release 1.3 adds a 1.1 GHz speed grade, with ``clk`` at
+909 ps beside the 1.0 GHz grade at 1,000 ps. Both grades are signed off on
+one layout, which is built with the 909 ps constraints and keeps the
+outlines, pins and pin order of release 1.1.1 (run P15; Changes in release
+1.3, below). The figures below come from that layout (run P15) unless a row
+or a sentence names another, and where a figure differs by grade, both are
+given.
 
 Outline and layers
 ------------------
@@ -79,79 +84,84 @@ the middle of the 8.088 um channel between ``u_bank2`` and ``u_bank0``
 where the block's own tree begins (Caldera-LSU floorplan, Top clock trees).
 
 The table gives the arrival of the rising edge at the register clock pins,
-counted from the pin. It was timed on the final layout of release 1.2 with the
+counted from the pin. It was timed on the final layout of run P15 with the
 extracted parasitics of each corner, the functional constraints and
-propagated clocks. Early arrivals carry the constraints' derate of 0.95 and
+propagated clocks. The clock tree is the same at both grades, and so are
+these arrivals. Early arrivals carry the constraints' derate of 0.95 and
 late arrivals that of 1.05. The banks' registers are their clock pin's late
 arrival plus the mean of the bank view's early and late clock tree paths
-(176.5 ps at SS, 109.3 ps at FF). The first two rows use the driver that the
+(159.1 ps at SS, 97.4 ps at FF). The first two rows use the driver that the
 constraints put on every input (``BUFx4_ASAP7_75t_R``, which gives the pin a
-slew of 68.9 ps at SS and 31.1 ps at FF), and the last two an ideal edge.
+slew of 69.5 ps at SS and 31.4 ps at FF), and the last two an ideal edge.
 
 ====== ======== ============ =========== =========== ============= ===========
 Corner Driver   Spine, early Spine, late Spine, late Bank pins,    Bank
                 min (ps)     mean (ps)   max (ps)    late (ps)     registers,
                                                                    mean (ps)
 ====== ======== ============ =========== =========== ============= ===========
-SS     BUFx4    276.1        331.4       338.5       131.6 to      308.1 to
-                                                     143.9         320.3
-FF     BUFx4    157.1        193.3       204.2       75.9 to 86.7  185.2 to
-                                                                   195.9
-SS     ideal    235.5        285.5       292.6       85.7 to 98.1  262.2 to
-                                                                   274.6
-FF     ideal    141.6        175.9       186.8       58.6 to 69.4  167.8 to
-                                                                   178.6
+SS     BUFx4    279.8        342.9       354.6       172.8 to      331.9 to
+                                                     182.1         341.3
+FF     BUFx4    162.9        202.2       216.3       99.7 to       197.1 to
+                                                     107.9         205.3
+SS     ideal    243.1        301.3       313.1       131.2 to      290.4 to
+                                                     140.7         299.8
+FF     ideal    149.1        186.8       200.9       84.3 to 92.5  181.7 to
+                                                                   189.9
 ====== ======== ============ =========== =========== ============= ===========
 
 Every port budget counts from the mean late arrival at the block's registers
 (Bank port budgets, Split of the cycle). Treat the clock pin as one sink whose
-insertion delay is that mean, 331.4 ps at SS and 193.3 ps at FF with the
+insertion delay is that mean, 342.9 ps at SS and 202.2 ps at FF with the
 constraints' driver, so that your registers on the far side of each port are
 clocked with the block's. With a driver of your own, time the block's Liberty
-view, which carries the tree in its arcs. The banks' registers lie 11.0 to
-23.3 ps ahead of the spine's mean at SS and from 8.1 ps ahead to 2.7 ps
+view, which carries the tree in its arcs. The banks' registers lie 1.6 to
+11.0 ps ahead of the spine's mean at SS and from 5.1 ps ahead to 3.1 ps
 behind at FF. No port needs a clock of its own, since these are paths inside
-the block. In release 1.1.1 the spine's mean was 320.7 and 184.2 ps, and the
-banks lay 1.8 to 7.7 ps behind it.
+the block. In release 1.2 the spine's mean was 331.4 and 193.3 ps, and the
+banks lay 11.0 to 23.3 ps ahead of it at SS.
 
 The block's delay does not scale between the corners as your tree does, so
-balance at one corner and time the other. The spine's delay grows 1.71
+balance at one corner and time the other. The spine's delay grows 1.70
 times from FF to SS, so a tree of yours balanced to the block at SS that
-grows 1.6 times misses the block's mean by about 13 ps at FF. The inputs hold at FF by the margins below, which are all the skew
-that your side of each port may take (``make report-port-paths`` in the
-functional mode, timed with the banks' views as sign-off times them). Every
-port has a minimum delay of 0. An input therefore holds as long as your launching register is
-clocked no earlier than the block's mean arrival less your shortest path to
-the pin. An output holds as long as your capturing register is clocked no
-later than that mean plus your shortest path from the pin.
+grows 1.6 times misses the block's mean by about 12 ps at FF.
+
+The ports hold at FF by the margins below, which are all the skew that your
+side of each port may take. Hold does not depend on the period, so the
+margins are the same at both grades. Every port has a minimum delay of 0. An
+input therefore holds as long as your launching register is clocked no
+earlier than the block's mean arrival less your shortest path to the pin. An
+output holds as long as your capturing register is clocked no later than
+that mean plus your shortest path from the pin.
 
 =============== ========= ========= ================ ========= =========
 Inputs          Hold at   Hold at   Outputs          Hold at   Hold at
                 FF (ps),  FF (ps),                   FF (ps),  FF (ps),
-                1.2       1.1.1                      1.2       1.1.1
+                1.3       1.2                        1.3       1.2
 =============== ========= ========= ================ ========= =========
-``req_*``       5.4       12.3      ``req_ready``    93.5      95.3
-``ring_in_*``   10.9      9.5       ``ring_out_*``   47.8      49.9
-``rast_*``      6.6       16.9      ``rast_*``       84.4      56.5
-``tile_*``      37.9      32.8      ``tile_*``       91.2      67.5
-                                    ``ret_*``        88.9      58.3
+``req_*``       18.1      5.4       ``req_ready``    145.6     93.5
+``ring_in_*``   25.6      10.9      ``ring_out_*``   50.9      47.8
+``rast_*``      19.8      6.6       ``rast_*``       75.7      84.4
+``tile_*``      35.0      37.9      ``tile_*``       78.2      91.2
+``scan_in*``    21.4      14.2      ``ret_*``        80.0      88.9
 =============== ========= ========= ================ ========= =========
 
-The release 1.2 figures come from ``make report-port-paths
-PORT_PATHS_MODE=func`` on the release 1.2 build, and the release 1.1.1
-figures from the same command on the release 1.1.1 build. The inputs of
-``req_*`` and ``rast_*`` leave you less skew than before. The raster port's
-quad and cover registers lost the hold padding that their enable mux carried
-(run P14, Raster input). The request inputs end with less hold in the
-sign-off's timing than in the layout flow's, whose ECO stage keeps 8 ps in
-hand by its own reference register. Every port has a minimum delay of 0.
+The inputs' figures come from ``make check-input-hold``, which finds the
+same margins in the functional and the MBIST mode, and the outputs' from
+``make report-port-paths PORT_PATHS_MODE=func``. Both time the banks by their
+views, as sign-off does. The release 1.3 column was measured on the layout
+of run P15 and the release 1.2 column on the release 1.2 build. The layout
+flow now repairs the inputs' hold against each corner's own reference
+register with 10 ps to spare, which is the chip's share of clock skew at the
+block's pins. The input hold check fails when any input holds by less than
+10 ps at FF, and ``make signoff`` runs it, so every input leaves you at least
+that much. The outputs of ``rast_*``, ``tile_*`` and ``ret_*`` hold by 8.7 to
+13.0 ps less than in release 1.2.
 
-In release 1.1 the Liberty view of each corner gave clock tree paths from
-``clk`` of 233.6 to 327.6 ps at SS and 142.7 to 197.3 ps at FF at zero input
-slew; they were not measured again for release 1.2.
-They span the bank registers through the bank view's own early and late
-extremes, so a tool that balances by them sees a wider window than the table
-above.
+The Liberty views of run P15 give clock tree paths from ``clk`` of 255.9 to
+316.9 ps at SS and 156.9 to 198.8 ps at FF, for a rising edge at zero input
+slew (233.6 to 327.6 ps and 142.7 to 197.3 ps in release 1.1). They are the
+view's own extremes over the block's registers and not the mean that the
+port budgets count from, so balance to the mean in the table above.
 
 Ring clock
 ~~~~~~~~~~
@@ -166,10 +176,10 @@ ring neighbours to it.
 Corner Driver   Early min    Late mean   Late max    Run
                 (ps)         (ps)        (ps)
 ====== ======== ============ =========== =========== =====
-SS     BUFx4    82.7         97.4        98.3        1.1
-FF     BUFx4    45.2         53.3        54.1        1.1
-SS     ideal    52.7         63.1        64.0        1.1
-FF     ideal    32.7         39.1        39.9        1.1
+SS     BUFx4    85.4         99.7        100.7       P15
+FF     BUFx4    46.8         54.6        55.6        P15
+SS     ideal    54.5         64.5        65.5        P15
+FF     ideal    34.0         40.1        41.1        P15
 ====== ======== ============ =========== =========== =====
 
 Resets
@@ -272,12 +282,12 @@ a stream through each. The order of the flip-flops in a chain changed from
 release 1.0.1, so take it from the final netlist.
 Every flip-flop drives its chain from ``QN``, so a chain inverts once for each
 flip-flop and each inverter on it. Take order and parity from the final
-netlist. Shift with both clocks at 100 MHz. The scan ports are timed at 20% of
-the ``clk`` period, 2,000 ps at 10 ns, which also covers a chain end that runs
-on to a bank pin (Bank port budgets, Scan ports). Time ``scan_in[103]`` and
-``scan_out[103]`` against ``ring_clk`` and every other scan port against
-``clk``, as the block's own constraints do, so that both ends of the ring
-chain get their hold checks in your timing too.
+netlist. Shift with both clocks at 100 MHz. In shift mode the scan ports are
+timed at 20% of the ``clk`` period, 2,000 ps at 10 ns, which also covers a
+chain end that runs on to a bank pin (Bank port budgets, Scan ports). Time
+``scan_in[103]`` and ``scan_out[103]`` against ``ring_clk`` and every other
+scan port against ``clk``, as the block's own constraints do, so that both
+ends of the ring chain get their hold checks in your timing too.
 
 Supply
 ------
@@ -301,25 +311,34 @@ bumps to the bank pins, 3% in all. Your package and bump drop come on top.
 Power is taken at SS (0.63 V, 100 C), with every macro at 3.5 mW on top of
 its Liberty power. The top's figures include its four banks.
 
-===== ======== ========== ========== ==========================================
-Level Mode     Power (mW) Worst drop Run
-                          (%)
-===== ======== ========== ========== ==========================================
-bank  func     41.7       0.516      release 1.2, sign-off of lsu_bank
-top   func     184.1      1.293      release 1.2, sign-off of caldera_lsu
-bank  mbist    53.2       0.472      release 1.2, MBIST-mode configuration
-top   mbist    215.9      1.317      release 1.2, MBIST-mode configuration
-===== ======== ========== ========== ==========================================
+===== ===== ========= ========= ========= ========= ============================
+Level Mode  Power at  Worst     Power at  Worst     Run
+            1.0 GHz   drop at   1.1 GHz   drop at
+            (mW)      1.0 GHz   (mW)      1.1 GHz
+                      (%)                 (%)
+===== ===== ========= ========= ========= ========= ============================
+bank  func  41.98     0.544     46.04     0.598     P15, sign-off of ``lsu_bank``
+top   func  185.82    1.180     203.77    1.296     P15, sign-off of
+                                                    ``caldera_lsu``
+bank  mbist 53.2      0.472     59.56     0.570     release 1.2 at 1.0 GHz, P15
+                                                    at 1.1 GHz, MBIST-mode
+                                                    configuration
+top   mbist 215.9     1.317     241.24    1.473     release 1.2 at 1.0 GHz, P15
+                                                    at 1.1 GHz, MBIST-mode
+                                                    configuration
+===== ===== ========= ========= ========= ========= ============================
 
-In release 1.1.1 the functional power was 56.9 mW a bank and 245.4 mW at
-the top. Release 1.2 clocks each macro only in the cycles that enable it,
-since the macro's view charges 1.345 pJ on every clock edge. With the
-workload's activity a bank draws 43.2 mW and the top 194.8 mW at TT (run
-P14). Both levels together drop at most 1.81% in functional mode and
-1.79% in MBIST mode. The decap cells that fill the free sites add
-about 0.089 nF a bank and 0.229 nF in the top between the rails (release
-1.1.1), and the sign-off power figures do not count their leakage (about
-0.28 and 0.72 uW at TT).
+The MBIST-mode figures at 1.0 GHz are those of release 1.2, because the
+MBIST-mode power was measured on the layout of run P15 at 1.1 GHz only. At
+1.1 GHz it is taken over the first March of the testbench's ring run (1,790
+to 4,120 ns at 909 ps). The testbench's MBIST run cannot serve at that
+period, since its end sweep places a second start at fixed 1 ns offsets and
+fails at 909 ps. The top's functional power at 1.0 GHz stays under its goal
+of 232.0 mW. Both levels together drop at most 1.72% in functional mode at
+1.0 GHz, 1.89% at 1.1 GHz and 2.04% in MBIST mode at 1.1 GHz. The decap
+cells that fill the free sites add about 0.088 nF a bank and 0.228 nF in the
+top between the rails, and the sign-off power figures do not count their
+leakage (about 0.29 and 0.77 uW at TT).
 
 Port budgets
 ------------
@@ -329,43 +348,57 @@ block's mean clock arrival. On an input it is the time by which your data
 must reach the pin, and on an output the time that you need from the pin to
 your register. The block takes the setup uncertainty of 30 ps and the hold
 uncertainty of 8 ps on its side, and it is timed with a
-``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output. The
-shares are the same in all three modes.
+``BUFx4_ASAP7_75t_R`` driving every input and 5 fF on every output.
 
-============================= ====== ============ ========================= =======
-Ports                         Dir    Clock        Your share (ps)           Minimum
-============================= ====== ============ ========================= =======
-``req_*``                     in     ``clk``      450                       0
-``req_ready``                 out    ``clk``      450                       0
-``ret_*``                     out    ``clk``      500                       0
-``rast_*``                    in/out ``clk``      650                       0
-``tile_*``                    in/out ``clk``      400                       0
-``ring_in_*``, ``ring_out_*`` in/out ``ring_clk`` 2,000 of 5,000            0
-``scan_in[102:0]``            in     ``clk``      20% of the ``clk`` period 0
-``scan_out[102:0]``           out    ``clk``      20% of the ``clk`` period 0
-``scan_in[103]``              in     ``ring_clk`` 20% of the ``clk`` period 0
-``scan_out[103]``             out    ``ring_clk`` 20% of the ``clk`` period 0
-``rst_n``, ``ring_rst_n``     in     none         asynchronous              none
-============================= ====== ============ ========================= =======
+Each group keeps the same share of the ``clk`` period at both grades, in the
+functional and the MBIST mode: 45% for the request port, 50% for return, 65%
+for the raster port, 40% for the tile port and 20% for the scan ports. The
+ring ports take 2,000 ps of the 5,000 ps ``ring_clk`` period at both grades.
+Shift mode has one constraints file for both grades, which keeps the
+budgets of the 1.0 GHz grade and times the scan ports at 20% of the 10 ns
+shift clock (2,000 ps).
+
+============================= ====== ============ ============== ============== =======
+Ports                         Dir    Clock        Your share at  Your share at  Minimum
+                                                  1.0 GHz (ps)   1.1 GHz (ps)
+============================= ====== ============ ============== ============== =======
+``req_*``                     in     ``clk``      450            409.05         0
+``req_ready``                 out    ``clk``      450            409.05         0
+``ret_*``                     out    ``clk``      500            454.5          0
+``rast_*``                    in/out ``clk``      650            590.85         0
+``tile_*``                    in/out ``clk``      400            363.6          0
+``ring_in_*``, ``ring_out_*`` in/out ``ring_clk`` 2,000          2,000          0
+``scan_in[102:0]``            in     ``clk``      200            181.8          0
+``scan_out[102:0]``           out    ``clk``      200            181.8          0
+``scan_in[103]``              in     ``ring_clk`` 200            181.8          0
+``scan_out[103]``             out    ``ring_clk`` 200            181.8          0
+``rst_n``, ``ring_rst_n``     in     none         asynchronous   asynchronous   none
+============================= ====== ============ ============== ============== =======
 
 The shares above are those of the block's own constraints, which you receive
-as the mode SDC files. Paths between the spine and the banks split the cycle
-as described in Bank port budgets, Split of the cycle, and take nothing from
-your share.
+as one constraints file for each mode and grade (Hand-off, below). Paths
+between the spine and the banks split the cycle as described in Bank port
+budgets, Split of the cycle, and take nothing from your share.
 
-The sign-off of release 1.2 gave these worst slacks over all modes:
+The sign-off of run P15 gave these worst slacks over all modes:
 
-=========== =========== ========== ============================================
-Level       Setup (ps)  Hold (ps)  Worst path
-=========== =========== ========== ============================================
-caldera_lsu +17.2 (SS)  +2.1 (FF)  setup from ``u_return.read_ptr_q[3][4]`` to
-                                   ``u_return.g_ret[3].lane_data_q[40]``, hold
-                                   from ``req_data[71]``
-lsu_bank    +17.8 (SS)  +5.1 (FF)
-=========== =========== ========== ============================================
+=========== ======= =========== ========== =====================================
+Level       Grade   Setup (ps)  Hold (ps)  Worst path
+=========== ======= =========== ========== =====================================
+caldera_lsu 1.0 GHz +48.7 (SS)  +6.8 (FF)  setup from ``rast_issue_cover[3]``
+                                           to ``u_raster_port.rast_issue_ready``
+caldera_lsu 1.1 GHz +1.6 (SS)   +6.8 (FF)  setup from
+                                           ``u_return.read_ptr_q[3][1]`` to
+                                           ``u_return.g_ret[3].lane_data_q[8]``
+lsu_bank    both    +44.2 (SS)  +5.0 (FF)  setup from ``lane_in_data[10]`` to
+                                           ``u_pipe.g_buffer[2].data[10]``
+=========== ======= =========== ========== =====================================
 
-The request inputs keep the least hold, so clock your request registers no
-earlier than the block's mean arrival less 5.4 ps plus your shortest path.
+The top's worst hold lies at both grades on a scan path inside the tile
+port (``u_tile_port.g_rsp[0].entry_q[67]`` to
+``u_tile_port.g_rsp[6].entry_q[246]``), not at a port. Of the ports, the
+request inputs keep the least hold, so clock your request registers no more
+than 18.1 ps plus your shortest path ahead of the block's mean arrival.
 
 Spare cells
 -----------
@@ -423,6 +456,30 @@ again. An ``sdff`` can then join a scan chain, which changes that chain's
 length and parity, so take both from the fixed netlist. ``dffr`` cannot join
 a chain. Its ``RESETN`` and ``SETN`` are active low and tied high, and its
 reset must come from a synchronized reset of the level.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the 1.1 GHz grade (run P15). Both grades are signed off on
+one layout, which the layout flow builds with the 909 ps constraints. The
+function, the testbench and the ports are unchanged. For you this means:
+
+- The outlines, the pins and their order are still those of release 1.1.1,
+  and ``make check-abstract-BLOCK`` passes at both levels. Every other view
+  of both levels changes, so replace them all.
+- The hand-off carries the constraints of both grades, in files named by
+  mode and grade (Hand-off, below). Each port group keeps its share of the
+  period at 1.1 GHz (Port budgets, above).
+- Every input now holds by at least 10 ps at FF, the request inputs by
+  18.1 ps (5.4 ps in release 1.2). The layout flow repairs the inputs
+  against each corner's own reference register with 10 ps to spare, and the
+  input hold check fails below 10 ps.
+- The top holds 1,832 hold buffers (687 in release 1.2) and 13,359 repair
+  buffers (12,443).
+- The spine's mean clock arrival moved from 331.4 to 342.9 ps at SS and from
+  193.3 to 202.2 ps at FF. Balance your tree to the new figures.
+- The MBIST-mode power at 1.1 GHz is taken over the first March of the
+  testbench's ring run (Supply, above).
 
 Changes in release 1.2
 ----------------------
@@ -488,27 +545,32 @@ Hand-off
 it has checked the interface specification and the bank port budgets against
 the built design (Caldera-LSU project checks, Hand-off check).
 
-==================================== ========================================
-File                                 Contents
-==================================== ========================================
-``<level>/<level>.gds``              layout, the top with the four banks
-                                     merged
-``<level>/<level>.lef``              abstract
-``<level>/<level>.v``                final netlist
-``<level>/<level>_<corner>.lib``     timing view at SS, TT and FF
-``<level>/<level>_<corner>.spef``    parasitics at SS, TT and FF
-``<level>/<level>_<mode>.sdc``       constraints of ``func``, ``shift`` and
-                                     ``mbist`` on the extracted tree
-``doc/``                             the interface specification and the
-                                     bank port budgets
-``flat_timing/<mode>_<corner>.rpt``  flat timing of both levels, added by
-                                     ``make handoff-reports`` after the
-                                     checks
-``manifest.json``                    commit, clean state, and for each file
-                                     the step, script, source, size and
-                                     SHA-256
-``SHA256SUMS``                       the same hashes, for ``sha256sum -c``
-==================================== ========================================
+============================================= ===================================
+File                                          Contents
+============================================= ===================================
+``<level>/<level>.gds``                       layout, the top with the four
+                                              banks merged
+``<level>/<level>.lef``                       abstract
+``<level>/<level>.v``                         final netlist
+``<level>/<level>_<corner>.lib``              timing view at SS, TT and FF
+``<level>/<level>_<corner>.spef``             parasitics at SS, TT and FF
+``<level>/<level>_<mode>.sdc``                constraints on the extracted tree,
+                                              with ``<mode>`` one of
+                                              ``func_1000``, ``mbist_1000``,
+                                              ``func_1100``, ``mbist_1100`` and
+                                              ``shift`` (both grades)
+``doc/``                                      the interface specification, the
+                                              bank port budgets and this guide
+``flat_timing_<grade>/<mode>_<corner>.rpt``   flat timing of both levels at each
+                                              grade (1000 or 1100), added by
+                                              ``make handoff-reports`` after the
+                                              checks
+``manifest.json``                             commit, clean state, and for each
+                                              file the step, script, source,
+                                              size and SHA-256
+``SHA256SUMS``                                the same hashes, for
+                                              ``sha256sum -c``
+============================================= ===================================
 
 ``<level>`` is ``caldera_lsu`` or ``lsu_bank``. For placement and timing at
 the chip you need only ``caldera_lsu``. The bank's views serve flat analysis.
@@ -524,7 +586,6 @@ Known limitations
 - Power in shift mode was not measured.
 - The MBIST check shows March C- at full speed on the netlists, but not its
   coverage of coupling faults.
-- The ring clock's scan chain is timed against ``clk`` at its ports, so its
-  ends have no hold check (Caldera-LSU design review, C4). Hold on scan
-  shift paths is thin: at FF, 851 spine and 1,232 bank scan ends hold by less
-  than 10 ps (C5).
+- Hold on scan shift paths is thin. At FF, 12 scan ends in the spine and 19
+  in each bank hold by less than 10 ps, the least by 5.4 ps (run P15, flat
+  timing check in shift mode).
