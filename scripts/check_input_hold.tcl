@@ -24,6 +24,7 @@ if {[catch {
     set flow_block $::env(CHECK_BLOCK)
     source [file join $flow_root flow common kit.tcl]
     source [file join $flow_root flow common parasitics.tcl]
+    source [file join $flow_root scripts final_timing.tcl]
     set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
     set tag [dict get $kit_corner_tag $corner]
@@ -31,17 +32,8 @@ if {[catch {
 
     puts [format "input hold: %s mode at %s, bar %.1f ps" $mode $tag $hold_bar_ps]
 
-    # Read the final layout, the banks as their timing views, and this corner's extraction
-    read_kit_libs $corner [list [file join $::env(BANK_VIEWS) lsu_bank_@.lib]]
-    read_db $::env(CHECK_DB)
-    set_kit_layers_rc
-    read_spef_checked [file join $views ${flow_block}_$tag.spef]
-    require_annotation [file join $views ${flow_block}_$tag.spef]
-
-    # Constrain the mode as sign-off does, with the clock tree built
-    set ::clock_tree_built 1
-    read_sdc [mode_sdc $flow_root $flow_block $mode [session_grade]]
-    set_propagated_clock [all_clocks]
+    # Read the final layout and constrain the mode as sign-off does
+    load_final_layout $flow_root $flow_block $mode $corner $::env(CHECK_DB) $views
 
     # The resets are bounded by set_max_delay and their hold paths are false, so they are listed and not judged.
     puts "input hold: $mode $tag no hold check by design on [join $resets {, }]"

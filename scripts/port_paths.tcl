@@ -4,27 +4,15 @@ set flow_root $::env(FLOW_ROOT)
 set flow_block $::env(CHECK_BLOCK)
 source [file join $flow_root flow common kit.tcl]
 source [file join $flow_root flow common parasitics.tcl]
+source [file join $flow_root scripts final_timing.tcl]
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set tag [dict get $kit_corner_tag $corner]
 set views $::env(CHECK_VIEWS)
 set ports $::env(CHECK_PORTS)
 
-# Read the final layout, the banks as their timing views, and this corner's extraction
-set block_libs {}
-if {$flow_block eq "caldera_lsu"} {
-    set block_libs [list [file join $::env(BANK_VIEWS) lsu_bank_@.lib]]
-}
-read_kit_libs $corner $block_libs
-read_db $::env(CHECK_DB)
-set_kit_layers_rc
-read_spef_checked [file join $views ${flow_block}_$tag.spef]
-require_annotation [file join $views ${flow_block}_$tag.spef]
-
-# Constrain the mode as sign-off does, with the clock tree built
-set ::clock_tree_built 1
-read_sdc [mode_sdc $flow_root $flow_block $mode [session_grade]]
-set_propagated_clock [all_clocks]
+# Read the final layout and constrain the mode
+load_final_layout $flow_root $flow_block $mode $corner $::env(CHECK_DB) $views
 
 # Report the worst setup and hold path through the ports of each pattern, inputs and outputs apart,
 # and stop on a pattern whose ports have no such path
