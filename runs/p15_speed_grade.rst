@@ -109,24 +109,64 @@ level.
 Figures
 -------
 
-Run A's layout, commit ``caf5b8c`` with the same flow and constraints as the
-release.
+Run A's layout, whose final DEFs are the same bytes as those of the release
+1.3 run at commit ``37426b1`` (bank ``88a12f7f...``, top ``b78b4271...``).
+Sign-off figures are those of run A's own sign-off runs.
 
 ================================== ==================== ====================
 Item                               1.0 GHz              1.1 GHz
 ================================== ==================== ====================
+Top setup / hold (sign-off)        +48.7 / +6.8 ps      +1.6 / +6.8 ps
+Bank setup / hold (sign-off)       +44.2 / +5.0 ps      +44.2 / +5.0 ps
 Flat setup, func and MBIST, SS     +37.6 ps             +5.7 ps
 Flat hold, every mode, FF          +5.4 ps              +5.4 ps
-Bank setup / hold (sign-off)       +44.2 / +5.0 ps      +44.2 / +5.0 ps
 Macro margin out / in              264.5 / 314.5 ps     173.5 / 223.5 ps
+Top power, functional, SS          185.82 mW            203.77 mW
 Bank power, functional, SS         41.98 mW             46.04 mW
-Bank power, MBIST, SS                                   59.56 mW
-Bank IR, functional / MBIST        0.544%               0.598% / 0.570%
+Top / bank power, MBIST, SS        216.61 / 53.45 mW    241.24 / 59.56 mW
+Top IR, functional / MBIST         1.180% / 1.322%      1.296% / 1.473%
+Bank IR, functional / MBIST        0.544% / 0.519%      0.598% / 0.570%
 ================================== ==================== ====================
+
+The top's worst setup path at 1.1 GHz runs from ``u_return.read_ptr_q[3][1]``
+to ``u_return.g_ret[3].lane_data_q[8]``, the class that run B's pointer
+copies aimed at. The flat check reads it at +13.0 ps; the top's sign-off,
+with its own extraction and the banks as views, at +1.6 ps. The top's
+functional power at 1.0 GHz, 185.82 mW, meets the goal of 232.0 mW (184.07
+mW in release 1.2).
 
 The bank's worst setup path is a lane input at both grades, because the
 bank's share of a path across its pins stays 250 ps. Its worst path that
 does not start at a port is an output path at +53.0 ps at 909 ps.
+
+Power by group at SS (``make report-power-BLOCK GRADE=...`` on the release
+1.3 build, which holds the same layout), in mW. The bank's rows are its
+Liberty power without the macros' allowance; the spine's rows leave the banks
+out.
+
+=================================== ========= ========= ========= =========
+Group                               Bank 1.0  Bank 1.1  Spine 1.0 Spine 1.1
+=================================== ========= ========= ========= =========
+Macro clock pins                    5.766     6.337
+Macros, other pins and leakage      1.325     1.354
+Flip-flop clock pins                1.056     1.161     2.359     2.589
+Clock buffers                       1.776     1.953     2.409     2.645
+Clock gates                         0.245     0.268     0.533     0.584
+Flip-flops, other pins              0.851     0.932     2.403     2.635
+Combinational logic and remap       1.852     2.022     2.124     2.328
+Repair buffers                      0.907     0.993     7.290     7.980
+Port buffers                        0.220     0.241     0.573     0.628
+Hold buffers                        0.081     0.088     0.512     0.562
+Liberty total                       14.079    15.350    18.596    20.384
+=================================== ========= ========= ========= =========
+
+Level totals, with the macros' allowance (3.5 mW at 1.0 GHz, 3.85 mW at
+1.1 GHz) and the banks at their sign-off power: bank 42.08 and 46.15 mW at
+SS, 43.49 and 47.72 mW at TT; top 186.12 and 204.11 mW at SS, 190.10 and
+208.51 mW at TT. The sign-off's own figures are 41.98, 46.04, 185.82 and
+203.77 mW at SS; the breakdown reads about 0.1 to 0.2% more with the layout's
+own extraction. In MBIST mode the sign-off gives 53.45 and 216.61 mW at
+1.0 GHz and 59.56 and 241.24 mW at 1.1 GHz for the bank and the top.
 
 Input hold at FF (``make check-input-hold``), functional and MBIST mode
 alike, against release 1.2:
@@ -164,5 +204,6 @@ outlines and pins are those of release 1.1.1 (``check-abstract``).
 The bank's registers lie 210.1 ps behind its clock pin at SS on average
 (217.9 ps in release 1.2) and 120.7 ps at FF, with the constraints' driver.
 
-Not run here: the MBIST-mode runs at 1.0 GHz and the power breakdown, which
-the release run makes. The top's figures are in the run record Release 1.3.
+The MBIST-mode runs at 1.0 GHz and the power breakdown by group were made
+by the release run (run record Release 1.3). The pictures of both levels in
+the documents were drawn from run A's layout.

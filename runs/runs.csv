@@ -39,3 +39,13 @@ P14 power recovery,lsu_bank,signoff,0.0178,0.0000,0.0051,0,0,9002,3384
 P14 power recovery,caldera_lsu,signoff,0.0172,0.0000,0.0021,0,0,70316,6627
 release 1.2,lsu_bank,signoff,0.0178,0.0000,0.0051,0,0,9002,3384
 release 1.2,caldera_lsu,signoff,0.0172,0.0000,0.0021,0,0,70316,6627
+P15 release 1.2 layout timed flat at 909 ps,caldera_lsu,flat timing,-0.0733,-46.6188,0.0060,,,,
+P15 run A at 1.0 GHz,lsu_bank,signoff,0.0442,0.0000,0.0050,0,0,8986,3368
+P15 run A at 1.1 GHz,lsu_bank,signoff,0.0442,0.0000,0.0050,0,0,8986,3368
+P15 run A at 1.0 GHz,caldera_lsu,signoff,0.0487,0.0000,0.0068,0,0,70449,6760
+P15 run A at 1.1 GHz,caldera_lsu,signoff,0.0016,0.0000,0.0068,0,0,70449,6760
+P15 run B with read pointer copies,caldera_lsu,global_route,-0.0431,,-0.0172,44,,,
+release 1.3 at 1.0 GHz,lsu_bank,signoff,0.0442,0.0000,0.0050,0,0,8986,3368
+release 1.3 at 1.1 GHz,lsu_bank,signoff,0.0442,0.0000,0.0050,0,0,8986,3368
+release 1.3 at 1.0 GHz,caldera_lsu,signoff,0.0487,0.0000,0.0068,0,0,70449,6760
+release 1.3 at 1.1 GHz,caldera_lsu,signoff,0.0016,0.0000,0.0068,0,0,70449,6760
