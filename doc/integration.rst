@@ -320,22 +320,20 @@ Level Mode  Power at  Worst     Power at  Worst     Run
 bank  func  41.98     0.544     46.04     0.598     P15, sign-off of ``lsu_bank``
 top   func  185.82    1.180     203.77    1.296     P15, sign-off of
                                                     ``caldera_lsu``
-bank  mbist 53.2      0.472     59.56     0.570     release 1.2 at 1.0 GHz, P15
-                                                    at 1.1 GHz, MBIST-mode
-                                                    configuration
-top   mbist 215.9     1.317     241.24    1.473     release 1.2 at 1.0 GHz, P15
-                                                    at 1.1 GHz, MBIST-mode
-                                                    configuration
+bank  mbist 53.45     0.519     59.56     0.570     release 1.3 run, MBIST-mode
+                                                    configurations
+top   mbist 216.61    1.322     241.24    1.473     release 1.3 run, MBIST-mode
+                                                    configurations
 ===== ===== ========= ========= ========= ========= ============================
 
-The MBIST-mode figures at 1.0 GHz are those of release 1.2, because the
-MBIST-mode power was measured on the layout of run P15 at 1.1 GHz only. At
-1.1 GHz it is taken over the first March of the testbench's ring run (1,790
-to 4,120 ns at 909 ps). The testbench's MBIST run cannot serve at that
+The MBIST-mode figures come from the release 1.3 run, on the same layout as
+run P15. At 1.1 GHz the MBIST-mode power is taken over the first March of
+the testbench's ring run (1,790 to 4,120 ns at 909 ps). The testbench's MBIST run cannot serve at that
 period, since its end sweep places a second start at fixed 1 ns offsets and
 fails at 909 ps. The top's functional power at 1.0 GHz stays under its goal
 of 232.0 mW. Both levels together drop at most 1.72% in functional mode at
-1.0 GHz, 1.89% at 1.1 GHz and 2.04% in MBIST mode at 1.1 GHz. The decap
+1.0 GHz and 1.89% at 1.1 GHz, and in MBIST mode 1.84% at 1.0 GHz and 2.04%
+at 1.1 GHz. The decap
 cells that fill the free sites add about 0.088 nF a bank and 0.228 nF in the
 top between the rails, and the sign-off power figures do not count their
 leakage (about 0.29 and 0.77 uW at TT).
