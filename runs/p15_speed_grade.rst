@@ -12,7 +12,9 @@ Before
 The routed release 1.2 layout (commit ``4e5e2b1``, run record Release 1.2)
 was timed flat with the 909 ps constraints (``make report-timing-classes
 GRADE=1100`` on that build, bar 0 ps). Functional and MBIST mode gave the same
-list at SS. Every failing end is setup at SS; at FF the layout has 123.4 ps
+list at SS. Shift mode has one set of constraints for both grades, so its
+figures are those of release 1.2 (flat setup 7,267 ps at SS, hold 6.0 ps at
+FF). Every failing end is setup at SS; at FF the layout has 123.4 ps
 of setup and 6.0 ps of hold. Clock arrivals are late at launch and early at
 capture, in ps.
 
@@ -166,7 +168,10 @@ SS, 43.49 and 47.72 mW at TT; top 186.12 and 204.11 mW at SS, 190.10 and
 208.51 mW at TT. The sign-off's own figures are 41.98, 46.04, 185.82 and
 203.77 mW at SS; the breakdown reads about 0.1 to 0.2% more with the layout's
 own extraction. In MBIST mode the sign-off gives 53.45 and 216.61 mW at
-1.0 GHz and 59.56 and 241.24 mW at 1.1 GHz for the bank and the top.
+1.0 GHz and 59.56 and 241.24 mW at 1.1 GHz for the bank and the top. The
+MBIST-mode power was not broken down by group and not taken at TT: the
+breakdown reads the functional workload's activity, and the MBIST-mode
+configurations give SS figures only.
 
 Input hold at FF (``make check-input-hold``), functional and MBIST mode
 alike, against release 1.2:
