@@ -202,10 +202,14 @@ Reset          Minimum low               Effect when asserted alone
                                          and core registers read zero. Ready outputs
                                          rise within 8 cycles after release.
 ``ring_rst_n`` 8 cycles of ``ring_clk``  holds ``ring_out_valid`` at 0 and ignores
-               and 40 of ``clk``         ring input. The access in flight is lost
-                                         and must be repeated. The core keeps
-                                         serving, its registers keep their values,
-                                         and MBIST runs on.
+               and 40 of ``clk``         ring input from the third edge of
+                                         ``ring_clk`` after it falls. The response
+                                         of the access in flight is lost, and a
+                                         write may already have taken effect, so
+                                         read the register before you repeat a
+                                         write. The core keeps serving, its
+                                         registers keep their values, and MBIST
+                                         runs on.
 ============== ========================= ============================================
 
 When you reset the core, your rasterizer and shader must drop their fragments
@@ -244,8 +248,9 @@ specification, Register ring.
 1. Keep the core out of reset, and keep L2 taking tile responses, since MBIST
    begins only when the block has drained.
 2. Write 0x0001 to MBIST_CTRL (0x08). The request, tile command and raster
-   issue ports close within four cycles, parked lanes return retry, and the
-   March starts once the block is empty. Releases are still accepted.
+   issue ports close before the response to the write leaves the node, parked
+   lanes return retry, and the March starts once the block is empty. Releases
+   are still accepted.
 3. Read MBIST_CTRL until bit 1 (done) is set. The March takes 2,560 cycles of
    ``clk``.
 4. Bit 2 of MBIST_CTRL tells whether a macro failed. MBIST_FAIL_LO (0x09) and

@@ -142,8 +142,9 @@ A LOAD lane returns sample ``req_sample[i]`` of its pixel. A STORE lane writes
 its 128 bits to sample ``req_sample[i]`` of its pixel. A STORE_PIXEL lane
 writes its 128 bits to the whole pixel (all four samples take the value) and
 ignores ``req_sample``. A request with the reserved operation performs nothing
-and returns status error on every enabled lane. A request with no enabled lane
-performs nothing and returns once with every lane idle.
+and returns once, with status error on every enabled lane, whatever its
+tickets. A request with no enabled lane performs nothing and returns once with
+every lane idle.
 
 Uniform pixels
 ~~~~~~~~~~~~~~
@@ -180,8 +181,8 @@ The shader must keep these rules, which the design relies on:
 - a fragment keeps at most one request outstanding for each pixel, and
   reissues a retried request before any newer request of that fragment
   reaches the pixel;
-- a fragment is released only after all of its requests have returned every
-  enabled lane with a final status.
+- a fragment is released only after every lane that carries its ticket has
+  returned a final status.
 
 Returns
 ~~~~~~~
@@ -209,8 +210,14 @@ following:
 - a parked lane that wakes before the load's return and has not returned
   when the load is accepted.
 
-A load with none of these is uncontended. The delay does not build up under sustained traffic, because the banks stop the
-request port for one cycle for each extra bank cycle.
+A request whose last return is seen at the edge at which the load is accepted
+has not returned. A load with none of these is uncontended. The delay does not
+build up under sustained traffic, because the banks stop the request port for
+one cycle for each extra bank cycle.
+
+A request that does not park returns within the bound of a load. A woken
+lane, an issue's tickets and a tile read's response have no bound beyond
+completion.
 
 Bank cycles and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,7 +249,9 @@ two lanes of one request on one pixel           performed in lane order
                                                 or error is skipped, and
                                                 the lanes after it are
                                                 still performed
-two requests on one pixel (same ticket)         performed in acceptance order
+two requests on one pixel (same ticket)         performed in acceptance order,
+                                                parked or not, unless one
+                                                returns retry
 requests of different tickets on one pixel      performed in ticket order
 parked lane against a newer lane of its ticket  the parked lane first
 store against expansion of the same pixel       the expansion completes first
@@ -256,15 +265,19 @@ request lane against tile beat on one pixel     order free (either outcome);
 tile beats on one pixel                         performed in command order
 =============================================== ==============================
 
+A tile write is in flight until the response of a tile read accepted after it.
+
 Raster issue and release
 ------------------------
 
 An issue gives each covered pixel the ticket ``head + count`` (mod 8) and
 increments its ``count``. The tickets of one issue appear together on
 ``rast_ticket``, one ``rast_ticket_valid`` cycle for every accepted issue, in
-issue order. An issue to a pixel that already has seven fragments in flight
-waits inside the block until a release frees one, and issues behind it wait
-too. ``rast_issue_ready`` falls when the block has no room for another issue.
+issue order. A request may carry a ticket from the edge after the one at which
+``rast_ticket_valid`` shows it. An issue to a pixel that already has seven
+fragments in flight waits inside the block until a release frees one, and
+issues behind it wait too. ``rast_issue_ready`` falls when the block has no
+room for another issue.
 
 A release increments ``head`` and decrements ``count`` of each released
 pixel. Releases are always accepted outside reset. A release of a pixel with
@@ -303,14 +316,14 @@ Bits    Field       Meaning
 A read or write packet with ``hops`` zero is taken by this node. Any other read
 or write packet is forwarded with ``hops`` decremented, and a response or
 reserved packet is forwarded unchanged. A flit sampled on ``ring_in`` at one
-edge of ``ring_clk`` appears on ``ring_out`` after the second edge that
-follows, because the node registers the flit both at its input and at its
-output. The node answers a
+edge of ``ring_clk`` appears on ``ring_out`` after the next edge, because the
+node registers the flit both at its input and at its output. The node answers a
 taken packet with a response packet (header ``{2'b10, 6'd0, address}``, then
 the read data, or zero for a write). The ring master keeps at most one access
 outstanding on the ring and waits for its response, so a response never meets
 other traffic at this node. A response leaves within 64 cycles of
-``ring_clk`` after the data flit arrived.
+``ring_clk`` after the data flit arrived. A write has taken effect when its
+response leaves the node.
 
 Ring registers
 ~~~~~~~~~~~~~~
@@ -334,15 +347,19 @@ Address Name          Reset Access Contents
 
 Other addresses read zero and ignore writes. ID and RING_STATUS are in the
 ring domain. The others are in the core domain. While the core is in reset,
-every core register reads zero and ignores writes.
+every core register reads zero and ignores writes. A write whose data flit
+arrives before ``rst_n`` rises is ignored, and one that arrives 8 or more
+cycles of ``clk`` after the rise is performed.
 
 A start is a write of MBIST_CTRL with bit 0 as 1. A start that finds MBIST
 idle is taken and starts a new MBIST, so running rises and done clears. A
-start that arrives while MBIST runs, from a taken start through the drain to
-the end of the March, is ignored. START_IGNORED tells which of the two
-happened to the last start since the core reset. It is set by an ignored start
-and cleared by a taken start and by the core reset. Bits 1 to 3 are read-only,
-and a write with bit 0 as 0 changes nothing.
+taken start also clears bit 2, MBIST_FAIL_LO, MBIST_FAIL_HI and MBIST_CYCLES.
+MBIST_CYCLES counts while the March runs, and the fail flags take the March's
+result when done is set. A start that arrives while MBIST runs, from a taken
+start through the drain to the end of the March, is ignored. START_IGNORED
+tells which of the two happened to the last start since the core reset. It is
+set by an ignored start and cleared by a taken start and by the core reset.
+Bits 1 to 3 are read-only, and a write with bit 0 as 0 changes nothing.
 
 Macro-to-BIST map
 ~~~~~~~~~~~~~~~~~
@@ -392,14 +409,14 @@ MBIST
 -----
 
 A write of 1 to MBIST_CTRL bit 0 starts MBIST. The block then closes the
-request, tile command and raster issue ports (their ready outputs fall within
-four cycles), performs or refuses every request and command already accepted,
-returns every parked lane with status retry, and waits until the banks, the
-return path and the tile response queue are empty. L2 must keep taking tile
-responses for MBIST to begin. The collars then take all 32 macros and run
-March C- on them at once: up (write 0), up (read 0, write 1), up (read 1,
-write 0), down (read 0, write 1), down (read 1, write 0), up (read 0), with
-all-zero and all-one words. That is 2,560 cycles, and MBIST_CYCLES must read
+request, tile command and raster issue ports (their ready outputs fall before
+the response to the write leaves the node), performs or refuses every request
+and command already accepted, returns every parked lane with status retry, and
+waits until the banks, the return path and the tile response queue are empty.
+L2 must keep taking tile responses for MBIST to begin. The collars then take
+all 32 macros and run March C- on them at once: up (write 0), up (read 0,
+write 1), up (read 1, write 0), down (read 0, write 1), down (read 1,
+write 0), up (read 0), with all-zero and all-one words. That is 2,560 cycles, and MBIST_CYCLES must read
 at most 2,999. Releases are still accepted and update ``head`` and ``count``.
 When the March ends, MBIST_CTRL reads done, the fail flags hold the result,
 every uniform flag is clear, the tile contents are undefined and the ports
@@ -438,13 +455,15 @@ never between edges. A transfer that completes in the first edges after
 work in flight, since the neighbours drop their own work in flight on a
 reset. A reset of the core alone clears every request,
 command, ticket, flag and parked lane, and leaves the ring forwarding and
-answering. Core registers then read zero. The rasterizer and the shader must
-drop their fragments in flight when the core is reset, and L2 its commands.
+answering. Core registers then read zero. After a core reset the tile
+contents are undefined. The rasterizer and the shader must drop their
+fragments in flight when the core is reset, and L2 its commands.
 
-While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input is
-ignored. A reset of the ring alone loses the access in flight, which the
-master must repeat, and leaves the core serving requests. The core registers
-keep their values.
+From the third edge of ``ring_clk`` after ``ring_rst_n`` falls until the node
+leaves reset, ``ring_out_valid`` is 0 and ring input is ignored. A reset of
+the ring alone leaves the core serving requests, and the core registers keep
+their values. It loses the response of the access in flight, and a write may
+already have taken effect, so read the register before you repeat a write.
 
 Meeting requests
 ----------------
@@ -481,7 +500,8 @@ model checking.
      - ``conflicts`` sends STORE_PIXEL, then a PIXEL STORE to samples 2, 2
        and 0, and compares all four samples.
    * - Two requests of one fragment on one pixel
-     - Performed in acceptance order, parked or not.
+     - Performed in acceptance order, parked or not, unless one returns
+       retry. The shader rules keep one outstanding.
      - ``order`` sends a QUAD store and a QUAD load back to back, at the head
        and parked, and the load must return the stored data.
    * - Requests of different fragments on one pixel
@@ -509,8 +529,10 @@ model checking.
    * - A release and an issue to one pixel
      - Both take effect, in either order. The issue's ticket is ``head +
        count`` from before both, which the release does not change, and
-       ``count`` ends where it began. With seven in flight the issue waits
-       for the release.
+       ``count`` ends where it began. With nothing in flight, the release is
+       dropped as any release of an empty pixel, and the issue's fragment
+       stays in flight. With seven in flight the issue waits for the
+       release.
      - ``order`` sweeps the release from 3 before to 4 after the issue with
        two and with seven in flight, compares the ticket, and probes
        ``head`` and ``count`` with loads and a parked store. Message model.
@@ -518,6 +540,9 @@ model checking.
      - Each frees the oldest in turn.
      - ``order`` releases one quad five times back to back and compares the
        tickets after them.
+   * - A release error and a clear of its bit
+     - The bit ends set or clear.
+     - Not run.
    * - Returns owed by several banks and replays in one cycle
      - Sent one a cycle, and none is lost. The returns of one request come in
        any order.
@@ -578,7 +603,8 @@ model checking.
        registers read zero after the reset.
      - ``reset_core`` starts a reset in each of 40 cycles of an access.
    * - Ring reset and a ring access
-     - The access is lost without a response, and the master repeats it.
+     - The response of the access in flight is lost, and a write may already
+       have taken effect, so read the register before you repeat a write.
        Core registers keep their values.
      - ``reset_ring`` starts a reset in each of 14 half cycles of
        ``ring_clk`` during an access. ``reset_both``.

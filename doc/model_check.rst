@@ -239,7 +239,7 @@ counterexample as a test of the block.
      - After a core reset alone, release a pixel with nothing in flight: its bank's ORDER_ERROR bit sets, and the next issue to that pixel gets ticket 0 and its load returns done (R5).
    * - ``BROKEN_RELEASE_ORDER``
      - access by a fragment not oldest
-     - In the testbench's shader model, assert that no pixel is released while a request of that fragment to it has not returned every lane.
+     - In the testbench's shader model, assert that a fragment is released only after every lane that carries its ticket has returned a final status.
    * - ``BROKEN_FULL_QUEUE``
      - deadlock
      - With the replay queue full, send a lane of a newer fragment and then a lane of the oldest: the first returns retry at once and the oldest's lane returns done.
