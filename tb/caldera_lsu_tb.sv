@@ -37,6 +37,13 @@ module caldera_lsu_tb;
   localparam int END_SWEEP_BEFORE = 4;
   localparam int END_SWEEP_AFTER = 4;
 
+  // MBIST_CYCLES limit, and the cycles allowed for the drain of a block with nothing in the banks
+  localparam int MARCH_CYCLES_MAX = 2999;
+  localparam int IDLE_DRAIN_CYCLES = 100;
+
+  // Cycle of the March, counted from the ports closing, at which a waiting issue's pixel is released
+  localparam int MARCH_RELEASE_AT = 1200;
+
   // Ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -1731,6 +1738,240 @@ module caldera_lsu_tb;
     pick_known_samples(request);
     send(request);
     wait_quiet(400, "review case b");
+
+    woken_lane_meeting();
+    woken_lane_sweep(0, 0);
+    woken_lane_sweep(1, 0);
+    woken_lane_sweep(0, 1);
+    newer_pair_sweep();
+  endtask
+
+  task automatic newer_pair_sweep();
+    int pixels [2];
+    lsu_request parked [2];
+    lsu_request newer [2];
+    lsu_request load;
+    longint base;
+    int margin;
+    int least;
+    pixels[0] = pixel_at(4, 5);
+    pixels[1] = pixel_at(6, 5);
+    least = 1000;
+    for (int a = -3; a <= 3; a++)
+      for (int d = 1; d <= 4; d++) begin
+        for (int k = 0; k < 2; k++)
+          fill_fragments(pixels[k], 3);
+        for (int k = 0; k < 2; k++) begin
+          parked[k] = make_request(OP_STORE, SHAPE_PIXEL, pixels[k] % 32, pixels[k] / 32, 4'b0001);
+          parked[k].ticket[0] = model.head[pixels[k]] + 1;
+          send(parked[k]);
+        end
+        wait_cycles(20);
+        @(posedge clk);
+        base = cycle;
+        for (int k = 0; k < 2; k++) begin
+          newer[k] = make_request(OP_STORE, SHAPE_PIXEL, pixels[k] % 32, pixels[k] / 32, 4'b0001);
+          newer[k].ticket[0] = model.head[pixels[k]] + 2;
+          newer[k].not_before = int'(base + 2 + k);
+          send(newer[k]);
+        end
+        load = make_request(OP_LOAD, SHAPE_QUAD, 0, 4, 4'b1111);
+        pick_known_samples(load);
+        load.not_before = int'(base + 4);
+        send(load);
+        void'(queue_release(quad_of(pixels[0]), 4'b0001 << position_of(pixels[0]), base + 4 + a));
+        void'(queue_release(quad_of(pixels[1]), 4'b0001 << position_of(pixels[1]), base + 4 + a + d));
+        wait_request(load, 100);
+        for (int k = 0; k < 2; k++)
+          wait_request(parked[k], 100);
+        for (int k = 0; k < 2; k++)
+          void'(queue_release(quad_of(pixels[k]), 4'b0001 << position_of(pixels[k])));
+        for (int k = 0; k < 2; k++)
+          wait_request(newer[k], 100);
+        margin = check_load_bound(load, 0, $sformatf("newer pair a %0d d %0d accepts %0d %0d %0d", a, d, newer[0].accept_cycle - load.accept_cycle, newer[1].accept_cycle - load.accept_cycle, 0));
+        if (margin < least)
+          least = margin;
+        for (int k = 0; k < 2; k++)
+          void'(queue_release(quad_of(pixels[k]), 4'b0001 << position_of(pixels[k])));
+        wait_quiet(100, "newer pair");
+      end
+    note($sformatf("newer pair: least margin %0d", least));
+  endtask
+
+  // Bring a pixel to the given number of fragments in flight by issuing to it.
+  task automatic fill_fragments(int pixel, int wanted);
+    issue_record record;
+    while (model.count[pixel] + issues_pending(pixel) < wanted)
+      record = queue_issue(quad_of(pixel), 4'b0001 << position_of(pixel));
+    wait_quiet(100, "fragments for a meeting");
+    model.expect_true(model.count[pixel] == wanted,
+                      $sformatf("pixel (%0d,%0d) has %0d fragments in flight, %0d wanted", pixel % 32, pixel / 32, model.count[pixel], wanted));
+  endtask
+
+  // Hold a load to the latency bound of the Returns section, and to the bound its scenario gives when one is given
+  function automatic int check_load_bound(lsu_request load, int scenario_bound, string what);
+    longint latency;
+    int bound;
+    string detail;
+    latency = load.first_return_cycle - load.accept_cycle;
+    bound = model.latency_bound(load, detail);
+    note($sformatf("%s: load returned %0d cycles after its acceptance, bound %0d (%s)", what, latency, bound, detail));
+    if (scenario_bound > 0)
+      model.expect_true(bound == scenario_bound, $sformatf("%s: bound %0d counted, the scenario gives %0d", what, bound, scenario_bound));
+    model.expect_true(load.finished && load.returns == 1, $sformatf("%s: load returned %0d times", what, load.returns));
+    model.expect_true(latency <= bound, $sformatf("%s: load accepted at %0d returned after %0d cycles, bound %0d", what, load.accept_cycle, latency, bound));
+    return bound - int'(latency);
+  endfunction
+
+  // A store lane parks as the release that wakes it arrives, between two tile writes and a load.
+  task automatic woken_lane_meeting();
+    int xs [6] = '{0, 1, 0, 1, 2, 3};
+    int ys [6] = '{4, 4, 5, 5, 5, 5};
+    int pixels [6];
+    lsu_request stores [6];
+    lsu_request store;
+    lsu_request load;
+    lsu_request probe;
+    tile_item first_write;
+    tile_item second_write;
+    release_item wake;
+    longint base;
+    longint start;
+    int index;
+    int woken_pixel;
+    int scenario_bound;
+
+    note("woken lane meeting: store lane parked as its release arrives, two tile writes and a load");
+    foreach (pixels[k])
+      pixels[k] = pixel_at(xs[k], ys[k]);
+    woken_pixel = pixel_at(2, 5);
+    foreach (pixels[k])
+      fill_fragments(pixels[k], pixels[k] == woken_pixel ? 2 : 1);
+    foreach (pixels[k]) begin
+      stores[k] = pixel_store(pixels[k] % 32, pixels[k] / 32);
+      send(stores[k]);
+    end
+    wait_quiet(200, "woken lane meeting stores");
+    wait_cycles(10);
+
+    // Offer the store and the first tile write for edge 0, the load and the second write for edge 1, the release for edge 2
+    index = tile_index(0, 5, 3);
+    @(posedge clk);
+    base = cycle;
+    store = make_request(OP_STORE, SHAPE_QUAD, 2, 5, 4'b0011);
+    store.ticket[0] = model.head[woken_pixel] + 1;
+    store.not_before = int'(base + 1);
+    load = make_request(OP_LOAD, SHAPE_QUAD, 0, 4, 4'b0011);
+    pick_known_samples(load);
+    load.not_before = int'(base + 2);
+    send(store);
+    send(load);
+    first_write = queue_tile(1, index, {rng.word(), rng.word()}, base + 1);
+    second_write = queue_tile(1, index, {rng.word(), rng.word()}, base + 2);
+    wake = queue_release(quad_of(woken_pixel), 4'b0001 << position_of(woken_pixel), base + 3);
+    wait_quiet(200, "woken lane meeting");
+
+    // Check that the transfers met as intended
+    start = store.accept_cycle;
+    model.expect_true(first_write.at_edge == start && load.accept_cycle == start + 1 && second_write.at_edge == start + 1 && wake.at_edge == start + 2,
+                      $sformatf("woken lane meeting: store at edge %0d, tile writes at %0d and %0d, load at %0d, release at %0d; 0, 0, 1, 1 and 2 intended",
+                                0, first_write.at_edge - start, second_write.at_edge - start, load.accept_cycle - start, wake.at_edge - start));
+    note($sformatf("woken lane meeting: store returned at edges %0d and %0d, load at edge %0d, counted from the store's acceptance",
+                   store.first_return_cycle - start, store.last_return_cycle - start, load.first_return_cycle - start));
+
+    // Expect the store split into a main return and the woken lane's return, and the load whole
+    model.expect_true(store.returns == 2 && store.status[0] == ST_DONE && store.status[1] == ST_DONE,
+                      $sformatf("woken lane meeting: store returned %0d times, lanes %s and %s", store.returns, status_name(store.status[0]), status_name(store.status[1])));
+    for (int i = 0; i < 2; i++)
+      model.expect_true(load.status[i] == ST_DONE && load.result[i] == stores[i].data[load.sample[i]],
+                        $sformatf("woken lane meeting: load lane %0d ended %s with %h, stored %h", i, status_name(load.status[i]), load.result[i], stores[i].data[load.sample[i]]));
+
+    // Count 8 cycles, the two tile writes and the woken lane
+    scenario_bound = LOAD_LATENCY + 2 + 1;
+    void'(check_load_bound(load, scenario_bound, "woken lane meeting"));
+
+    // Read back the woken lane's sample and the tile beat
+    probe = make_request(OP_LOAD, SHAPE_QUAD, 2, 5, 4'b0001);
+    probe.sample[0] = store.sample[0];
+    run_request(probe, 100);
+    model.expect_true(probe.status[0] == ST_DONE && probe.result[0] == store.data[0],
+                      $sformatf("woken lane meeting: woken store lane read back as %h, stored %h", probe.result[0], store.data[0]));
+    void'(queue_tile(0, index, 256'h0));
+    wait_quiet(100, "woken lane meeting read back");
+    model.expect_true(last_tile_response == second_write.data, "woken lane meeting: tile beat does not hold the second write");
+  endtask
+
+  // Sweep the release that wakes a parked lane over the cycles around a QUAD load with a lane in the same bank.
+  // With newer_lane, a lane of the fragment after the woken one is accepted just ahead of the load and must park.
+  // With second_lane, a second lane parked in that bank is woken two cycles after the first.
+  task automatic woken_lane_sweep(bit newer_lane, bit second_lane);
+    int pixels [2];
+    lsu_request parked [2];
+    lsu_request newer;
+    lsu_request load;
+    release_item wake;
+    string what;
+    longint base;
+    int lanes;
+    int margin;
+    int least;
+
+    // Pixels (4,5) and (6,5) are in bank 2, like (0,5) of the QUAD load at (0,4)
+    pixels[0] = pixel_at(4, 5);
+    pixels[1] = pixel_at(6, 5);
+    lanes = second_lane ? 2 : 1;
+    what = newer_lane ? "woken lane sweep with a newer lane" : second_lane ? "woken lane sweep with two lanes" : "woken lane sweep";
+    note($sformatf("%s: release from 3 cycles before to 5 after a load whose bank holds the parked lane", what));
+    least = 1000;
+    for (int offset = -3; offset <= 5; offset++) begin
+      for (int k = 0; k < lanes; k++)
+        fill_fragments(pixels[k], newer_lane ? 3 : 2);
+      for (int k = 0; k < lanes; k++) begin
+        parked[k] = make_request(OP_STORE, SHAPE_PIXEL, pixels[k] % 32, pixels[k] / 32, 4'b0001);
+        parked[k].ticket[0] = model.head[pixels[k]] + 1;
+        send(parked[k]);
+      end
+      wait_cycles(20);
+      for (int k = 0; k < lanes; k++)
+        model.expect_true(parked[k].returns == 1 && !parked[k].finished, $sformatf("%s: store of the second fragment did not park", what));
+
+      @(posedge clk);
+      base = cycle;
+      if (newer_lane) begin
+        newer = make_request(OP_STORE, SHAPE_PIXEL, 4, 5, 4'b0001);
+        newer.ticket[0] = model.head[pixels[0]] + 2;
+        newer.not_before = int'(base + 2);
+        send(newer);
+      end
+      load = make_request(OP_LOAD, SHAPE_QUAD, 0, 4, 4'b1111);
+      pick_known_samples(load);
+      load.not_before = int'(base + 3);
+      send(load);
+      wake = queue_release(quad_of(pixels[0]), 4'b0001 << position_of(pixels[0]), base + 3 + offset);
+      if (second_lane)
+        void'(queue_release(quad_of(pixels[1]), 4'b0001 << position_of(pixels[1]), base + 5 + offset));
+      wait_request(load, 100);
+      for (int k = 0; k < lanes; k++)
+        wait_request(parked[k], 100);
+      model.expect_true(load.accept_cycle == base + 4 && wake.at_edge == base + 4 + offset,
+                        $sformatf("%s: release at %0d from the load's acceptance, %0d intended", what, wake.at_edge - load.accept_cycle, offset));
+      if (newer_lane) begin
+        model.expect_true(newer.accept_cycle == base + 3, $sformatf("%s: newer lane accepted %0d cycles before the load", what, load.accept_cycle - newer.accept_cycle));
+        model.expect_true(newer.returns == 1 && !newer.finished, $sformatf("%s: lane of the third fragment did not park", what));
+        void'(queue_release(quad_of(pixels[0]), 4'b0001 << position_of(pixels[0])));
+        wait_request(newer, 100);
+        model.expect_true(newer.status[0] == ST_DONE, $sformatf("%s: lane of the third fragment ended %s", what, status_name(newer.status[0])));
+      end
+      for (int k = 0; k < lanes; k++)
+        model.expect_true(parked[k].status[0] == ST_DONE, $sformatf("%s: woken lane %0d ended %s", what, k, status_name(parked[k].status[0])));
+      margin = check_load_bound(load, 0, $sformatf("%s, release at %0d", what, offset));
+      if (margin < least)
+        least = margin;
+      for (int k = 0; k < lanes; k++)
+        void'(queue_release(quad_of(pixels[k]), 4'b0001 << position_of(pixels[k])));
+      wait_quiet(100, what);
+    end
+    note($sformatf("%s: least margin to the bound %0d", what, least));
   endtask
 
   task automatic test_order();
@@ -3020,12 +3261,136 @@ module caldera_lsu_tb;
     mbist_quiet_start();
     mbist_release_sweep();
     mbist_end_sweep();
+    mbist_waiting_issue(120, 0, 0);
+    mbist_waiting_issue(122, 3, 1);
 
     // Require a clean March, and with a stuck bit a failing one followed by a cleared start
     model.expect_true(marches_clean > 0, "no March ran without the stuck bit");
     if (fault_flags() != 0)
       model.expect_true(marches_failed > 0 && clear_seen_after_fail,
                         $sformatf("the stuck bit window gave %0d failing Marches and no start after one", marches_failed));
+  endtask
+
+  // Start MBIST while an accepted issue waits behind seven fragments in flight, and release the oldest after the March or during it.
+  task automatic mbist_waiting_issue(int quad, int position, bit release_in_march);
+    issue_record fragments[$];
+    issue_record waiting;
+    lsu_request request;
+    lsu_request load;
+    bit [3:0] covered;
+    bit [15:0] value;
+    longint closed_edge;
+    longint opened_edge;
+    longint finished;
+    longint deadline;
+    real started_ns;
+    int pixel;
+    string what;
+
+    what = release_in_march ? "waiting issue, released during the March" : "waiting issue, released after the March";
+    note($sformatf("%s: MBIST started while an eighth issue of quad %0d waits for a release", what, quad));
+    covered = 4'b0001 << position;
+    pixel = quad_pixel(quad, position);
+    wait_quiet(200, what);
+    model.expect_true(model.count[pixel] == 0 && model.head[pixel] == 0,
+                      $sformatf("%s: pixel has head %0d and count %0d before the issues", what, model.head[pixel], model.count[pixel]));
+
+    // Issue seven fragments, ticketed 0 to 6
+    for (int k = 0; k < 7; k++)
+      fragments.push_back(queue_issue(quad, covered));
+    wait_ticket(fragments[6], 100);
+    foreach (fragments[k])
+      model.expect_true(fragments[k].ticketed && fragments[k].tickets[3*position +: 3] == 3'(k),
+                        $sformatf("%s: fragment %0d got ticket %0d", what, k, fragments[k].tickets[3*position +: 3]));
+
+    // Issue an eighth, which is accepted and waits for its ticket
+    waiting = queue_issue(quad, covered);
+    for (int waited = 0; waited < 20 && waiting.accept_cycle == 0; waited++)
+      @(posedge clk);
+    model.expect_true(waiting.accept_cycle != 0, $sformatf("%s: eighth issue not accepted within 20 cycles (rast_issue_ready %b)", what, rast_issue_ready));
+    wait_cycles(20);
+    model.expect_true(!waiting.ticketed, $sformatf("%s: eighth issue ticketed while seven fragments were in flight", what));
+
+    // Start MBIST with nothing in the banks
+    model.mbist_begin();
+    started_ns = $realtime;
+    mbist_start_now(closed_edge);
+    wait_cycles(4);
+    model.expect_true({req_ready, tile_cmd_ready, rast_issue_ready} == 3'b000,
+                      $sformatf("%s: ports not closed four cycles after the MBIST start was answered (ready %b)", what, {req_ready, tile_cmd_ready, rast_issue_ready}));
+    deadline = closed_edge + MARCH_CYCLES_MAX + IDLE_DRAIN_CYCLES;
+
+    if (release_in_march) begin
+      while (cycle < closed_edge + MARCH_RELEASE_AT)
+        @(posedge clk);
+      mbist_expect_running({what, ", before the release"});
+      void'(queue_release(quad, covered));
+      wait_cycles(4);
+      mbist_expect_running({what, ", after the release"});
+    end
+
+    // Wait a bounded time for done and for all three ports to open
+    finished = 0;
+    opened_edge = 0;
+    fork
+      while (finished == 0 && cycle < deadline) begin
+        ring_read(REG_MBIST_CTRL, value);
+        if (value[1] && !value[0])
+          finished = cycle;
+        else
+          wait_cycles(10);
+      end
+      while (opened_edge == 0 && cycle < deadline) begin
+        @(posedge clk);
+        #(0.01);
+        if (req_ready && tile_cmd_ready && rast_issue_ready)
+          opened_edge = cycle;
+      end
+    join
+    if (finished == 0 || opened_edge == 0) begin
+      model.fail($sformatf("%s: the March has not ended, MBIST_CTRL %h and ready %b %0d cycles after the ports closed, done and open ports required within %0d",
+                           what, value, {req_ready, tile_cmd_ready, rast_issue_ready}, cycle - closed_edge, deadline - closed_edge));
+
+      // Recover with a core reset, so that the run can end
+      core_reset_pulse(RESET_MIN_NS);
+      wait_cycles(20);
+      return;
+    end
+    note($sformatf("%s: ports opened %0d cycles after they closed, done read %0d cycles after", what, opened_edge - closed_edge, finished - closed_edge));
+    ring_read(REG_MBIST_CYCLES, value);
+    model.expect_true(value >= 2560 && value <= MARCH_CYCLES_MAX, $sformatf("%s: MBIST_CYCLES %0d, between 2560 and %0d required", what, value, MARCH_CYCLES_MAX));
+    model.mbist_end();
+    mbist_check_result(started_ns, what);
+
+    // Expect ticket 7 for the eighth issue once a release has freed one
+    if (release_in_march)
+      model.expect_true(waiting.ticketed && waiting.ticket_cycle <= opened_edge + 40,
+                        $sformatf("%s: eighth issue not ticketed within 40 cycles of the ports opening", what));
+    else begin
+      model.expect_true(!waiting.ticketed, $sformatf("%s: eighth issue ticketed before any release", what));
+      void'(queue_release(quad, covered));
+      wait_ticket(waiting, 40);
+    end
+    model.expect_true(waiting.ticketed && waiting.tickets[3*position +: 3] == 3'd7,
+                      $sformatf("%s: eighth issue got ticket %0d, 7 expected", what, waiting.tickets[3*position +: 3]));
+    if (waiting.ticketed)
+      note($sformatf("%s: eighth issue ticketed at edge %0d, the ports opened at edge %0d", what, waiting.ticket_cycle, opened_edge));
+
+    // Store and load the oldest fragment, release all seven and expect count 0
+    request = quad_request(OP_STORE, quad, covered);
+    run_request(request, 100);
+    load = quad_request(OP_LOAD, quad, covered);
+    load.sample = request.sample;
+    run_request(load, 100);
+    model.expect_true(request.status[position] == ST_DONE && load.status[position] == ST_DONE && load.result[position] == request.data[position],
+                      $sformatf("%s: store %s and load %s after the March, read %h, stored %h", what, status_name(request.status[position]),
+                                status_name(load.status[position]), load.result[position], request.data[position]));
+    for (int k = 0; k < 7; k++)
+      void'(queue_release(quad, covered));
+    wait_quiet(100, what);
+    load = quad_request(OP_LOAD, quad, covered);
+    run_request(load, 100);
+    model.expect_true(load.status[position] == ST_ERROR, $sformatf("%s: load after the last release ended %s, error expected at count 0", what, status_name(load.status[position])));
   endtask
 
   // Start MBIST at the current time, which the caller aligns to ring_clk, and return the edge at which req_ready falls.

@@ -241,6 +241,7 @@ package lsu_ref_pkg;
     longint wake_return_edges[$];
     longint tile_edges[$];
     lsu_request timed_loads[$];
+    lsu_request finished_now[$];
     int loads_judged;
     int loads_contended;
     longint contended_latency_max;
@@ -314,6 +315,7 @@ package lsu_ref_pkg;
       for (int b = 0; b < 4; b++)
         live_units[b].delete();
       tile_reads.delete();
+      finished_now.delete();
       mbist_window = 0;
     endfunction
 
@@ -413,8 +415,12 @@ package lsu_ref_pkg;
       end
 
       // Note the requests still in flight ahead of this one
+      // A request whose last return is seen at this edge has not returned yet, so it counts as well.
       foreach (outstanding[tag])
         request.ahead.push_back(outstanding[tag]);
+      foreach (finished_now[k])
+        if (finished_now[k].last_return_cycle == cycle)
+          request.ahead.push_back(finished_now[k]);
       outstanding[request.tag] = request;
       request.extra_cycles = request.beats() - 1;
     endfunction
@@ -727,6 +733,9 @@ package lsu_ref_pkg;
       request.finished = 1;
       requests_finished++;
       outstanding.delete(request.tag);
+      if (finished_now.size() != 0 && finished_now[0].last_return_cycle != now)
+        finished_now.delete();
+      finished_now.push_back(request);
     endfunction
 
     // Raster port
@@ -826,44 +835,54 @@ package lsu_ref_pkg;
         end
     endfunction
 
-    // Hold every load that did not park to 8 cycles plus one for each cause of contention.
+    // Give the latency bound of a load that did not park: 8 cycles plus one for each cause of contention.
+    function int latency_bound(lsu_request request, output string detail);
+      longint returned;
+      int own;
+      int ahead;
+      int tiles;
+      int wakes;
+      int woken_ahead;
+      string causes;
+      returned = request.first_return_cycle;
+      own = request.extra_cycles;
+      ahead = 0;
+      causes = "";
+      foreach (request.ahead[a])
+        if (request.ahead[a].extra_cycles != 0) begin
+          ahead += request.ahead[a].extra_cycles;
+          causes = {causes, $sformatf(" tag %0d (%0d)", request.ahead[a].tag, request.ahead[a].extra_cycles)};
+        end
+      tiles = 0;
+      foreach (tile_edges[t])
+        if (tile_edges[t] >= request.accept_cycle - TILE_BEFORE && tile_edges[t] <= returned)
+          tiles++;
+
+      // A woken lane whose return is seen at the load's acceptance edge has not returned yet.
+      wakes = 0;
+      woken_ahead = 0;
+      foreach (wake_edges[w])
+        if (wake_edges[w] >= request.accept_cycle && wake_edges[w] <= returned)
+          wakes++;
+        else if (wake_edges[w] < request.accept_cycle && wake_return_edges[w] >= request.accept_cycle)
+          woken_ahead++;
+      detail = $sformatf("%0d extra bank cycles of its own, %0d of %0d requests ahead,%s %0d tile commands, %0d wake-ups and %0d lanes woken before it, not yet returned",
+                         own, ahead, request.ahead.size(), causes, tiles, wakes, woken_ahead);
+      return LOAD_LATENCY + own + ahead + tiles + wakes + woken_ahead;
+    endfunction
+
+    // Hold every load that did not park to its latency bound.
     function int judge_latency(string what);
       int failures;
       failures = 0;
       foreach (timed_loads[k]) begin
         lsu_request request;
         longint latency;
-        longint returned;
         int bound;
-        int own;
-        int ahead;
-        int tiles;
-        int wakes;
-        int woken_ahead;
-        string causes;
+        string detail;
         request = timed_loads[k];
-        returned = request.first_return_cycle;
-        latency = returned - request.accept_cycle;
-        own = request.extra_cycles;
-        ahead = 0;
-        causes = "";
-        foreach (request.ahead[a])
-          if (request.ahead[a].extra_cycles != 0) begin
-            ahead += request.ahead[a].extra_cycles;
-            causes = {causes, $sformatf(" tag %0d (%0d)", request.ahead[a].tag, request.ahead[a].extra_cycles)};
-          end
-        tiles = 0;
-        foreach (tile_edges[t])
-          if (tile_edges[t] >= request.accept_cycle - TILE_BEFORE && tile_edges[t] <= returned)
-            tiles++;
-        wakes = 0;
-        woken_ahead = 0;
-        foreach (wake_edges[w])
-          if (wake_edges[w] >= request.accept_cycle && wake_edges[w] <= returned)
-            wakes++;
-          else if (wake_edges[w] < request.accept_cycle && wake_return_edges[w] > request.accept_cycle)
-            woken_ahead++;
-        bound = LOAD_LATENCY + own + ahead + tiles + wakes + woken_ahead;
+        latency = request.first_return_cycle - request.accept_cycle;
+        bound = latency_bound(request, detail);
         loads_judged++;
         if (bound == LOAD_LATENCY) begin
           if (latency > load_latency_max) begin
@@ -881,9 +900,8 @@ package lsu_ref_pkg;
         checks++;
         if (latency > bound) begin
           failures++;
-          fail($sformatf("%s: %s accepted at %0d returned after %0d cycles, bound %0d: %0d extra bank cycles of its own, %0d of %0d requests ahead,%s %0d tile commands, %0d wake-ups (and %0d lanes woken before it, not yet returned)",
-                         what, request.describe(), request.accept_cycle, latency, bound, own, ahead, request.ahead.size(),
-                         causes, tiles, wakes, woken_ahead));
+          fail($sformatf("%s: %s accepted at %0d returned after %0d cycles, bound %0d: %s",
+                         what, request.describe(), request.accept_cycle, latency, bound, detail));
         end
       end
       timed_loads.delete();
