@@ -176,9 +176,13 @@ Bank decision stage
 ~~~~~~~~~~~~~~~~~~~
 
 Each cycle the decision stage takes a woken parked lane (oldest first) or, if
-none waits, the head of the input buffer. A new lane waits in any cycle in
-which a release wakes a parked lane. A request lane is checked against
-``head`` and ``count`` after the release of the same cycle. The uniform flag
+none waits, the head of the input buffer. A woken lane is selected at the
+edge after the release that wakes it, whether it was already in the replay
+queue or was being written into it, so it costs its bank one cycle, the
+replay. In the cycle of that release only a new request lane of the woken
+ticket and the released pixel waits, because it must not overtake the woken
+lane. A request lane is checked against ``head`` and ``count`` after the
+release of the same cycle. The uniform flag
 is read and written in this stage, and the flag write of one decision is seen
 by the next.
 

@@ -127,7 +127,6 @@ module caldera_lsu (
   logic [7:0]   order_release_addr;
   logic [3:0]   order_error;
   logic [3:0]   order_error_clear;
-  logic         tickets_empty;
 
   // MBIST
   logic         mbist_start;
@@ -321,8 +320,7 @@ module caldera_lsu (
     .order_ticket_valid  (order_ticket_valid),
     .order_ticket        (order_ticket),
     .order_release_valid (order_release_valid),
-    .order_release_addr  (order_release_addr),
-    .tickets_empty       (tickets_empty)
+    .order_release_addr  (order_release_addr)
   );
 
   // MBIST controller
@@ -330,7 +328,7 @@ module caldera_lsu (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .start         (mbist_start),
-    .spine_empty   (intake_empty & commands_empty & results_empty & responses_empty & tickets_empty),
+    .spine_empty   (intake_empty & commands_empty & results_empty & responses_empty),
     .bist_idle     (bist_idle),
     .bist_fail     (bist_fail),
     .port_close    (port_close),

@@ -39,6 +39,7 @@ module bank_pipe #(
   output logic [2:0]   check_ticket,
   input  logic         check_oldest,
   input  logic         check_in_flight,
+  input  logic         check_release,
   input  logic [2:0]   check_distance,
 
   // Uniform flags
@@ -65,6 +66,7 @@ module bank_pipe #(
   input  logic [7:0]   replay_samples,
   input  logic [127:0] replay_data,
   input  logic [9:0]   replay_tag,
+  input  logic         replay_wake,
   input  logic         replay_block,
   output logic         replay_consume,
 
@@ -130,6 +132,7 @@ module bank_pipe #(
   // Candidate
   logic                    use_replay;
   logic                    cand_present;
+  logic                    head_hold;
   logic                    cand_active;
   logic                    cand_tile;
   logic [1:0]              cand_op;
@@ -317,10 +320,13 @@ module bank_pipe #(
 
   // Choose the candidate
   // A continuing entry keeps its source. Otherwise a woken parked lane goes
-  // first, and a new lane waits while a release wakes a lane or a woken lane
-  // waits, so a newer lane of the same ticket never overtakes it.
+  // first, and a new lane waits while a woken lane waits. In the cycle of a
+  // release that wakes a lane, only a new request lane to which the release
+  // gives the head of its pixel waits. It carries the woken lane's ticket and
+  // must not overtake that lane, which is selected at the next edge.
+  assign head_hold = replay_block || (replay_wake && check_release && head_active && !head_tile && (head_op != OP_RESERVED));
   assign use_replay = cont_valid ? cont_replay : replay_valid;
-  assign cand_present = cont_valid || replay_valid || (head_valid && !replay_block);
+  assign cand_present = cont_valid || replay_valid || (head_valid && !head_hold);
 
   assign cand_active = use_replay || head_active;
   assign cand_tile = !use_replay && head_tile;

@@ -111,7 +111,9 @@ module lsu_bank #(
   logic [7:0]   replay_samples;
   logic [127:0] replay_data;
   logic [9:0]   replay_tag;
+  logic         replay_wake;
   logic         replay_block;
+  logic         check_release;
   logic         replay_consume;
 
   logic [3:0]   macro_ce;
@@ -190,6 +192,7 @@ module lsu_bank #(
     .check_ticket      (check_ticket),
     .check_oldest      (check_oldest),
     .check_in_flight   (check_in_flight),
+    .check_release     (check_release),
     .check_distance    (check_distance),
     .flag_read_addr    (flag_read_addr),
     .flag_uniform      (flag_uniform),
@@ -212,6 +215,7 @@ module lsu_bank #(
     .replay_samples    (replay_samples),
     .replay_data       (replay_data),
     .replay_tag        (replay_tag),
+    .replay_wake       (replay_wake),
     .replay_block      (replay_block),
     .replay_consume    (replay_consume),
     .bist_flush        (bist_flush_q),
@@ -259,6 +263,7 @@ module lsu_bank #(
     .check_ticket        (check_ticket),
     .check_oldest        (check_oldest),
     .check_in_flight     (check_in_flight),
+    .check_release       (check_release),
     .check_distance      (check_distance)
   );
 
@@ -291,6 +296,7 @@ module lsu_bank #(
     .replay_samples   (replay_samples),
     .replay_data      (replay_data),
     .replay_tag       (replay_tag),
+    .replay_wake      (replay_wake),
     .replay_block     (replay_block),
     .replay_consume   (replay_consume)
   );

@@ -27,6 +27,7 @@ module order_interlock #(
   input  logic [2:0] check_ticket,
   output logic       check_oldest,
   output logic       check_in_flight,
+  output logic       check_release,
   output logic [2:0] check_distance
 );
 
@@ -213,6 +214,12 @@ module order_interlock #(
   assign check_oldest = (distance == 3'd0) && (post_count != 3'd0);
   assign check_in_flight = distance < post_count;
   assign check_distance = distance;
+
+  // Flag a release of the lane's pixel that makes the lane's ticket the head
+  // The release's own table read is left out to keep it off the decision
+  // stage's hold path. The flag is used only with a release that wakes a
+  // parked lane, and that pixel always has fragments in flight.
+  assign check_release = release_valid && (release_addr == check_addr) && ((check_ticket - check_head) == 3'd1);
 
   assign pixel_release_valid = release_valid;
   assign pixel_release_addr = release_addr;

@@ -34,6 +34,7 @@ module replay_queue #(
   output logic [7:0]   replay_samples,
   output logic [127:0] replay_data,
   output logic [9:0]   replay_tag,
+  output logic         replay_wake,
   output logic         replay_block,
   input  logic         replay_consume
 );
@@ -62,6 +63,7 @@ module replay_queue #(
   logic                    park_match;
   logic [REPLAY_DEPTH-1:0] free;
   logic [REPLAY_DEPTH-1:0] keep;
+  logic [REPLAY_DEPTH-1:0] alloc_wake;
   logic [REPLAY_DEPTH-1:0] candidate;
   logic [REPLAY_DEPTH-1:0] oldest;
   logic [REPLAY_DEPTH-1:0] flush_parked;
@@ -133,6 +135,7 @@ module replay_queue #(
   // because a pixel load or an expansion takes it for several cycles.
   assign free = replay_consume ? select : '0;
   assign keep = entry_valid & ~free;
+  assign alloc_wake = allocate & {REPLAY_DEPTH{park_match}};
   assign candidate = keep & (entry_woken | match | {REPLAY_DEPTH{flush}});
 
   always_comb begin
@@ -162,8 +165,11 @@ module replay_queue #(
       entry_valid <= keep | allocate;
       entry_woken <= candidate | (allocate & {REPLAY_DEPTH{park_match || flush}});
       entry_retry <= (keep & (entry_retry | flush_parked)) | (allocate & {REPLAY_DEPTH{flush}});
+      // Select a lane that the release wakes while it is being written at
+      // the next edge too, unless an older lane is woken. Its age bits are
+      // written only at that edge, so it joins the age comparison later.
       if (select == '0 || replay_consume) begin
-        select <= oldest;
+        select <= oldest | (alloc_wake & {REPLAY_DEPTH{candidate == '0}});
       end
     end
   end
@@ -226,7 +232,8 @@ module replay_queue #(
 
   assign replay_valid = select != '0;
 
-  // Hold new lanes while a lane wakes or waits
-  assign replay_block = (|match) || park_match || (|entry_woken);
+  // Report a release that wakes a lane, and a woken lane that waits
+  assign replay_wake = (|match) || park_match;
+  assign replay_block = |entry_woken;
 
 endmodule

@@ -22,9 +22,7 @@ module raster_port (
   input  logic [3:0]  order_ticket_valid,
   input  logic [11:0] order_ticket,
   output logic [3:0]  order_release_valid,
-  output logic [7:0]  order_release_addr,
-
-  output logic        tickets_empty
+  output logic [7:0]  order_release_addr
 );
 
   localparam logic [2:0] ISSUE_CREDITS = 3'd6;
@@ -238,6 +236,5 @@ module raster_port (
 
   assign order_release_valid = release_cover_q & {4{release_valid_q}};
   assign order_release_addr = release_quad_q;
-  assign tickets_empty = ~issue_valid_q & (queue_count_q == 4'd0);
 
 endmodule
