@@ -43,33 +43,33 @@ lsu_bank,bench_mbist_cycles,2564
 lsu_bank,bench_mbist_done_ns,2922
 lsu_bank,bench_mbist_start_ns,257
 lsu_bank,bench_quads_per_kcycle,1000
-lsu_bank,cell_area_um2,3356.26
+lsu_bank,cell_area_um2,3336.78
 lsu_bank,core_area_um2,12617.3
 lsu_bank,die_area_um2,15922.3
 lsu_bank,excepted_endpoints,0
 lsu_bank,exceptions,4
-lsu_bank,hold_slack_ns,0.005752
+lsu_bank,hold_slack_ns,0.005451
 lsu_bank,period_ns,1
-lsu_bank,power_mw,41.8924
-lsu_bank,setup_slack_ns,0.013653
-lsu_bank,synth_cells,15433
-lsu_bank,timed_endpoints,30598
-lsu_bank,wire_length_um,256423
+lsu_bank,power_mw,42.0628
+lsu_bank,setup_slack_ns,0.022171
+lsu_bank,synth_cells,15347
+lsu_bank,timed_endpoints,30445
+lsu_bank,wire_length_um,259681
 lsu_bank_1100,bench_cycles,22180
 lsu_bank_1100,bench_load_latency_max,7
 lsu_bank_1100,bench_mbist_cycles,2564
 lsu_bank_1100,bench_mbist_done_ns,2922
 lsu_bank_1100,bench_mbist_start_ns,257
 lsu_bank_1100,bench_quads_per_kcycle,1000
-lsu_bank_1100,cell_area_um2,3356.26
+lsu_bank_1100,cell_area_um2,3336.78
 lsu_bank_1100,core_area_um2,12617.3
 lsu_bank_1100,die_area_um2,15922.3
 lsu_bank_1100,excepted_endpoints,0
 lsu_bank_1100,exceptions,4
-lsu_bank_1100,hold_slack_ns,0.005752
+lsu_bank_1100,hold_slack_ns,0.005451
 lsu_bank_1100,period_ns,0.909
-lsu_bank_1100,power_mw,45.94
-lsu_bank_1100,setup_slack_ns,0.013653
-lsu_bank_1100,synth_cells,15433
-lsu_bank_1100,timed_endpoints,30598
-lsu_bank_1100,wire_length_um,256423
+lsu_bank_1100,power_mw,46.1133
+lsu_bank_1100,setup_slack_ns,0.022171
+lsu_bank_1100,synth_cells,15347
+lsu_bank_1100,timed_endpoints,30445
+lsu_bank_1100,wire_length_um,259681
