@@ -58,3 +58,7 @@ release 1.4 at 1.0 GHz,lsu_bank,signoff,0.0137,0.0000,0.0058,0,0,8974,3356
 release 1.4 at 1.1 GHz,lsu_bank,signoff,0.0137,0.0000,0.0058,0,0,8974,3356
 release 1.4 at 1.0 GHz,caldera_lsu,signoff,0.0490,0.0000,0.0075,0,0,69989,6300
 release 1.4 at 1.1 GHz,caldera_lsu,signoff,0.0171,0.0000,0.0075,0,0,69989,6300
+P17 at 1.0 GHz (commit ae35902),lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
+P17 at 1.1 GHz (commit ae35902),lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
+P17 figure checks at 1.0 GHz (commit 6e7247f),caldera_lsu,signoff,0.0330,0.0000,0.0051,0,,69890,6202
+P17 figure checks at 1.1 GHz (commit 6e7247f),caldera_lsu,signoff,-0.0010,-0.0010,0.0051,0,,69890,6202
