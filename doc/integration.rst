@@ -250,7 +250,8 @@ specification, Register ring.
 2. Write 0x0001 to MBIST_CTRL (0x08). The request, tile command and raster
    issue ports close before the response to the write leaves the node, parked
    lanes return retry, and the March starts once the block is empty. Releases
-   are still accepted.
+   are still accepted, and an issue that waits for a release of its pixel
+   gets its ticket during or after the March.
 3. Read MBIST_CTRL until bit 1 (done) is set. The March takes 2,560 cycles of
    ``clk``.
 4. Bit 2 of MBIST_CTRL tells whether a macro failed. MBIST_FAIL_LO (0x09) and
@@ -462,6 +463,33 @@ again. An ``sdff`` can then join a scan chain, which changes that chain's
 length and parity, so take both from the fixed netlist. ``dffr`` cannot join
 a chain. Its ``RESETN`` and ``SETN`` are active low and tied high, and its
 reset must come from a synchronized reset of the level.
+
+Changes after release 1.4
+-------------------------
+
+Two defects of release 1.4 at the ports are mended (run P17). The ports, the
+grades and the constraints are unchanged, and both levels are laid out again
+from synthesis. These changes are not yet a release, because the top misses
+setup at 1.1 GHz by 1.0 ps on one tile input. For you this means:
+
+- A start of MBIST now begins its March while an accepted issue waits behind
+  seven fragments in flight. In release 1.4 the ports could stay closed for
+  good in that case. The waiting issue gets its ticket from a release during
+  or after the March.
+- A lane woken by a release costs its bank one cycle, so loads keep the
+  latency bound of the interface specification (Returns) when a release wakes
+  a lane in their bank. In release 1.4 they could return one or two cycles
+  late.
+- The outlines, the pins and their order are still those of release 1.1.1,
+  and ``make check-abstract-BLOCK`` passes at both levels. Every other view
+  of both levels changes, so replace them all.
+- The top holds 32,796 standard cells (33,679 in release 1.4) in 6,201.6
+  um2 (6,300.2), with 5,632 repair buffers (6,466), 1,511 hold buffers (1,402)
+  and 1,907 port buffers. A bank holds 3,336.8 um2 (3,356.3).
+- A bank draws 42.1 mW at 1.0 GHz and 46.1 mW at 1.1 GHz in functional
+  mode (41.9 and 45.9), 53.2 and 59.3 mW in MBIST mode, and drops at most
+  0.64% (run P17, Sign-off run). Supply, above, and Clocks keep the figures
+  of release 1.4 until the next release.
 
 Changes in release 1.4
 ----------------------
