@@ -254,12 +254,13 @@ written they had not ended, and these checks had passed:
 
 - ``caldera_lsu``: lock, placement, size, structure, design, grid,
   crossings, equiv, lvs, macros, rtl, parasitics, electrical, corners,
-  slack, coverage, bench, power, routing and ir.
-- ``caldera_lsu_1100``: the same and gatesim, with slack failing on the one
-  end above in the functional and the MBIST mode at SS::
+  slack, coverage, bench, power, routing, ir, gatesim, clocks, exceptions,
+  constrained and sdc.
+- ``caldera_lsu_1100``: the same, with slack failing on the one end above
+  in the functional and the MBIST mode at SS::
 
     fail setup/func/SS: -0.001002 ns (at least 0), tile_cmd_data[89] to u_tile_port.main_q[89]$_DFF_P_/D; 1 of 21851 endpoints miss
     fail setup/mbist/SS: -0.001002 ns (at least 0), tile_cmd_data[89] to u_tile_port.main_q[89]$_DFF_P_/D; 1 of 21846 endpoints miss
 
-The remaining checks (drc, clocks, sdc, constrained, exceptions, mutants,
-levels, goals and record) and the top's MBIST-mode runs were not seen to end.
+The remaining checks (drc, mutants, levels, goals and record) and the top's
+MBIST-mode runs were not seen to end.
