@@ -107,6 +107,10 @@ set route_hold_margin 0
 # Setup and hold slack that the ECO keeps in hand, hold with 8 ps since sign-off read scan paths 6.6 ps worse (run P11)
 set eco_setup_margin 10
 set eco_hold_margin 8
+# Setup slack that the ECO keeps in hand on paths from the inputs: 20 ps, since the flat timing counts the port budgets
+# from a bank register clocked about 8 ps after the top's own reference, and the sign-off read port paths 4 to 8 ps
+# slower than the flow (run P18)
+set eco_port_setup_margin 20
 
 # Buffer that the ECO puts after the driver of a net over its slew limit
 set slew_buffer BUFx4_ASAP7_75t_R
