@@ -62,3 +62,6 @@ P17 at 1.0 GHz (commit ae35902),lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3
 P17 at 1.1 GHz (commit ae35902),lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
 P17 figure checks at 1.0 GHz (commit 6e7247f),caldera_lsu,signoff,0.0330,0.0000,0.0051,0,,69890,6202
 P17 figure checks at 1.1 GHz (commit 6e7247f),caldera_lsu,signoff,-0.0010,-0.0010,0.0051,0,,69890,6202
+P18 buffers sized up at 1.1 GHz (figure checks),caldera_lsu,signoff,0.0016,0.0000,0.0051,0,,,
+P18 ECO taken at 1.0 GHz (commit 6997542),caldera_lsu,signoff,0.0478,0.0000,0.0051,0,,69890,6202
+P18 ECO taken at 1.1 GHz (commit 6997542),caldera_lsu,signoff,0.0160,0.0000,0.0051,0,,69890,6202
