@@ -86,13 +86,13 @@ the middle of the 8.088 um channel between ``u_bank2`` and ``u_bank0``
 where the block's own tree begins (Caldera-LSU floorplan, Top clock trees).
 
 The table gives the arrival of the rising edge at the register clock pins,
-counted from the pin. It was timed on the final layout of release 1.4 with
+counted from the pin. It was timed on the final layout of release 1.4.1 with
 the extracted parasitics of each corner, the functional constraints and
 propagated clocks. The clock tree is the same at both grades, and so are
 these arrivals. Early arrivals carry the constraints' derate of 0.95 and
 late arrivals that of 1.05. The banks' registers are their clock pin's late
 arrival plus the mean of the bank view's early and late clock tree paths
-(167.1 ps at SS, 101.8 ps at FF). The first two rows use the driver that the
+(164.4 ps at SS, 99.9 ps at FF). The first two rows use the driver that the
 constraints put on every input (``BUFx4_ASAP7_75t_R``, which gives the pin a
 slew of 69.5 ps at SS and 31.4 ps at FF), and the last two an ideal edge.
 
@@ -101,26 +101,26 @@ Corner Driver   Spine, early Spine, late Spine, late Bank pins,    Bank
                 min (ps)     mean (ps)   max (ps)    late (ps)     registers,
                                                                    mean (ps)
 ====== ======== ============ =========== =========== ============= ===========
-SS     BUFx4    282.4        341.0       348.7       172.4 to      339.5 to
-                                                     179.8         346.8
-FF     BUFx4    165.9        202.5       209.3       99.3 to       201.1 to
-                                                     106.7         208.5
-SS     ideal    245.6        299.4       307.1       130.8 to      297.9 to
-                                                     138.3         305.4
-FF     ideal    152.1        187.1       193.9       83.9 to 91.3  185.7 to
-                                                                   193.1
+SS     BUFx4    285.2        344.8       354.1       168.1 to      332.6 to
+                                                     191.3         355.7
+FF     BUFx4    168.4        204.4       213.0       98.8 to       198.7 to
+                                                     111.1         211.0
+SS     ideal    248.5        303.3       312.5       126.5 to      291.0 to
+                                                     149.6         314.1
+FF     ideal    154.6        189.0       197.6       83.4 to 95.7  183.2 to
+                                                                   195.5
 ====== ======== ============ =========== =========== ============= ===========
 
 Every port budget counts from the mean late arrival at the block's registers
 (Bank port budgets, Split of the cycle). Treat the clock pin as one sink whose
-insertion delay is that mean, 341.0 ps at SS and 202.5 ps at FF with the
+insertion delay is that mean, 344.8 ps at SS and 204.4 ps at FF with the
 constraints' driver, so that your registers on the far side of each port are
 clocked with the block's. With a driver of your own, time the block's Liberty
 view, which carries the tree in its arcs. The banks' registers lie from
-1.5 ps ahead of the spine's mean to 5.8 ps behind it at SS and from 1.3 ps
-ahead to 6.0 ps behind at FF. No port needs a clock of its own, since these
-are paths inside the block. In release 1.3 the spine's mean was 342.9 and
-202.2 ps.
+12.2 ps ahead of the spine's mean to 10.9 ps behind it at SS and from 5.7 ps
+ahead to 6.6 ps behind at FF. No port needs a clock of its own, since these
+are paths inside the block. In release 1.4 the spine's mean was 341.0 and
+202.5 ps.
 
 The block's delay does not scale between the corners as your tree does, so
 balance at one corner and time the other. The spine's delay grows 1.70
@@ -138,27 +138,26 @@ that mean plus your shortest path from the pin.
 =============== ========= ========= ================ ========= =========
 Inputs          Hold at   Hold at   Outputs          Hold at   Hold at
                 FF (ps),  FF (ps),                   FF (ps),  FF (ps),
-                1.4       1.3                        1.4       1.3
+                1.4.1     1.4                        1.4.1     1.4
 =============== ========= ========= ================ ========= =========
-``req_*``       20.1      18.1      ``req_ready``    116.9     145.6
-``ring_in_*``   23.4      25.6      ``ring_out_*``   48.8      50.9
-``rast_*``      21.6      19.8      ``rast_*``       63.2      75.7
-``tile_*``      23.5      35.0      ``tile_*``       69.4      78.2
-``scan_in*``    20.4      21.4      ``ret_*``        67.5      80.0
+``req_*``       18.3      20.1      ``req_ready``    97.7      116.9
+``ring_in_*``   26.3      23.4      ``ring_out_*``   47.8      48.8
+``rast_*``      16.9      21.6      ``rast_*``       73.6      63.2
+``tile_*``      23.8      23.5      ``tile_*``       73.0      69.4
+``scan_in*``    22.3      20.4      ``ret_*``        78.9      67.5
 =============== ========= ========= ================ ========= =========
 
 The inputs' figures come from ``make check-input-hold``, which finds the
 same margins in the functional and the MBIST mode, and the outputs' from
 ``make report-port-paths PORT_PATHS_MODE=func``. Both time the banks by their
-views, as sign-off does. The release 1.4 column was measured on the
-release 1.4 layout and the release 1.3 column on the layout of run P15. The
-layout
-flow now repairs the inputs' hold against each corner's own reference
+views, as sign-off does. Each column was measured on its release's layout.
+The layout flow repairs the inputs' hold against each corner's own reference
 register with 10 ps to spare, which is the chip's share of clock skew at the
 block's pins. The input hold check fails when any input holds by less than
 10 ps at FF, and ``make signoff`` runs it, so every input leaves you at least
-that much. The outputs hold by 2.1 to 28.7 ps less than in release 1.3, and
-the tile inputs by 11.5 ps less.
+that much. Against release 1.4, ``req_ready`` holds by 19.2 ps less, the
+raster inputs by 4.7 ps less, the request inputs by 1.8 ps less and the ring
+outputs by 1.0 ps less; the other groups hold by more.
 
 The Liberty views of run P15 give clock tree paths from ``clk`` of 255.9 to
 316.9 ps at SS and 156.9 to 198.8 ps at FF, for a rising edge at zero input
@@ -326,13 +325,13 @@ Level Mode  Power at  Worst     Power at  Worst     Run
             (mW)      1.0 GHz   (mW)      1.1 GHz
                       (%)                 (%)
 ===== ===== ========= ========= ========= ========= ============================
-bank  func  41.89     0.645     45.94     0.709     release 1.4 run, sign-off of
+bank  func  42.06     0.578     46.11     0.635     release 1.4.1 run, sign-off of
                                                     ``lsu_bank``
-top   func  184.40    1.167     202.21    1.280     release 1.4 run, sign-off of
+top   func  184.49    1.170     202.26    1.284     release 1.4.1 run, sign-off of
                                                     ``caldera_lsu``
-bank  mbist 53.15     0.558     59.31     0.620     release 1.4 run, MBIST-mode
+bank  mbist 53.20     0.550     59.35     0.604     release 1.4.1 run, MBIST-mode
                                                     configurations
-top   mbist 215.28    1.315     240.11    1.467     release 1.4 run, MBIST-mode
+top   mbist 215.23    1.316     240.02    1.468     release 1.4.1 run, MBIST-mode
                                                     configurations
 ===== ===== ========= ========= ========= ========= ============================
 
@@ -340,12 +339,12 @@ At 1.1 GHz the MBIST-mode power is taken over the first March of
 the testbench's ring run (1,790 to 4,120 ns at 909 ps). The testbench's MBIST run cannot serve at that
 period, since its end sweep places a second start at fixed 1 ns offsets and
 fails at 909 ps. The top's functional power at 1.0 GHz stays under its goal
-of 232.0 mW. Both levels together drop at most 1.81% in functional mode at
-1.0 GHz and 1.99% at 1.1 GHz, and in MBIST mode 1.87% at 1.0 GHz and 2.09%
-at 1.1 GHz (release 1.3: 1.72%, 1.89%, 1.84% and 2.04%). The decap
-cells that fill the free sites add about 0.088 nF a bank and 0.228 nF in the
+of 232.0 mW. Both levels together drop at most 1.75% in functional mode at
+1.0 GHz and 1.92% at 1.1 GHz, and in MBIST mode 1.87% at 1.0 GHz and 2.07%
+at 1.1 GHz (release 1.4: 1.81%, 1.99%, 1.87% and 2.09%). The decap
+cells that fill the free sites add about 0.088 nF a bank and 0.240 nF in the
 top between the rails, and the sign-off power figures do not count their
-leakage (about 0.29 and 0.77 uW at TT).
+leakage (about 0.30 and 0.81 uW at TT).
 
 Port budgets
 ------------
@@ -464,13 +463,12 @@ length and parity, so take both from the fixed netlist. ``dffr`` cannot join
 a chain. Its ``RESETN`` and ``SETN`` are active low and tied high, and its
 reset must come from a synchronized reset of the level.
 
-Changes after release 1.4
--------------------------
+Changes in release 1.4.1
+------------------------
 
-Two defects of release 1.4 at the ports are mended (run P17). The ports, the
-grades and the constraints are unchanged, and both levels are laid out again
-from synthesis. These changes are not yet a release, because the top misses
-setup at 1.1 GHz by 1.0 ps on one tile input. For you this means:
+Release 1.4.1 mends two defects of release 1.4 at the ports (run P17). The
+ports, the grades and the constraints are unchanged, and both levels are laid
+out again from synthesis. For you this means:
 
 - A start of MBIST now begins its March while an accepted issue waits behind
   seven fragments in flight. In release 1.4 the ports could stay closed for
@@ -483,13 +481,17 @@ setup at 1.1 GHz by 1.0 ps on one tile input. For you this means:
 - The outlines, the pins and their order are still those of release 1.1.1,
   and ``make check-abstract-BLOCK`` passes at both levels. Every other view
   of both levels changes, so replace them all.
-- The top holds 32,796 standard cells (33,679 in release 1.4) in 6,201.6
-  um2 (6,300.2), with 5,632 repair buffers (6,466), 1,511 hold buffers (1,402)
-  and 1,907 port buffers. A bank holds 3,336.8 um2 (3,356.3).
-- A bank draws 42.1 mW at 1.0 GHz and 46.1 mW at 1.1 GHz in functional
-  mode (41.9 and 45.9), 53.2 and 59.3 mW in MBIST mode, and drops at most
-  0.64% (run P17, Sign-off run). Supply, above, and Clocks keep the figures
-  of release 1.4 until the next release.
+- The top holds 32,793 standard cells (33,679 in release 1.4) in 6,201.9
+  um2 (6,300.2), with 5,632 repair buffers (6,466), 1,508 hold buffers (1,402)
+  and 1,907 port buffers. Two of its clock gates are LVT cells (run P18). A
+  bank holds 3,336.8 um2 (3,356.3).
+- The top draws 184.5 mW in functional mode at 1.0 GHz (184.4) and
+  202.3 mW at 1.1 GHz (202.2), a bank 42.1 and 46.1 mW (41.9 and 45.9);
+  Supply, above, gives the drop and the MBIST-mode figures.
+- Every input still holds by at least 10 ps at FF; the raster inputs hold by
+  16.9 ps (21.6) and ``req_ready`` by 97.7 ps (116.9) (Clocks, above).
+- The spine's mean clock arrival moved from 341.0 to 344.8 ps at SS and from
+  202.5 to 204.4 ps at FF. Balance your tree to the new figures.
 
 Changes in release 1.4
 ----------------------

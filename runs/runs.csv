@@ -65,3 +65,7 @@ P17 figure checks at 1.1 GHz (commit 6e7247f),caldera_lsu,signoff,-0.0010,-0.001
 P18 buffers sized up at 1.1 GHz (figure checks),caldera_lsu,signoff,0.0016,0.0000,0.0051,0,,,
 P18 ECO taken at 1.0 GHz (commit 6997542),caldera_lsu,signoff,0.0478,0.0000,0.0051,0,,69890,6202
 P18 ECO taken at 1.1 GHz (commit 6997542),caldera_lsu,signoff,0.0160,0.0000,0.0051,0,,69890,6202
+release 1.4.1 at 1.0 GHz,lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
+release 1.4.1 at 1.1 GHz,lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
+release 1.4.1 at 1.0 GHz,caldera_lsu,signoff,0.0478,0.0000,0.0051,0,0,69890,6202
+release 1.4.1 at 1.1 GHz,caldera_lsu,signoff,0.0160,0.0000,0.0051,0,0,69890,6202
