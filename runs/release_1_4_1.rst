@@ -134,3 +134,10 @@ Cells by kind in the top (``make report-cells-caldera_lsu``): 12,013 logic,
 1,907 port buffers, 5,632 repair buffers, 74 repair logic cells and 570
 spare and tie cells, 32,793 standard cells in all. The bank's are those of
 run P17 (Layout).
+
+CI time
+-------
+
+``.ci/run`` passed with an empty HOME and an empty build folder in a fresh
+clone of ``7c707d4`` (this record's first commit) in 22 min 51 s, after the
+release run had ended.
