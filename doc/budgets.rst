@@ -55,8 +55,9 @@ Group                 Dir   Spine work before or after the bank pin          Spi
 ``lane_in_*``         in    edge 0 to 1: serializer, crossbar, about 230 um  430 ps   720 ps   629 ps   250 ps
                             from the north band to the lane pins
 ``lane_in_credit``    out   230 um to the serializer, credit count           235 ps   750 ps   659 ps   220 ps
-``lane_out_*``        out   edge 4 to 5: 50 um to the result queue, slot     150 ps   750 ps   659 ps   220 ps
-                            write select
+``lane_out_*``        out   edge 4 to 5: 50 um to the result queue, slot     310 ps   750 ps   659 ps   220 ps
+                            write select, and 230 um to the serializer's
+                            return credit count
 ``lane_out_credit``   in    queue take, 50 um                                145 ps   720 ps   629 ps   250 ps
 ``order_*``           in    issue split, 400 um from the raster port at the  215 ps   700 ps   609 ps   270 ps
                             west end of the north band

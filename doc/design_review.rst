@@ -21,8 +21,8 @@ The plan was reviewed against the requirements before design work, by working co
      - Pipeline model invariant (no parked lane with its ticket at head). Bench ``order`` (a release in each cycle around a park).
    * - R3. One expansion makes bank 0 run a cycle behind. Every later cycle holds lanes of two tags, and the valid-only return port loses returns or halves throughput.
      - high
-     - A beat needs an input credit in every bank, and every bank entry (null entries included) needs a result slot credit. Return assembly merges a beat across the banks' result queues.
-     - Bench ``conflicts`` (sustained quads with periodic expansions and wake-ups, every return and the latency checked). Bench ``workload``.
+     - A beat needs an input credit in every bank and a return credit, and every bank entry (null entries included) needs a result slot credit. Each replay entry and each PIXEL-load entry before the last also takes a return credit, so the return path never runs behind the banks. Return assembly merges a beat across the banks' result queues.
+     - Bench ``conflicts`` (sustained quads with periodic expansions and wake-ups, and with lanes woken or PIXEL loads read in several banks at once, every return and the latency checked). Bench ``workload``.
    * - R4. MBIST starts with lanes in the buffers, the pipeline and the replay queue. A later wake-up drives a macro that the collar owns.
      - high
      - MBIST closes the ports, returns parked lanes with retry and drains the banks and queues before the collars take the macros. Releases still update head and count.
@@ -53,12 +53,12 @@ The plan was reviewed against the requirements before design work, by working co
      - Floorplan check in CI. Cell counts in the run records of the releases.
    * - S1. Four one-lane stores of different tags park in the four banks and are released together, which owes four returns in one cycle. Eight such quads owe 32 returns in 8 cycles.
      - high
-     - Covered by the fix of R3. A bank replays a lane only with a result slot credit, so the banks wait while the return port drains their queues.
-     - Bench ``conflicts``, review case a (passes).
+     - Covered by the fix of R3. A bank replays a lane only with a result slot credit, so the banks wait while the return port drains their queues. Each replayed lane takes a return credit, so the request port stops for one cycle for each, and the loads accepted after the woken lanes have returned take 7 cycles again.
+     - Bench ``conflicts``, review case a, and a stream of quads in which one release wakes lanes in two, three and four banks.
    * - S2. Non-uniform PIXEL loads rotating over the banks keep each bank busy for four cycles and owe four returns a cycle.
      - high
-     - Covered by the fix of R3. The busy bank runs out of input credits and stops every beat, and the PIXEL load's entries merge into one return.
-     - Bench ``conflicts``, review case b (passes).
+     - Covered by the fix of R3. The busy bank runs out of input credits and stops every beat, and the PIXEL load's entries merge into one return. Each of its entries before the last takes a return credit, so PIXEL loads read in several banks at once cost the request port one cycle for each such entry.
+     - Bench ``conflicts``, review case b, and non-uniform PIXEL loads in two and three banks within a stream of quads.
    * - S3. Ready gated by the asynchronous reset falls between clock edges, inside the setup window of a neighbour that is not in reset, and a transfer that the neighbour counts is dropped.
      - high
      - Reset assertion is synchronized too. The ready registers clear at a clock edge, with no asynchronous gate on any ready output.

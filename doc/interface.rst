@@ -212,8 +212,10 @@ following:
 
 A request whose last return is seen at the edge at which the load is accepted
 has not returned. A load with none of these is uncontended. The delay does not
-build up under sustained traffic, because the banks stop the request port for
-one cycle for each extra bank cycle.
+build up under sustained traffic, because the request port stops for one cycle
+for each extra bank cycle and for each cycle that the return path spends on a
+woken lane or on a read of a PIXEL load after its first. One stop serves every
+bank and the return path that owe a cycle at that time.
 
 A request that does not park returns within the bound of a load. A woken
 lane, an issue's tickets and a tile read's response have no bound beyond
@@ -231,8 +233,9 @@ pixel once if it is uniform and returns the value to every enabled lane, and
 otherwise reads one lane's sample a cycle. An expansion adds one bank cycle,
 and so does each replayed lane. The request port has a skid buffer, so ``req_ready``
 can stay high for one more request while a request still has beats to send.
-It is low while that buffer is full and while any bank has no room for
-another beat. With
+It is low while that buffer is full, which happens while any bank has no room
+for another beat and while the return path owes cycles to woken lanes or to
+later reads of PIXEL loads. With
 conflict-free QUADs offered every cycle and nothing parked, the block accepts
 one request and returns one a cycle (1000 quads in every 1000 cycles).
 

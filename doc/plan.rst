@@ -129,6 +129,20 @@ This is the empty cycle that pays for the bank's extra cycle and keeps the
 banks aligned, so the delay of later loads does not build up. A fourth
 entry would let a bank stay one entry behind for good.
 
+The banks work side by side, but return assembly spends a cycle of its own on
+every replay entry and on every entry of a PIXEL load before its last, one bank
+after another. When several banks owe such cycles at once, the one beat that
+realigns the banks does not pay for all of them. The serializer therefore also
+holds seven return credits. A beat takes one when it is sent, and each such
+entry takes one as it leaves its bank (``lane_out_valid`` with
+``lane_out_replay`` set or ``lane_out_beat_end`` clear). Return assembly gives
+one back, registered, for every beat that it completes and every such entry
+that it takes. Seven credits carry exactly one beat a cycle, so every cycle
+that the return path owes costs one beat, and a beat skipped for a bank also
+pays for a cycle that the return path owes while the gap is on its way. The
+count goes below zero when several banks owe cycles in the same edge, and the
+serializer waits until it is back above zero.
+
 Results out of the bank
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -112,6 +112,8 @@ module caldera_lsu (
   logic [3:0]   lane_out_beat_end;
   logic [3:0]   lane_out_last;
   logic [3:0]   lane_out_credit;
+  logic [2:0]   return_owed;
+  logic [2:0]   return_credit;
   logic [511:0] result_data;
   logic [15:0]  return_select;
   logic [511:0] return_data;
@@ -244,6 +246,8 @@ module caldera_lsu (
     .tile_index       (tile_index),
     .tile_pop         (tile_pop),
     .lane_in_credit   (lane_in_credit),
+    .return_owed      (return_owed),
+    .return_credit    (return_credit),
     .beat_valid       (beat_valid),
     .beat_tile        (beat_tile),
     .beat_op          (beat_op),
@@ -286,6 +290,8 @@ module caldera_lsu (
     .lane_out_beat_end  (lane_out_beat_end),
     .lane_out_last      (lane_out_last),
     .lane_out_credit    (lane_out_credit),
+    .return_owed        (return_owed),
+    .return_credit      (return_credit),
     .result_data        (result_data),
     .return_select      (return_select),
     .return_data        (return_data),

@@ -20,6 +20,8 @@ module conflict_serializer (
   output logic         tile_pop,
 
   input  logic [3:0]   lane_in_credit,
+  input  logic [2:0]   return_owed,
+  input  logic [2:0]   return_credit,
 
   output logic         beat_valid,
   output logic         beat_tile,
@@ -36,11 +38,15 @@ module conflict_serializer (
 );
 
   localparam logic [2:0] LANE_CREDITS = 3'd3;
+  localparam logic signed [6:0] RETURN_CREDITS = 7'sd7;
 
   logic [3:0] sent_q;
   logic       tile_turn_q;
   logic [2:0] credit_count_q [4];
   logic [3:0] credit_ok_q;
+  logic signed [6:0] return_count_q;
+  logic signed [6:0] return_count_next;
+  logic       return_ok_q;
   logic [2:0] credit_count_next [4];
   logic [3:0] pending;
   logic [3:0] candidates [4];
@@ -74,7 +80,7 @@ module conflict_serializer (
   // Alternate between requests and tile beats, never inside a request
   assign tile_waiting = tile_valid;
   assign grant_tile = tile_waiting & (sent_q == 4'd0) & (tile_turn_q | ~head_valid);
-  assign send = (&credit_ok_q) & (head_valid | tile_waiting);
+  assign send = (&credit_ok_q) & return_ok_q & (head_valid | tile_waiting);
   assign send_request = send & ~grant_tile;
   assign head_pop = send_request & request_last;
   assign tile_pop = send & grant_tile;
@@ -111,6 +117,22 @@ module conflict_serializer (
         credit_count_q[bank] <= credit_count_next[bank];
         credit_ok_q[bank] <= credit_count_next[bank] != 3'd0;
       end
+    end
+  end
+
+  // Count return credits, one a beat and one for each return cycle owed
+  // Seven credits cover a beat's round trip through the banks and the return path and no
+  // more, so every owed return cycle costs exactly one beat. The count goes negative when
+  // several banks owe cycles at once.
+  assign return_count_next = return_count_q - 7'(send) - 7'(return_owed) + 7'(return_credit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_count_q <= RETURN_CREDITS;
+      return_ok_q <= 1'b1;
+    end else begin
+      return_count_q <= return_count_next;
+      return_ok_q <= return_count_next > 7'sd0;
     end
   end
 

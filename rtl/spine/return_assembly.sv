@@ -15,6 +15,8 @@ module return_assembly (
   input  logic [3:0]   lane_out_beat_end,
   input  logic [3:0]   lane_out_last,
   output logic [3:0]   lane_out_credit,
+  output logic [2:0]   return_owed,
+  output logic [2:0]   return_credit,
 
   output logic [511:0] result_data,
   output logic [15:0]  return_select,
@@ -63,6 +65,8 @@ module return_assembly (
   logic [3:0]              source;
   logic [3:0]              first_source;
   logic [3:0]              pop;
+  logic [3:0]              arriving_extra;
+  logic [3:0]              popped_extra;
   logic                    beat_done;
   logic                    beat_last;
   logic                    beat_tile;
@@ -310,6 +314,22 @@ module return_assembly (
       lane_out_credit <= 4'd0;
     end else begin
       lane_out_credit <= pop;
+    end
+  end
+
+  // Count return cycles owed and finished
+  // A replayed entry, and an entry that does not end its beat (a later read of a PIXEL
+  // load), holds the return path for a cycle of its own, so the serializer pays for it
+  // with a beat as it arrives. One credit comes back for each such entry and each beat.
+  assign arriving_extra = lane_out_valid & (lane_out_replay | ~lane_out_beat_end);
+  assign popped_extra = pop & (head_replay | ~head_beat_end);
+  assign return_owed = 3'(arriving_extra[0]) + 3'(arriving_extra[1]) + 3'(arriving_extra[2]) + 3'(arriving_extra[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_credit <= 3'd0;
+    end else begin
+      return_credit <= 3'(beat_done) + 3'(popped_extra[0]) + 3'(popped_extra[1]) + 3'(popped_extra[2]) + 3'(popped_extra[3]);
     end
   end
 
