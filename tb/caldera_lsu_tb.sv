@@ -1744,6 +1744,12 @@ module caldera_lsu_tb;
     woken_lane_sweep(1, 0);
     woken_lane_sweep(0, 1);
     newer_pair_sweep();
+
+    return_lag_setup();
+    for (int banks = 2; banks <= 4; banks++)
+      return_lag_wake(banks);
+    for (int banks = 2; banks <= 3; banks++)
+      return_lag_pixel(banks);
   endtask
 
   task automatic newer_pair_sweep();
@@ -1973,6 +1979,258 @@ module caldera_lsu_tb;
     end
     note($sformatf("%s: least margin to the bound %0d", what, least));
   endtask
+
+  // Return path after replays and PIXEL reads in several banks
+  localparam int RETURN_LAG_ROW = 14;
+  localparam int RETURN_LAG_WAKE_QUAD = 208;
+  localparam int RETURN_LAG_PIXEL_QUAD = 240;
+  localparam int RETURN_LAG_LOADS = 80;
+  localparam int RETURN_LAG_CAUSE_AT = 20;
+  localparam int RETURN_LAG_AFTER = 40;
+
+  // An uncontended load returns at the seventh edge after its acceptance, one edge inside the required 8.
+  localparam int UNCONTENDED_LATENCY = 7;
+
+  // Write every pixel of the return-lag cases with a four-lane PIXEL store, so that none is uniform
+  task automatic return_lag_setup();
+    int pixels[$];
+    note($sformatf("return lag: PIXEL stores to quad row %0d, quads %0d to %0d and three pixels of quad %0d",
+                   RETURN_LAG_ROW, RETURN_LAG_WAKE_QUAD, RETURN_LAG_WAKE_QUAD + 2, RETURN_LAG_PIXEL_QUAD));
+    for (int q = 0; q < 16; q++)
+      for (int position = 0; position < 4; position++)
+        pixels.push_back(quad_pixel(16 * RETURN_LAG_ROW + q, position));
+    for (int q = 0; q < 3; q++)
+      for (int position = 0; position < 4; position++)
+        pixels.push_back(quad_pixel(RETURN_LAG_WAKE_QUAD + q, position));
+    for (int position = 0; position < 3; position++)
+      pixels.push_back(quad_pixel(RETURN_LAG_PIXEL_QUAD, position));
+
+    // Give each quad that will hold parked lanes two fragments
+    for (int q = 0; q < 3; q++)
+      for (int position = 0; position < 4; position++)
+        fill_fragments(quad_pixel(RETURN_LAG_WAKE_QUAD + q, position), 2);
+
+    foreach (pixels[k])
+      send(pixel_store(pixels[k] % 32, pixels[k] / 32));
+    wait_quiet(600, "return lag stores");
+    foreach (pixels[k])
+      model.expect_true(model.count[pixels[k]] > 0 && !model.uniform[pixels[k]] && model.known[pixels[k]][3],
+                        $sformatf("return lag: pixel (%0d,%0d) has %0d fragments in flight, uniform %0d",
+                                  pixels[k] % 32, pixels[k] / 32, model.count[pixels[k]], model.uniform[pixels[k]]));
+  endtask
+
+  // Build the stream's conflict-free QUAD load, visiting the sixteen quads of the row in turn
+  function automatic lsu_request return_lag_load(int index);
+    lsu_request request;
+    request = quad_request(OP_LOAD, 16 * RETURN_LAG_ROW + index % 16, 4'b1111);
+    pick_known_samples(request);
+    return request;
+  endfunction
+
+  // Wake a parked load lane in each of the first banks of a quad while QUAD loads are accepted every cycle.
+  task automatic return_lag_wake(int banks);
+    string what;
+    string edges;
+    int quad;
+    lsu_request request;
+    lsu_request parked[$];
+    lsu_request offered[$];
+    release_item wake;
+    longint base;
+    longint returned;
+
+    what = $sformatf("wake-up in %0d banks", banks);
+    quad = RETURN_LAG_WAKE_QUAD + banks - 2;
+    note($sformatf("%s: one-lane loads of the second fragment parked on quad %0d, released during QUAD loads of row %0d",
+                   what, quad, RETURN_LAG_ROW));
+    wait_quiet(200, what);
+    wait_cycles(10);
+    void'(model.judge_latency($sformatf("before %s", what)));
+
+    // Park lane i of the quad, which falls in bank i
+    for (int position = 0; position < banks; position++) begin
+      request = quad_request(OP_LOAD, quad, 4'b0001 << position);
+      request.ticket[position] = model.head[quad_pixel(quad, position)] + 1;
+      pick_known_samples(request);
+      parked.push_back(request);
+      send(request);
+    end
+    wait_cycles(20);
+    foreach (parked[k])
+      model.expect_true(parked[k].returns == 1 && !parked[k].finished && parked[k].idle_seen[k],
+                        $sformatf("%s: %s did not park", what, parked[k].describe()));
+
+    // Offer the loads back to back and release the quad's oldest fragment about 20 loads in
+    @(posedge clk);
+    base = cycle;
+    for (int k = 0; k < RETURN_LAG_LOADS; k++) begin
+      request = return_lag_load(k);
+      request.not_before = int'(base + 1);
+      offered.push_back(request);
+      send(request);
+    end
+    wake = queue_release(quad, 4'b1111, base + 1 + RETURN_LAG_CAUSE_AT);
+    wait_quiet(400, what);
+
+    // Check the woken lanes and find the edge of the last one's return
+    returned = 0;
+    edges = "";
+    foreach (parked[k]) begin
+      model.expect_true(parked[k].returns == 2 && parked[k].status[k] == ST_DONE,
+                        $sformatf("%s: woken %s returned %0d times, lane %0d %s", what, parked[k].describe(), parked[k].returns, k, status_name(parked[k].status[k])));
+      edges = {edges, $sformatf(" E+%0d", parked[k].last_return_cycle - wake.at_edge)};
+      if (parked[k].last_return_cycle > returned)
+        returned = parked[k].last_return_cycle;
+    end
+    model.expect_true(wake.at_edge > offered[0].accept_cycle, $sformatf("%s: release at edge %0d before the stream began", what, wake.at_edge));
+    note($sformatf("%s: release at edge E = %0d, woken lanes returned at%s", what, wake.at_edge, edges));
+    return_lag_judge(what, $sformatf("wake%0d", banks), offered, returned);
+  endtask
+
+  // Put two-lane PIXEL loads of non-uniform pixels in the first banks among QUAD loads accepted every cycle.
+  task automatic return_lag_pixel(int banks);
+    string what;
+    string edges;
+    lsu_request request;
+    lsu_request reads[$];
+    lsu_request offered[$];
+    longint base;
+    longint start;
+    longint returned;
+
+    what = $sformatf("PIXEL loads in %0d banks", banks);
+    note($sformatf("%s: two-lane PIXEL loads on quad %0d in place of QUAD loads of row %0d", what, RETURN_LAG_PIXEL_QUAD, RETURN_LAG_ROW));
+    wait_quiet(200, what);
+    wait_cycles(10);
+    void'(model.judge_latency($sformatf("before %s", what)));
+
+    // Offer the loads back to back, the PIXEL loads about 20 in
+    @(posedge clk);
+    base = cycle;
+    for (int k = 0; k < RETURN_LAG_LOADS; k++) begin
+      if (k >= RETURN_LAG_CAUSE_AT && k < RETURN_LAG_CAUSE_AT + banks) begin
+        int p;
+        p = quad_pixel(RETURN_LAG_PIXEL_QUAD, k - RETURN_LAG_CAUSE_AT);
+        request = make_request(OP_LOAD, SHAPE_PIXEL, p % 32, p / 32, 4'b0011);
+        request.sample[0] = 0;
+        request.sample[1] = 1;
+        reads.push_back(request);
+      end
+      else
+        request = return_lag_load(k);
+      request.not_before = int'(base + 1);
+      offered.push_back(request);
+      send(request);
+    end
+    wait_quiet(400, what);
+
+    // Check that the PIXEL loads were accepted at consecutive edges and find the edge of the last return
+    start = reads[0].accept_cycle;
+    returned = 0;
+    edges = "";
+    foreach (reads[k]) begin
+      model.expect_true(reads[k].accept_cycle == start + k,
+                        $sformatf("%s: PIXEL load %0d accepted at A+%0d, A+%0d intended", what, k, reads[k].accept_cycle - start, k));
+      model.expect_true(reads[k].status[0] == ST_DONE && reads[k].status[1] == ST_DONE && reads[k].extra_cycles == 1,
+                        $sformatf("%s: %s ended %s and %s with %0d extra bank cycles, done and one expected", what, reads[k].describe(),
+                                  status_name(reads[k].status[0]), status_name(reads[k].status[1]), reads[k].extra_cycles));
+      edges = {edges, $sformatf(" A+%0d", reads[k].last_return_cycle - start)};
+      if (reads[k].last_return_cycle > returned)
+        returned = reads[k].last_return_cycle;
+    end
+    note($sformatf("%s: accepted from edge A = %0d, returned at%s", what, start, edges));
+    return_lag_judge(what, $sformatf("pixel%0d", banks), offered, returned);
+  endtask
+
+  // Hold a return-lag case to the bound, its QUAD loads with no cause counted to the uncontended latency,
+  // and its stream to one acceptance a cycle once the causes have returned
+  function automatic void return_lag_judge(string what, string figure, lsu_request offered[$], longint returned);
+    int over;
+    int plain;
+    int slow;
+    int after;
+    int stops;
+    int late_stops;
+    longint plain_max;
+    longint after_max;
+    longint late_first;
+    string first_after;
+
+    void'(model.judge_latency(what));
+
+    // Check every QUAD load whose bound counts no cause
+    over = 0;
+    plain = 0;
+    slow = 0;
+    after = 0;
+    plain_max = 0;
+    after_max = 0;
+    first_after = "";
+    foreach (offered[k]) begin
+      lsu_request load;
+      longint latency;
+      int bound;
+      string detail;
+      load = offered[k];
+      model.expect_true(load.finished && load.returns == 1, $sformatf("%s: %s returned %0d times", what, load.describe(), load.returns));
+      latency = load.first_return_cycle - load.accept_cycle;
+      bound = model.latency_bound(load, detail);
+      if (latency > bound)
+        over++;
+      if (load.shape != SHAPE_QUAD)
+        continue;
+      if (load.accept_cycle > returned) begin
+        after++;
+        if (after <= 6)
+          first_after = {first_after, $sformatf(" %0d", latency)};
+      end
+      if (bound != LOAD_LATENCY)
+        continue;
+      plain++;
+      if (latency > plain_max)
+        plain_max = latency;
+      if (load.accept_cycle > returned && latency > after_max)
+        after_max = latency;
+      model.checks++;
+      if (latency != UNCONTENDED_LATENCY) begin
+        slow++;
+        if (slow <= 3)
+          model.fail($sformatf("%s: %s accepted at %0d returned after %0d cycles with no cause counted, %0d required (%s)",
+                               what, load.describe(), load.accept_cycle, latency, UNCONTENDED_LATENCY, detail));
+      end
+    end
+    if (slow > 3)
+      model.fail($sformatf("%s: %0d more loads with no cause counted returned after other than %0d cycles", what, slow - 3, UNCONTENDED_LATENCY));
+    model.expect_true(after >= RETURN_LAG_AFTER,
+                      $sformatf("%s: only %0d QUAD loads accepted after the causes returned at edge %0d, %0d wanted", what, after, returned, RETURN_LAG_AFTER));
+
+    // Count the edges without an acceptance, in all and after the causes returned
+    stops = 0;
+    late_stops = 0;
+    late_first = 0;
+    for (int k = 1; k < offered.size(); k++) begin
+      longint from;
+      stops += int'(offered[k].accept_cycle - offered[k - 1].accept_cycle - 1);
+      from = offered[k - 1].accept_cycle > returned ? offered[k - 1].accept_cycle : returned;
+      if (offered[k].accept_cycle - 1 > from) begin
+        if (late_stops == 0)
+          late_first = from + 1;
+        late_stops += int'(offered[k].accept_cycle - 1 - from);
+      end
+    end
+    model.expect_true(late_stops == 0,
+                      $sformatf("%s: no request accepted at %0d edges after the causes returned at edge %0d, the first at edge %0d, one a cycle required",
+                                what, late_stops, returned, late_first));
+
+    note($sformatf("%s: %0d QUAD loads with no cause counted, latency at most %0d, and %0d after the causes returned at edge %0d",
+                   what, plain, plain_max, after_max, returned));
+    note($sformatf("%s: first loads after the causes returned took%s cycles, %0d loads over the bound, %0d slower than %0d",
+                   what, first_after, over, slow, UNCONTENDED_LATENCY));
+    note($sformatf("%s: %0d requests accepted with %0d request-port stops, %0d after the causes returned",
+                   what, offered.size(), stops, late_stops));
+    $display("FIGURE %s_load_latency_max %0d", figure, plain_max);
+    $display("FIGURE %s_req_stops %0d", figure, stops);
+  endfunction
 
   task automatic test_order();
     lsu_request request;
