@@ -4,7 +4,17 @@ caldera_lsu,bench_load_latency_max,7
 caldera_lsu,bench_mbist_cycles,2564
 caldera_lsu,bench_mbist_done_ns,2922
 caldera_lsu,bench_mbist_start_ns,257
+caldera_lsu,bench_pixel2_load_latency_max,7
+caldera_lsu,bench_pixel2_req_stops,2
+caldera_lsu,bench_pixel3_load_latency_max,7
+caldera_lsu,bench_pixel3_req_stops,3
 caldera_lsu,bench_quads_per_kcycle,1000
+caldera_lsu,bench_wake2_load_latency_max,7
+caldera_lsu,bench_wake2_req_stops,2
+caldera_lsu,bench_wake3_load_latency_max,7
+caldera_lsu,bench_wake3_req_stops,3
+caldera_lsu,bench_wake4_load_latency_max,7
+caldera_lsu,bench_wake4_req_stops,4
 caldera_lsu,cell_area_um2,6201.85
 caldera_lsu,core_area_um2,88669.8
 caldera_lsu,die_area_um2,88783.8
@@ -23,7 +33,17 @@ caldera_lsu_1100,bench_load_latency_max,7
 caldera_lsu_1100,bench_mbist_cycles,2564
 caldera_lsu_1100,bench_mbist_done_ns,2922
 caldera_lsu_1100,bench_mbist_start_ns,257
+caldera_lsu_1100,bench_pixel2_load_latency_max,7
+caldera_lsu_1100,bench_pixel2_req_stops,2
+caldera_lsu_1100,bench_pixel3_load_latency_max,7
+caldera_lsu_1100,bench_pixel3_req_stops,3
 caldera_lsu_1100,bench_quads_per_kcycle,1000
+caldera_lsu_1100,bench_wake2_load_latency_max,7
+caldera_lsu_1100,bench_wake2_req_stops,2
+caldera_lsu_1100,bench_wake3_load_latency_max,7
+caldera_lsu_1100,bench_wake3_req_stops,3
+caldera_lsu_1100,bench_wake4_load_latency_max,7
+caldera_lsu_1100,bench_wake4_req_stops,4
 caldera_lsu_1100,cell_area_um2,6201.85
 caldera_lsu_1100,core_area_um2,88669.8
 caldera_lsu_1100,die_area_um2,88783.8
@@ -42,7 +62,17 @@ lsu_bank,bench_load_latency_max,7
 lsu_bank,bench_mbist_cycles,2564
 lsu_bank,bench_mbist_done_ns,2922
 lsu_bank,bench_mbist_start_ns,257
+lsu_bank,bench_pixel2_load_latency_max,7
+lsu_bank,bench_pixel2_req_stops,2
+lsu_bank,bench_pixel3_load_latency_max,7
+lsu_bank,bench_pixel3_req_stops,3
 lsu_bank,bench_quads_per_kcycle,1000
+lsu_bank,bench_wake2_load_latency_max,7
+lsu_bank,bench_wake2_req_stops,2
+lsu_bank,bench_wake3_load_latency_max,7
+lsu_bank,bench_wake3_req_stops,3
+lsu_bank,bench_wake4_load_latency_max,7
+lsu_bank,bench_wake4_req_stops,4
 lsu_bank,cell_area_um2,3336.78
 lsu_bank,core_area_um2,12617.3
 lsu_bank,die_area_um2,15922.3
@@ -60,7 +90,17 @@ lsu_bank_1100,bench_load_latency_max,7
 lsu_bank_1100,bench_mbist_cycles,2564
 lsu_bank_1100,bench_mbist_done_ns,2922
 lsu_bank_1100,bench_mbist_start_ns,257
+lsu_bank_1100,bench_pixel2_load_latency_max,7
+lsu_bank_1100,bench_pixel2_req_stops,2
+lsu_bank_1100,bench_pixel3_load_latency_max,7
+lsu_bank_1100,bench_pixel3_req_stops,3
 lsu_bank_1100,bench_quads_per_kcycle,1000
+lsu_bank_1100,bench_wake2_load_latency_max,7
+lsu_bank_1100,bench_wake2_req_stops,2
+lsu_bank_1100,bench_wake3_load_latency_max,7
+lsu_bank_1100,bench_wake3_req_stops,3
+lsu_bank_1100,bench_wake4_load_latency_max,7
+lsu_bank_1100,bench_wake4_req_stops,4
 lsu_bank_1100,cell_area_um2,3336.78
 lsu_bank_1100,core_area_um2,12617.3
 lsu_bank_1100,die_area_um2,15922.3
