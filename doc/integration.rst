@@ -86,7 +86,7 @@ the middle of the 8.088 um channel between ``u_bank2`` and ``u_bank0``
 where the block's own tree begins (Caldera-LSU floorplan, Top clock trees).
 
 The table gives the arrival of the rising edge at the register clock pins,
-counted from the pin. It was timed on the final layout of release 1.4.1 with
+counted from the pin. It was timed on the final layout of release 1.4.2 with
 the extracted parasitics of each corner, the functional constraints and
 propagated clocks. The clock tree is the same at both grades, and so are
 these arrivals. Early arrivals carry the constraints' derate of 0.95 and
@@ -101,31 +101,32 @@ Corner Driver   Spine, early Spine, late Spine, late Bank pins,    Bank
                 min (ps)     mean (ps)   max (ps)    late (ps)     registers,
                                                                    mean (ps)
 ====== ======== ============ =========== =========== ============= ===========
-SS     BUFx4    285.2        344.8       354.1       168.1 to      332.6 to
-                                                     191.3         355.7
-FF     BUFx4    168.4        204.4       213.0       98.8 to       198.7 to
-                                                     111.1         211.0
-SS     ideal    248.5        303.3       312.5       126.5 to      291.0 to
-                                                     149.6         314.1
-FF     ideal    154.6        189.0       197.6       83.4 to 95.7  183.2 to
-                                                                   195.5
+SS     BUFx4    291.4        350.3       358.2       172.2 to      336.6 to
+                                                     199.6         364.1
+FF     BUFx4    170.3        208.4       215.8       102.7 to      202.6 to
+                                                     117.0         216.9
+SS     ideal    254.6        308.7       316.6       130.7 to      295.1 to
+                                                     158.0         322.4
+FF     ideal    156.5        193.0       200.4       87.3 to       187.1 to
+                                                     101.6         201.5
 ====== ======== ============ =========== =========== ============= ===========
 
 Every port budget counts from the mean late arrival at the block's registers
 (Bank port budgets, Split of the cycle). Treat the clock pin as one sink whose
-insertion delay is that mean, 344.8 ps at SS and 204.4 ps at FF with the
+insertion delay is that mean, 350.3 ps at SS and 208.4 ps at FF with the
 constraints' driver, so that your registers on the far side of each port are
 clocked with the block's. With a driver of your own, time the block's Liberty
 view, which carries the tree in its arcs. The banks' registers lie from
-12.2 ps ahead of the spine's mean to 10.9 ps behind it at SS and from 5.7 ps
-ahead to 6.6 ps behind at FF. No port needs a clock of its own, since these
-are paths inside the block. In release 1.4 the spine's mean was 341.0 and
-202.5 ps.
+13.6 ps ahead of the spine's mean to 13.8 ps behind it at SS and from 5.9 ps
+ahead to 8.4 ps behind at FF. No port needs a clock of its own, since these
+are paths inside the block. In release 1.4.1 the spine's mean was 344.8 and
+204.4 ps.
 
 The block's delay does not scale between the corners as your tree does, so
-balance at one corner and time the other. The spine's delay grows 1.70
-times from FF to SS, so a tree of yours balanced to the block at SS that
-grows 1.6 times misses the block's mean by about 12 ps at FF.
+balance at one corner and time the other. The spine's mean arrival grows
+1.68 times from FF to SS (208.4 to 350.3 ps), so a tree of yours balanced to
+the block at SS that grows 1.6 times misses the block's mean by about 10 ps
+at FF.
 
 The ports hold at FF by the margins below, which are all the skew that your
 side of each port may take. Hold does not depend on the period, so the
@@ -138,13 +139,13 @@ that mean plus your shortest path from the pin.
 =============== ========= ========= ================ ========= =========
 Inputs          Hold at   Hold at   Outputs          Hold at   Hold at
                 FF (ps),  FF (ps),                   FF (ps),  FF (ps),
-                1.4.1     1.4                        1.4.1     1.4
+                1.4.2     1.4.1                      1.4.2     1.4.1
 =============== ========= ========= ================ ========= =========
-``req_*``       18.3      20.1      ``req_ready``    97.7      116.9
-``ring_in_*``   26.3      23.4      ``ring_out_*``   47.8      48.8
-``rast_*``      16.9      21.6      ``rast_*``       73.6      63.2
-``tile_*``      23.8      23.5      ``tile_*``       73.0      69.4
-``scan_in*``    22.3      20.4      ``ret_*``        78.9      67.5
+``req_*``       17.6      18.3      ``req_ready``    80.2      97.7
+``ring_in_*``   23.4      26.3      ``ring_out_*``   47.5      47.8
+``rast_*``      17.9      16.9      ``rast_*``       71.2      73.6
+``tile_*``      41.9      23.8      ``tile_*``       66.9      73.0
+``scan_in*``    18.3      22.3      ``ret_*``        75.6      78.9
 =============== ========= ========= ================ ========= =========
 
 The inputs' figures come from ``make check-input-hold``, which finds the
@@ -155,9 +156,11 @@ The layout flow repairs the inputs' hold against each corner's own reference
 register with 10 ps to spare, which is the chip's share of clock skew at the
 block's pins. The input hold check fails when any input holds by less than
 10 ps at FF, and ``make signoff`` runs it, so every input leaves you at least
-that much. Against release 1.4, ``req_ready`` holds by 19.2 ps less, the
-raster inputs by 4.7 ps less, the request inputs by 1.8 ps less and the ring
-outputs by 1.0 ps less; the other groups hold by more.
+that much. Against release 1.4.1, ``req_ready`` holds by 17.5 ps less, the
+tile outputs by 6.1 ps less, the scan inputs by 4.0 ps less, the return
+outputs by 3.3 ps less, the ring inputs by 2.9 ps less, the raster outputs by
+2.4 ps less, the request inputs by 0.7 ps less and the ring outputs by 0.3 ps
+less; the raster and tile inputs hold by more.
 
 The Liberty views of run P15 give clock tree paths from ``clk`` of 255.9 to
 316.9 ps at SS and 156.9 to 198.8 ps at FF, for a rising edge at zero input
@@ -325,13 +328,13 @@ Level Mode  Power at  Worst     Power at  Worst     Run
             (mW)      1.0 GHz   (mW)      1.1 GHz
                       (%)                 (%)
 ===== ===== ========= ========= ========= ========= ============================
-bank  func  42.06     0.578     46.11     0.635     release 1.4.1 run, sign-off of
+bank  func  42.06     0.578     46.11     0.635     release 1.4.2 run, sign-off of
                                                     ``lsu_bank``
-top   func  184.49    1.170     202.26    1.284     release 1.4.1 run, sign-off of
+top   func  184.62    1.162     202.40    1.275     release 1.4.2 run, sign-off of
                                                     ``caldera_lsu``
-bank  mbist 53.20     0.550     59.35     0.604     release 1.4.1 run, MBIST-mode
+bank  mbist 53.20     0.550     59.35     0.604     release 1.4.2 run, MBIST-mode
                                                     configurations
-top   mbist 215.23    1.316     240.02    1.468     release 1.4.1 run, MBIST-mode
+top   mbist 215.36    1.316     240.15    1.468     release 1.4.2 run, MBIST-mode
                                                     configurations
 ===== ===== ========= ========= ========= ========= ============================
 
@@ -462,6 +465,36 @@ again. An ``sdff`` can then join a scan chain, which changes that chain's
 length and parity, so take both from the fixed netlist. ``dffr`` cannot join
 a chain. Its ``RESETN`` and ``SETN`` are active low and tied high, and its
 reset must come from a synchronized reset of the level.
+
+Changes in release 1.4.2
+------------------------
+
+Release 1.4.2 mends a defect of release 1.4.1 in the return path (run P19).
+The ports, the grades, the constraints and the bank are unchanged, and the
+top is laid out again from synthesis. For you this means:
+
+- Loads keep the latency bound of the interface specification (Returns) after
+  lanes are woken, or non-uniform PIXEL loads read, in several banks at about
+  the same time: a load with none of the bound's causes returns at the
+  seventh edge again. In release 1.4.1 such loads could return one to three
+  cycles late for as long as requests kept arriving one a cycle.
+- ``req_ready`` now also falls for one cycle for each cycle that the return
+  path spends on a woken lane or on a read of a PIXEL load after its first
+  (interface specification, Bank cycles and throughput). Conflict-free quads
+  still stream at one a cycle.
+- The outlines, the pins and their order are still those of release 1.1.1,
+  and ``make check-abstract-BLOCK`` passes at both levels. The bank's layout
+  is that of release 1.4.1, the same DEF byte for byte. Every view of the
+  top changes, so replace them all.
+- The top holds 32,928 standard cells (32,793 in release 1.4.1) in 6,174.0
+  um2 (6,201.9), with 5,875 repair buffers (5,632), 1,157 hold buffers
+  (1,508) and 1,906 port buffers (1,907).
+- The top draws 184.6 mW in functional mode at 1.0 GHz (184.5) and 202.4 mW at
+  1.1 GHz (202.3); Supply, above, gives the drop and the MBIST-mode figures.
+- Every input still holds by at least 10 ps at FF; the request inputs hold by
+  17.6 ps (18.3) and ``req_ready`` by 80.2 ps (97.7) (Clocks, above).
+- The spine's mean clock arrival moved from 344.8 to 350.3 ps at SS and from
+  204.4 to 208.4 ps at FF. Balance your tree to the new figures.
 
 Changes in release 1.4.1
 ------------------------

@@ -6,8 +6,7 @@ replayed, or non-uniform PIXEL loads were read, in more than one bank at
 about the same time. While requests kept arriving one a cycle, every later
 load returned one to three cycles late, so loads with none of the causes of
 the latency bound took 8 to 10 cycles against the 7 of the interface
-specification (Returns) and the 8 that the requirements allow. Release 1.4
-behaves the same. The serializer now holds return credits, the testbench
+specification (Returns) and the 8 that the requirements allow. The serializer now holds return credits, the testbench
 took five cases of the defect, and the top was laid out again from
 synthesis. The bank's netlist did not change.
 
@@ -34,7 +33,7 @@ Mend
 ----
 
 The serializer holds a signed count of return credits, seven at reset
-(Caldera-LSU implementation plan, Input buffer). A beat takes one when it is
+(Caldera-LSU implementation plan, Lanes into the bank). A beat takes one when it is
 sent. Each result entry that holds the return path for a cycle of its own
 takes one as it leaves its bank (``lane_out_valid`` with ``lane_out_replay``
 set or ``lane_out_beat_end`` clear); return assembly counts them, up to four
@@ -154,8 +153,11 @@ Detailed route               -18.4 ps          +13.4 ps
 ECO, setup / hold            +7.8 / +6.9 ps    +13.4 / +8.2 ps
 ============================ ================= =================
 
-The ECO inserted 215 hold buffers and resized two instances; its sizing
-steps of run P18 found nothing to change.
+The ECO inserted 215 hold buffers and resized two instances in its hold
+repair. Its setup steps, among them the clock-gate and buffer steps of run
+P18 with their 20 ps margin on input paths, run only when the worst end
+misses the ECO's 10 ps setup margin; the ECO began at +13.5 ps, so they did
+not run.
 
 Cells by kind in the top (``make report-cells-caldera_lsu``):
 

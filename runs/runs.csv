@@ -69,3 +69,9 @@ release 1.4.1 at 1.0 GHz,lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
 release 1.4.1 at 1.1 GHz,lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
 release 1.4.1 at 1.0 GHz,caldera_lsu,signoff,0.0478,0.0000,0.0051,0,0,69890,6202
 release 1.4.1 at 1.1 GHz,caldera_lsu,signoff,0.0160,0.0000,0.0051,0,0,69890,6202
+P19 figure checks at 1.0 GHz (release build of b2306d7),caldera_lsu,signoff,0.0633,0.0000,0.0076,0,,69863,6174
+P19 figure checks at 1.1 GHz (release build of b2306d7),caldera_lsu,signoff,0.0313,0.0000,0.0076,0,,69863,6174
+release 1.4.2 at 1.0 GHz,lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
+release 1.4.2 at 1.1 GHz,lsu_bank,signoff,0.0222,0.0000,0.0055,0,0,8955,3337
+release 1.4.2 at 1.0 GHz,caldera_lsu,signoff,0.0633,0.0000,0.0076,0,0,69863,6174
+release 1.4.2 at 1.1 GHz,caldera_lsu,signoff,0.0313,0.0000,0.0076,0,0,69863,6174
